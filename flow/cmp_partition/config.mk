@@ -29,3 +29,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cmp_partition/scan.tcl
 
 # CLOCK TREE
 export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
+
+# Repair after the tree works on the worst path only. With 10% of the
+# 13,868 violating endpoints it ran 50 minutes, 9 s an iteration, and gained
+# nothing after the first thousand iterations.
+export TNS_END_PERCENT = 0
+export SKIP_LAST_GASP  = 1
