@@ -1,7 +1,8 @@
 #!/bin/sh
 # stage.sh STAMP PREVIOUS SECTION CONFIGS -- FILES -- MAKE ARGUMENTS
 # Runs the make arguments unless the stamp already holds the hash of the
-# previous stamp, the named section of each config and the files.
+# previous stamp, the named section of each config and the files. Paths count
+# from the checkout, so a stamp holds in a fresh checkout at another place.
 set -e
 stamp=$1
 previous=$2
@@ -24,7 +25,7 @@ hash=$( {
     cat "$file"
   done
   echo "$@"
-} | sha256sum | cut -d' ' -f1 )
+} | sed "s|$PWD/||g" | sha256sum | cut -d' ' -f1 )
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   echo "$(basename "$stamp" .stamp): up to date"
