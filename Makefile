@@ -115,17 +115,14 @@ ci-place: floorplan
 	@for mode in $(MODES); do \
 	  grep -qx PASS $(REPORTS)/ci_place_$$mode.txt || { echo "ci-place: $$mode failed"; exit 1; } ; \
 	done
-	$(MAKE) check-floorplan LEVEL=$(LEVEL) VARIANT=$(VARIANT) STAGE_DB=3_3_place_gp
 	@echo "ci-place: PASS"
 
 # Floorplan and scan targets of a placed database (utilization, pin sides,
 # macro orientation, keep-outs, chains, routing layers).
 STAGE_DB ?= 3_place
 check-floorplan:
-	rm -f $(REPORTS)/floorplan_targets.txt
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/check_floorplan.tcl REPORT_STAGE=$(STAGE_DB) \
-	  FLOORPLAN_TARGETS=$(CURDIR)/flow/$(LEVEL)/targets.tcl RUN_LOG_NAME_STEM=check_floorplan run
-	@grep -qx PASS $(REPORTS)/floorplan_targets.txt
+	PLAN_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb PLAN_LEVEL=$(LEVEL) \
+	  PLAN_SETTINGS="$(CONFIG)" openroad -exit -no_init -no_splash scripts/check_plan.tcl
 
 # PICTURE
 # A small PNG of the placed level for runs/.

@@ -66,6 +66,6 @@ Other targets: `make synth`, `make place` and `make cts` with `LEVEL=cmp_partiti
 - The mutant check cannot start: on the RTL as Yosys reads it, `+test=directed` reads two lines as zero that Verilator returns correctly. One cause of this kind (a variable-offset write into an array element in `meta_client`) was found and fixed; the second is not found yet. Gate-level simulation has not been run and may show the same difference.
 - In reduced mode the top's early check finds the channel ports of the partition's views clocked by `ch_fast_clk`, because the views are written in the full mode.
 - The CI placement check skips scan `SI` endpoints in the functional modes and leaves the shift mode's unconstrained endpoints to sign-off's early check, because OpenSTA passes no clock through a root gate held open by its test enable. The eight `SI` endpoints fed from `scan_in` have no clock in the functional modes.
-- Two scripts hold a placed database to the floorplan targets (`flow/common/check_floorplan.tcl` in `make ci-place` and `scripts/check_plan.tcl` in CI); they overlap and should be merged.
+- One script, `scripts/check_plan.tcl`, holds a placed database to the floorplan and scan targets, in CI and through `make check-floorplan`.
 - The four-state reset check (`tests/reset_x/run`, Icarus) passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics. It is not yet in CI.
 - Not run yet: routing, the full `signoff run` at either level, gate-level simulation, coverage, flat timing, the scan shift simulation, skew, insertion delay, SLVT share, idle power and IR drop scripts, and a four-state reset check on the RTL as written.
