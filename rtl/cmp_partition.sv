@@ -174,6 +174,7 @@ module cmp_partition
     .clk              (hclk_gated),
     .clk_free         (hclk_free),
     .rst_n            (hclk_hrst_n),
+    .gate_open_next   (hclk_gate_open_next),
     .part_id          (part_id),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),

@@ -5,6 +5,7 @@ module host_port
   input  logic                  clk,
   input  logic                  clk_free,
   input  logic                  rst_n,
+  input  logic                  gate_open_next, // the next hclk edge reaches clk
 
   // HOST LINK
   input  logic                  host_req_valid,
@@ -16,6 +17,7 @@ module host_port
   output logic                  host_rsp_valid,
   input  logic                  host_rsp_ready,
   output logic [HALF_W-1:0]     host_rsp_data,
+  output logic                  req_seen,
   output logic                  req_held,
 
   // WRITE MERGE
@@ -66,45 +68,29 @@ module host_port
   localparam logic [1:0] KIND_NEW   = 2'd1;
   localparam logic [1:0] KIND_REUSE = 2'd2;
 
-  // GATE ACTIVITY
-  // The toggle runs on the gated clock, so the ready register can see
-  // whether the last free-running edge reached the logic behind the port.
-  logic alive;
-  logic alive_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alive <= 1'b0;
-    end else begin
-      alive <= ~alive;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      alive_seen <= 1'b0;
-    end else begin
-      alive_seen <= alive;
-    end
-  end
-
   // REQUEST CAPTURE
   logic             fifo_valid;
   logic [REQ_W-1:0] fifo_data;
   logic             fifo_pop;
+  logic             capture_valid;
+  logic [REQ_W-1:0] capture_data;
 
   port_fifo #(.WIDTH(REQ_W), .DEPTH(4), .PTR_W(2)) u_request (
-    .clk_free  (clk_free),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (host_req_valid),
-    .in_data   ({host_req_write, host_req_addr[ADDR_W-1:5], host_req_data, host_req_mask}),
-    .in_allow  (alive ^ alive_seen),
-    .in_ready  (host_req_ready),
-    .held      (req_held),
-    .out_valid (fifo_valid),
-    .out_data  (fifo_data),
-    .out_pop   (fifo_pop)
+    .clk_free    (clk_free),
+    .clk         (clk),
+    .clk_capture (clk),
+    .rst_n       (rst_n),
+    .in_valid    (host_req_valid),
+    .in_data     ({host_req_write, host_req_addr[ADDR_W-1:5], host_req_data, host_req_mask}),
+    .in_allow    (gate_open_next),
+    .in_ready    (host_req_ready),
+    .seen        (req_seen),
+    .held        (req_held),
+    .taken       (capture_valid),
+    .taken_data  (capture_data),
+    .out_valid   (fifo_valid),
+    .out_data    (fifo_data),
+    .out_pop     (fifo_pop)
   );
 
   // REQUEST REGISTER
@@ -142,6 +128,7 @@ module host_port
 
   // RESPONSE ORDER
   logic       rsp_free;
+  logic       rsp_idle;
   logic [1:0] head_kind;
   logic       head_ok;
   logic       out_go;
@@ -217,7 +204,7 @@ module host_port
     end
   end
 
-  assign read_direct = read_go & merge_hit & merge_half_full & ~order_busy & ~host_rsp_valid & ~direct_wait & ~direct_pending;
+  assign read_direct = read_go & merge_hit & merge_half_full & ~order_busy & rsp_idle & ~direct_wait & ~direct_pending;
   assign force_flush = read_go & merge_hit & ~merge_half_full;
   assign read_reuse  = read_go & ~merge_hit & (hit_recent | hit_older) & desc_space;
   assign read_fetch  = read_go & ~merge_hit & ~hit_recent & ~hit_older & desc_space & op_space & ~flush_waiting;
@@ -239,39 +226,20 @@ module host_port
   assign read_line  = req_line;
   assign fetch_push = read_fetch;
   assign invalidate = write_accept;
+
   // METADATA HINT
-  // The first write of a line starts its metadata lookup from the head of the
-  // capture queue, ahead of its operation.
-  logic                  fifo_write;
-  logic [LINE_IDX_W-1:0] fifo_line;
+  // The first write of a line starts its metadata lookup from the pin
+  // registers, ahead of the queue's read mux and of its operation. A hint lost
+  // while the gate is closed costs only time.
+  logic                  capture_write;
+  logic [LINE_IDX_W-1:0] capture_line;
   logic [LINE_IDX_W-1:0] hinted_line;
   logic                  hinted_valid;
 
-  // The line of every captured write is also kept in a register of its own,
-  // so the hint is offered without the queue's read mux and whether or not
-  // the request is taken yet. A hint lost while the gate is closed costs
-  // only time.
-  logic                  capture_valid;
-  logic                  capture_write;
-  logic [LINE_IDX_W-1:0] capture_line;
-
-  always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      capture_valid <= 1'b0;
-    end else begin
-      capture_valid <= host_req_valid & host_req_ready;
-    end
-  end
-
-  always_ff @(posedge clk_free) begin
-    capture_write <= host_req_write;
-    capture_line  <= host_req_addr[ADDR_W-1:6];
-  end
-
-  assign fifo_write = capture_write;
-  assign fifo_line  = capture_line;
-  assign hint_valid = capture_valid & fifo_write & ~(hinted_valid & (hinted_line == fifo_line));
-  assign hint_line  = fifo_line;
+  assign capture_write = capture_data[REQ_W-1];
+  assign capture_line  = capture_data[REQ_W-2 -: LINE_IDX_W];
+  assign hint_valid = capture_valid & capture_write & ~(hinted_valid & (hinted_line == capture_line));
+  assign hint_line  = capture_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,7 +251,7 @@ module host_port
 
   always_ff @(posedge clk) begin
     if (hint_valid) begin
-      hinted_line <= fifo_line;
+      hinted_line <= capture_line;
     end
   end
 
@@ -298,10 +266,14 @@ module host_port
   end
 
   // RESPONSE REGISTER
+  // The response leaves through an output register with a spare behind it,
+  // so host_rsp_ready only enables that register and the decision here sees
+  // a registered ready.
+  logic              rsp_in_valid;
+  logic [HALF_W-1:0] rsp_in_data;
 
   assign head_kind = head_desc[3:2];
   assign head_ok   = head_valid & ((head_kind != KIND_NEW) | line_ready);
-  assign rsp_free  = ~host_rsp_valid | host_rsp_ready;
   assign out_go    = rsp_free & head_ok & ~direct_pending;
 
   assign out_reuse   = (head_kind == KIND_REUSE);
@@ -309,22 +281,30 @@ module host_port
   assign out_half    = head_desc[0];
   assign out_consume = out_go & (head_kind == KIND_NEW);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      host_rsp_valid <= 1'b0;
-    end else if (rsp_free) begin
-      host_rsp_valid <= out_go | direct_pending;
-    end
-  end
+  assign rsp_in_valid = out_go | direct_pending;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (direct_pending) begin
-      host_rsp_data <= direct_data;
-    end else if (out_go) begin
-      host_rsp_data <= (head_kind == KIND_ACK) ? '0 : out_data;
+      rsp_in_data = direct_data;
+    end else if (head_kind == KIND_ACK) begin
+      rsp_in_data = '0;
+    end else begin
+      rsp_in_data = out_data;
     end
   end
 
-  assign busy = req_valid | fifo_valid | desc_not_empty | head_valid | host_rsp_valid | direct_wait | direct_pending;
+  out_stage #(.WIDTH(HALF_W)) u_response (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (rsp_in_valid),
+    .in_ready  (rsp_free),
+    .in_data   (rsp_in_data),
+    .out_valid (host_rsp_valid),
+    .out_ready (host_rsp_ready),
+    .out_data  (host_rsp_data),
+    .idle      (rsp_idle)
+  );
+
+  assign busy = req_valid | fifo_valid | desc_not_empty | head_valid | ~rsp_idle | direct_wait | direct_pending;
 
 endmodule

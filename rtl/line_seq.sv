@@ -75,6 +75,7 @@ module line_seq
   output logic [PTR_W-1:0]      free_req_ptr,
   input  logic                  free_rsp_valid,
   input  logic [PTR_W-1:0]      free_rsp_ptr,
+  output logic                  free_rsp_seen,
   output logic                  free_rsp_held,
 
   // CHANNEL SEQUENCER
@@ -583,18 +584,25 @@ module line_seq
   assign free_req_release = free_out_data[PTR_W];
   assign free_req_ptr     = free_out_data[PTR_W-1:0];
 
-  port_fifo #(.WIDTH(PTR_W), .DEPTH(2), .PTR_W(1)) u_free_response (
-    .clk_free  (clk_free),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (free_rsp_valid),
-    .in_data   (free_rsp_ptr),
-    .in_allow  (1'b1),
-    .in_ready  (free_rsp_ready_unused),
-    .held      (free_rsp_held),
-    .out_valid (free_rsp_out_valid),
-    .out_data  (free_rsp_out_ptr),
-    .out_pop   (free_rsp_pop)
+  logic             free_taken_unused;
+  logic [PTR_W-1:0] free_taken_data_unused;
+
+  port_fifo #(.WIDTH(PTR_W), .DEPTH(2), .PTR_W(1), .STROBE(1'b1)) u_free_response (
+    .clk_free    (clk_free),
+    .clk         (clk),
+    .clk_capture (clk_free),
+    .rst_n       (rst_n),
+    .in_valid    (free_rsp_valid),
+    .in_data     (free_rsp_ptr),
+    .in_allow    (1'b1),
+    .in_ready    (free_rsp_ready_unused),
+    .seen        (free_rsp_seen),
+    .held        (free_rsp_held),
+    .taken       (free_taken_unused),
+    .taken_data  (free_taken_data_unused),
+    .out_valid   (free_rsp_out_valid),
+    .out_data    (free_rsp_out_ptr),
+    .out_pop     (free_rsp_pop)
   );
 
   // EVENTS

@@ -18,6 +18,7 @@ module meta_client
   input  logic                  meta_rsp_valid,
   input  logic [META_ID_W-1:0]  meta_rsp_id,
   input  logic [7:0]            meta_rsp_fields,
+  output logic                  rsp_seen,
   output logic                  rsp_held,
 
   // LOOKAHEAD
@@ -297,18 +298,26 @@ module meta_client
   logic [META_ID_W-1:0]        rsp_id;
   logic [7:0]                  rsp_fields;
 
-  port_fifo #(.WIDTH(META_ID_W + 8), .DEPTH(8), .PTR_W(3)) u_response (
-    .clk_free  (clk_free),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (meta_rsp_valid),
-    .in_data   ({meta_rsp_id, meta_rsp_fields}),
-    .in_allow  (1'b1),
-    .in_ready  (rsp_ready_unused),
-    .held      (rsp_held),
-    .out_valid (rsp_valid),
-    .out_data  (rsp_data),
-    .out_pop   (rsp_valid)
+  // A response has no ready, so its pin registers run on the free clock.
+  logic                   rsp_taken_unused;
+  logic [META_ID_W+8-1:0] rsp_taken_data_unused;
+
+  port_fifo #(.WIDTH(META_ID_W + 8), .DEPTH(8), .PTR_W(3), .STROBE(1'b1)) u_response (
+    .clk_free    (clk_free),
+    .clk         (clk),
+    .clk_capture (clk_free),
+    .rst_n       (rst_n),
+    .in_valid    (meta_rsp_valid),
+    .in_data     ({meta_rsp_id, meta_rsp_fields}),
+    .in_allow    (1'b1),
+    .in_ready    (rsp_ready_unused),
+    .seen        (rsp_seen),
+    .held        (rsp_held),
+    .taken       (rsp_taken_unused),
+    .taken_data  (rsp_taken_data_unused),
+    .out_valid   (rsp_valid),
+    .out_data    (rsp_data),
+    .out_pop     (rsp_valid)
   );
 
   assign rsp_id     = rsp_data[META_ID_W+7:8];

@@ -5,6 +5,7 @@ module part_core
   input  logic                  clk,
   input  logic                  clk_free,
   input  logic                  rst_n,
+  input  logic                  gate_open_next, // the next edge reaches clk
   input  logic [2:0]            part_id,
 
   // HOST LINK
@@ -89,6 +90,7 @@ module part_core
   logic                  op_space;
   logic                  read_push;
   logic [LINE_IDX_W-1:0] read_line;
+  logic                  req_seen;
   logic                  req_held;
   logic                  host_busy;
 
@@ -96,6 +98,7 @@ module part_core
     .clk             (clk),
     .clk_free        (clk_free),
     .rst_n           (rst_n),
+    .gate_open_next  (gate_open_next),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
     .host_req_write  (host_req_write),
@@ -105,6 +108,7 @@ module part_core
     .host_rsp_valid  (host_rsp_valid),
     .host_rsp_ready  (host_rsp_ready),
     .host_rsp_data   (host_rsp_data),
+    .req_seen        (req_seen),
     .req_held        (req_held),
     .req_valid       (req_valid),
     .req_write       (req_write),
@@ -289,6 +293,7 @@ module part_core
   logic                  cmd_taken;
   logic                  done_valid;
   logic                  force_valid;
+  logic                  meta_rsp_seen;
   logic                  meta_rsp_held;
   logic                  meta_busy;
 
@@ -307,6 +312,7 @@ module part_core
     .meta_rsp_valid  (meta_rsp_valid),
     .meta_rsp_id     (meta_rsp_id),
     .meta_rsp_fields (meta_rsp_fields),
+    .rsp_seen        (meta_rsp_seen),
     .rsp_held        (meta_rsp_held),
     .la_valid        (la_valid),
     .la_slot         (la_slot),
@@ -348,6 +354,7 @@ module part_core
   logic              pointer_valid;
   logic [PTR_W-1:0]  pointer;
   logic              pointer_take;
+  logic              free_rsp_seen;
   logic              free_rsp_held;
   logic              seq_busy;
   logic              written_pulse;
@@ -415,6 +422,7 @@ module part_core
     .free_req_ptr     (free_req_ptr),
     .free_rsp_valid   (free_rsp_valid),
     .free_rsp_ptr     (free_rsp_ptr),
+    .free_rsp_seen    (free_rsp_seen),
     .free_rsp_held    (free_rsp_held),
     .lc_cmd_valid     (lc_cmd_valid),
     .lc_cmd_ready     (lc_cmd_ready),
@@ -523,15 +531,10 @@ module part_core
   );
 
   // GATING AND EVENTS
-  // Valids are sampled on the free-running clock so that a request that
-  // arrives while the root gate is closed opens it again.
-  always_ff @(posedge clk_free) begin
-    if (!rst_n) begin
-      wake <= 1'b0;
-    end else begin
-      wake <= host_req_valid | meta_rsp_valid | free_rsp_valid | req_held | meta_rsp_held | free_rsp_held;
-    end
-  end
+  // Each port's valid is sampled straight from the pin on the free-running
+  // clock, so a request that arrives while the root gate is closed opens it
+  // again.
+  assign wake = req_seen | meta_rsp_seen | free_rsp_seen | req_held | meta_rsp_held | free_rsp_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

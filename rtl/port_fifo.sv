@@ -1,19 +1,26 @@
-// Port capture queue, written on the free-running clock and read on the gated clock.
+// Port capture queue: pin registers, then storage written on the free-running clock and read on the gated clock.
 module port_fifo #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter int PTR_W = 2            // log2 of DEPTH
+  parameter int WIDTH  = 8,
+  parameter int DEPTH  = 4,
+  parameter int PTR_W  = 2,          // log2 of DEPTH
+  parameter bit STROBE = 1'b0        // no ready: every valid is taken
 ) (
   input  logic             clk_free,
   input  logic             clk,
+  input  logic             clk_capture, // clk_free for a strobe, else clk
   input  logic             rst_n,
 
-  // WRITE SIDE, CLK_FREE
+  // PORT, CLK_FREE
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
-  input  logic             in_allow,   // extra condition on the next ready
+  input  logic             in_allow,   // the next edge is a gated one
   output logic             in_ready,
+  output logic             seen,       // the port's valid, registered
   output logic             held,       // entries waiting, for the wake flag
+
+  // CAPTURED BEAT, CLK_FREE
+  output logic             taken,
+  output logic [WIDTH-1:0] taken_data,
 
   // READ SIDE, CLK
   output logic             out_valid,
@@ -21,21 +28,43 @@ module port_fifo #(
   input  logic             out_pop
 );
 
+  // PIN REGISTERS
+  // The port lands in flops before any logic. A beat counts as taken when the
+  // registered valid meets the registered copy of the ready it was shown.
+  logic ready_shown;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      seen        <= 1'b0;
+      ready_shown <= 1'b0;
+    end else begin
+      seen        <= in_valid;
+      ready_shown <= in_ready;
+    end
+  end
+
+  // A handshake only completes on an edge that reaches clk_capture, because
+  // the ready follows in_allow, so the data flops need no enable.
+  always_ff @(posedge clk_capture) begin
+    taken_data <= in_data;
+  end
+
+  assign taken = seen & (ready_shown | STROBE);
+
+  // STORAGE
   logic [WIDTH-1:0] storage [DEPTH];
   logic [PTR_W:0]   write_ptr;        // clk_free
   logic [PTR_W:0]   read_ptr;         // clk
-  logic             push;
   logic [PTR_W:0]   write_ptr_next;
   logic [PTR_W:0]   fill_next;
 
-  assign push           = in_valid & in_ready;
-  assign write_ptr_next = write_ptr + {{PTR_W{1'b0}}, push};
+  assign write_ptr_next = write_ptr + {{PTR_W{1'b0}}, taken};
 
   // The read pointer only moves on gated edges, so the fill is counted without
-  // a pop in this cycle. The ready flag is therefore never optimistic.
-  assign fill_next = write_ptr_next - read_ptr;
+  // a pop in this cycle. A ready shown now may still bring a beat, so it
+  // counts as one more entry, and the ready never depends on the port.
+  assign fill_next = write_ptr_next - read_ptr + {{PTR_W{1'b0}}, in_ready};
 
-  // WRITE SIDE
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -44,13 +73,13 @@ module port_fifo #(
     end else begin
       write_ptr <= write_ptr_next;
       in_ready  <= in_allow & (fill_next < DEPTH[PTR_W:0]);
-      held      <= (fill_next != '0);
+      held      <= (write_ptr_next != read_ptr);
     end
   end
 
   always_ff @(posedge clk_free) begin
-    if (push) begin
-      storage[write_ptr[PTR_W-1:0]] <= in_data;
+    if (taken) begin
+      storage[write_ptr[PTR_W-1:0]] <= taken_data;
     end
   end
 
