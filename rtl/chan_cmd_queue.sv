@@ -53,50 +53,80 @@ module chan_cmd_queue
   localparam int CREDIT_W    = $clog2(READ_BEATS + 1);
   localparam int MFILL_W = 1 + SECTOR_W + MWORD_W;
 
-  // METADATA REQUEST QUEUE
-  logic [MFILL_W-1:0] mfill_entry [2];
-  logic [1:0]         mfill_count;
-  logic [1:0]         mfill_count_next;
-  logic               mfill_head;
-  logic               mfill_tail;
-  logic               mfill_push;
-  logic               mfill_pop;
+  // METADATA REQUEST PIN REGISTERS
+  // The port lands in flops on the gated clock. The ready is 1 only before an
+  // edge that reaches that clock, so a handshake is always captured there.
+  logic               mfill_valid_pin;
+  logic               mfill_ready_pin;
+  logic [MFILL_W-1:0] mfill_data_pin;
   logic               mfill_valid_seen;
-
-  assign mfill_push       = mfill_req_valid && mfill_req_ready;
-  assign mfill_count_next = mfill_count + {1'b0, mfill_push} - {1'b0, mfill_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mfill_count <= 2'd0;
-      mfill_head  <= 1'b0;
-      mfill_tail  <= 1'b0;
+      mfill_valid_pin <= 1'b0;
+      mfill_ready_pin <= 1'b0;
+    end else begin
+      mfill_valid_pin <= mfill_req_valid;
+      mfill_ready_pin <= mfill_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mfill_data_pin <= {mfill_req_write, mfill_req_sector, mfill_req_data};
+  end
+
+  // METADATA REQUEST QUEUE
+  // A beat reaches the queue one gated edge after its handshake. The ready
+  // counts the beat in the pin registers and one more for a ready already
+  // shown, so it never depends on the port. Four entries keep a writeback's
+  // beats coming every cycle.
+  localparam int MFILL_ENTRIES = 4;
+
+  logic [MFILL_W-1:0] mfill_entry [MFILL_ENTRIES];
+  logic [2:0]         mfill_count;
+  logic [2:0]         mfill_count_next;
+  logic [2:0]         mfill_room_next;
+  logic [1:0]         mfill_head;
+  logic [1:0]         mfill_tail;
+  logic               mfill_push;
+  logic               mfill_pop;
+
+  assign mfill_push       = mfill_valid_pin && mfill_ready_pin;
+  assign mfill_count_next = mfill_count + {2'b0, mfill_push} - {2'b0, mfill_pop};
+  assign mfill_room_next  = mfill_count + {2'b0, mfill_push} + {2'b0, mfill_req_ready};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mfill_count <= 3'd0;
+      mfill_head  <= 2'd0;
+      mfill_tail  <= 2'd0;
     end else begin
       mfill_count <= mfill_count_next;
       if (mfill_push) begin
-        mfill_tail <= !mfill_tail;
+        mfill_tail <= mfill_tail + 2'd1;
       end
       if (mfill_pop) begin
-        mfill_head <= !mfill_head;
+        mfill_head <= mfill_head + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (mfill_push) begin
-      mfill_entry[mfill_tail] <= {mfill_req_write, mfill_req_sector, mfill_req_data};
+      mfill_entry[mfill_tail] <= mfill_data_pin;
     end
   end
 
   // The ready flop runs on the ungated clock and looks at the gate's next
   // state, so it is 0 while the gate is closed and a handshake can only
-  // complete on an edge that reaches the queue.
+  // complete on an edge that reaches the queue. The wake flop samples the
+  // pin directly.
   always_ff @(posedge clk_free) begin
     if (!rst_n) begin
       mfill_req_ready  <= 1'b0;
       mfill_valid_seen <= 1'b0;
     end else begin
-      mfill_req_ready  <= gate_open_next && (mfill_count_next != 2'd2);
+      mfill_req_ready  <= gate_open_next && (mfill_room_next < 3'(MFILL_ENTRIES));
       mfill_valid_seen <= mfill_req_valid;
     end
   end
@@ -115,8 +145,8 @@ module chan_cmd_queue
 
   assign {head_write, head_sector, head_data} = mfill_entry[mfill_head];
 
-  assign meta_cmd_valid = (mfill_count != 2'd0) && (!head_write || (writeback_words == 2'd3));
-  assign meta_absorb    = (mfill_count != 2'd0) && head_write && (writeback_words != 2'd3);
+  assign meta_cmd_valid = (mfill_count != 3'd0) && (!head_write || (writeback_words == 2'd3));
+  assign meta_absorb    = (mfill_count != 3'd0) && head_write && (writeback_words != 2'd3);
   assign mfill_pop      = meta_absorb || meta_alloc;
 
   always_ff @(posedge clk) begin
@@ -205,7 +235,7 @@ module chan_cmd_queue
       room_small <= 1'b0;
       room_large <= 1'b0;
     end else begin
-      line_open  <= (entries_used_next < 5'(ENTRIES)) && (mfill_count_next == 2'd0);
+      line_open  <= (entries_used_next < 5'(ENTRIES)) && (mfill_count_next == 3'd0);
       room_small <= (pairs_used_next <= 4'd7);
       room_large <= (pairs_used_next <= 4'd6);
     end
@@ -510,7 +540,7 @@ module chan_cmd_queue
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (entries_used != 5'd0) || (mfill_count != 2'd0) || (writeback_words != 2'd0) || rd_beat_valid || fill_second_word || lc_rd_valid || mfill_rsp_valid;
+      busy <= (entries_used != 5'd0) || (mfill_count != 3'd0) || mfill_push || (writeback_words != 2'd0) || rd_beat_valid || fill_second_word || lc_rd_valid || mfill_rsp_valid;
     end
   end
 
