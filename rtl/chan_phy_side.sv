@@ -111,14 +111,12 @@ module chan_phy_side
 
   rate_state_t rate_state;
   logic        stop_issue;
-  logic        command_free;
-  logic        command_fire;
-  logic        command_old;
+  logic        spare_valid;
 
+  // A finished command goes to the port register, or to the spare behind it
+  // while the port holds one, so this side never waits on chan_cmd_ready.
   assign stop_issue     = (rate_state != RATE_RUN) || (rate_target != rate_current);
-  assign command_free   = !chan_cmd_valid || chan_cmd_ready;
-  assign command_fire   = chan_cmd_valid && chan_cmd_ready;
-  assign current_finish = current_ready && command_free && !stop_issue && crossing_rst_n;
+  assign current_finish = current_ready && !spare_valid && !stop_issue && crossing_rst_n;
   assign move_next      = next_valid && (!current_valid || current_finish) && crossing_rst_n;
   assign take_desc      = desc_valid && !next_valid && crossing_rst_n;
   assign desc_ready     = take_desc;
@@ -186,10 +184,23 @@ module chan_phy_side
     end
   end
 
-  // Beats sit in front of the port only once their command has been taken.
-  // On a host reset the beats of commands already on the port are kept and
-  // marked old, and every beat behind them is dropped.
-  assign keep_end = issue_ptr + ((chan_cmd_valid && chan_cmd_write) ? (STAGE_W + 1)'(chan_cmd_beats) : '0);
+  // Beats sit in front of the port only once their command has been taken,
+  // which this side learns from the pin registers a cycle later. On a host
+  // reset the beats of commands already finished (taken, on the port or in
+  // the spare) are kept and marked old, and every beat behind them is dropped.
+  logic               taken_valid;
+  logic               taken_write;
+  logic [BEATS_W-1:0] taken_beats;
+  logic               spare_write;
+  logic [BEATS_W-1:0] spare_beats;
+  logic [STAGE_W:0]   taken_keep;
+  logic [STAGE_W:0]   port_keep;
+  logic [STAGE_W:0]   spare_keep;
+
+  assign taken_keep = (taken_valid && taken_write) ? (STAGE_W + 1)'(taken_beats) : '0;
+  assign port_keep  = (chan_cmd_valid && chan_cmd_write) ? (STAGE_W + 1)'(chan_cmd_beats) : '0;
+  assign spare_keep = (spare_valid && spare_write) ? (STAGE_W + 1)'(spare_beats) : '0;
+  assign keep_end   = issue_ptr + taken_keep + port_keep + spare_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,8 +212,8 @@ module chan_phy_side
       end else if (beat_load) begin
         load_ptr <= load_ptr + 1'b1;
       end
-      if (command_fire && chan_cmd_write) begin
-        issue_ptr <= issue_ptr + (STAGE_W + 1)'(chan_cmd_beats);
+      if (taken_valid && taken_write) begin
+        issue_ptr <= issue_ptr + (STAGE_W + 1)'(taken_beats);
       end
     end
   end
@@ -230,40 +241,73 @@ module chan_phy_side
   end
 
   // COMMAND PORT
+  // chan_cmd_ready only enables the port register and its spare. The taken
+  // command is known from registered copies of the port a cycle later.
+  logic [CADDR_W-1:0] spare_addr;
+  logic               port_load;
+  logic               ready_pin;
+  logic               shown_valid;
+  logic               shown_write;
+  logic [BEATS_W-1:0] shown_beats;
+
+  assign port_load = !chan_cmd_valid || chan_cmd_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chan_cmd_valid <= 1'b0;
-      command_old    <= 1'b0;
-    end else begin
-      if (current_finish) begin
-        chan_cmd_valid <= 1'b1;
-      end else if (chan_cmd_ready) begin
-        chan_cmd_valid <= 1'b0;
-      end
-      if (current_finish) begin
-        command_old <= 1'b0;
-      end else if (!crossing_rst_n) begin
-        command_old <= 1'b1;
-      end
+      spare_valid    <= 1'b0;
+    end else if (port_load) begin
+      chan_cmd_valid <= spare_valid || current_finish;
+      spare_valid    <= 1'b0;
+    end else if (current_finish) begin
+      spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (port_load) begin
+      if (spare_valid) begin
+        chan_cmd_write <= spare_write;
+        chan_cmd_addr  <= spare_addr;
+        chan_cmd_beats <= spare_beats;
+      end else begin
+        chan_cmd_write <= current_write;
+        chan_cmd_addr  <= current_addr;
+        chan_cmd_beats <= current_beats;
+      end
+    end
     if (current_finish) begin
-      chan_cmd_write <= current_write;
-      chan_cmd_addr  <= current_addr;
-      chan_cmd_beats <= current_beats;
+      spare_write <= current_write;
+      spare_addr  <= current_addr;
+      spare_beats <= current_beats;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_pin   <= 1'b0;
+      shown_valid <= 1'b0;
+    end else begin
+      ready_pin   <= chan_cmd_ready;
+      shown_valid <= chan_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shown_write <= chan_cmd_write;
+    shown_beats <= chan_cmd_beats;
+  end
+
+  assign taken_valid = shown_valid && ready_pin;
+  assign taken_write = shown_write;
+  assign taken_beats = shown_beats;
+
   // WRITE BEATS
   logic send_beat;
-  logic beat_accepted;
   logic write_last;
   logic write_old;
 
   assign send_beat     = (!chan_wr_valid || chan_wr_ready) && (send_ptr != issue_ptr);
-  assign beat_accepted = chan_wr_valid && chan_wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,13 +338,35 @@ module chan_phy_side
     end
   end
 
-  assign write_done_push = beat_accepted && write_last && !write_old && crossing_rst_n;
+  // The completion is formed from registered copies of the port, a cycle
+  // after the beat is taken.
+  logic wr_ready_pin;
+  logic wr_shown_valid;
+  logic wr_shown_last;
+  logic wr_shown_old;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ready_pin   <= 1'b0;
+      wr_shown_valid <= 1'b0;
+      wr_shown_last  <= 1'b0;
+      wr_shown_old   <= 1'b0;
+    end else begin
+      wr_ready_pin   <= chan_wr_ready;
+      wr_shown_valid <= chan_wr_valid;
+      wr_shown_last  <= write_last;
+      wr_shown_old   <= write_old || !crossing_rst_n;
+    end
+  end
+
+  assign write_done_push = wr_shown_valid && wr_ready_pin && wr_shown_last && !wr_shown_old && crossing_rst_n;
 
   // READ BEATS
-  // Reads return in command order. Each issued read is queued with its beat
-  // count, and a host reset marks every queued read old so its beats are
-  // dropped instead of being handed to the new host-side state. A beat is
-  // classified as it arrives and pushed from registers on the next edge.
+  // Reads return in command order. Each finished read is queued with its beat
+  // count as it leaves for the port, and a host reset marks every queued read
+  // old so its beats are dropped instead of being handed to the new host-side
+  // state. A beat lands in the pin registers and is classified and pushed
+  // from there on the next edge.
   logic [BEATS_W-1:0]  read_queue_beats [16];
   logic                read_queue_old [16];
   logic [4:0]          read_head;
@@ -308,20 +374,15 @@ module chan_phy_side
   logic [2:0]          read_arrived;
   logic                read_pending;
   logic                read_done;
+  logic                read_push;
   logic                read_in_valid;
-  logic                read_in_keep;
   logic [BEAT_W-1:0]   read_in_data;
-
-  assign read_pending = (read_head != read_tail);
-  assign read_done    = chan_rd_valid && read_pending && (read_arrived == (read_queue_beats[read_head[3:0]] - 3'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_in_valid <= 1'b0;
-      read_in_keep  <= 1'b0;
     end else begin
       read_in_valid <= chan_rd_valid;
-      read_in_keep  <= chan_rd_valid && read_pending && !read_queue_old[read_head[3:0]] && crossing_rst_n;
     end
   end
 
@@ -329,19 +390,23 @@ module chan_phy_side
     read_in_data <= chan_rd_data;
   end
 
+  assign read_push    = current_finish && !current_write;
+  assign read_pending = (read_head != read_tail);
+  assign read_done    = read_in_valid && read_pending && (read_arrived == (read_queue_beats[read_head[3:0]] - 3'd1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_head    <= 5'd0;
       read_tail    <= 5'd0;
       read_arrived <= 3'd0;
     end else begin
-      if (command_fire && !chan_cmd_write) begin
+      if (read_push) begin
         read_tail <= read_tail + 5'd1;
       end
       if (read_done) begin
         read_head    <= read_head + 5'd1;
         read_arrived <= 3'd0;
-      end else if (chan_rd_valid && read_pending) begin
+      end else if (read_in_valid && read_pending) begin
         read_arrived <= read_arrived + 3'd1;
       end
     end
@@ -349,26 +414,26 @@ module chan_phy_side
 
   for (genvar entry = 0; entry < 16; entry++) begin : g_read_queue
     logic push_here;
-    assign push_here = command_fire && !chan_cmd_write && (read_tail[3:0] == 4'(entry));
+    assign push_here = read_push && (read_tail[3:0] == 4'(entry));
 
     always_ff @(posedge clk) begin
       if (push_here) begin
-        read_queue_beats[entry] <= chan_cmd_beats;
+        read_queue_beats[entry] <= current_beats;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_queue_old[entry] <= 1'b0;
-      end else if (push_here) begin
-        read_queue_old[entry] <= command_old || !crossing_rst_n;
       end else if (!crossing_rst_n) begin
         read_queue_old[entry] <= 1'b1;
+      end else if (push_here) begin
+        read_queue_old[entry] <= 1'b0;
       end
     end
   end
 
-  assign rd_push_valid = read_in_keep && crossing_rst_n;
+  assign rd_push_valid = read_in_valid && read_pending && !read_queue_old[read_head[3:0]] && crossing_rst_n;
   assign rd_push_data  = read_in_data;
 
   // RATE CHANGE
@@ -399,7 +464,7 @@ module chan_phy_side
     .q     (slow_on_synced)
   );
 
-  assign drained     = !chan_cmd_valid && !chan_wr_valid && (send_ptr == issue_ptr) && !read_pending && !read_in_valid;
+  assign drained     = !chan_cmd_valid && !spare_valid && !taken_valid && !chan_wr_valid && (send_ptr == issue_ptr) && !read_pending && !read_in_valid;
   assign switch_done = select_slow ? (slow_on_synced && !fast_on_synced) : (fast_on_synced && !slow_on_synced);
 
   // rate_changing is a flop of its own because it crosses to the ring.
@@ -458,7 +523,7 @@ module chan_phy_side
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= desc_valid || next_valid || current_valid || load_pending || chan_cmd_valid || chan_wr_valid || (load_ptr != send_ptr) || read_pending || read_in_valid || rate_changing || (rate_target != rate_current);
+      busy <= desc_valid || next_valid || current_valid || load_pending || chan_cmd_valid || spare_valid || taken_valid || chan_wr_valid || wr_shown_valid || (load_ptr != send_ptr) || read_pending || read_in_valid || rate_changing || (rate_target != rate_current);
     end
   end
 
