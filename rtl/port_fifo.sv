@@ -84,6 +84,12 @@ module port_fifo #(
   end
 
   // READ SIDE
+  // An empty queue offers the pin registers directly, so the pin stage adds
+  // no cycle. The beat is still written to the storage, and a pop on that
+  // same edge moves the read pointer past it. Without a gated edge the beat
+  // simply stays in the storage.
+  logic empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
@@ -92,7 +98,8 @@ module port_fifo #(
     end
   end
 
-  assign out_valid = (write_ptr != read_ptr);
-  assign out_data  = storage[read_ptr[PTR_W-1:0]];
+  assign empty     = (write_ptr == read_ptr);
+  assign out_valid = taken | ~empty;
+  assign out_data  = empty ? taken_data : storage[read_ptr[PTR_W-1:0]];
 
 endmodule
