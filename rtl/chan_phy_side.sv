@@ -184,23 +184,18 @@ module chan_phy_side
     end
   end
 
-  // Beats sit in front of the port only once their command has been taken,
-  // which this side learns from the pin registers a cycle later. On a host
-  // reset the beats of commands already finished (taken, on the port or in
+  // Beats sit in front of the port only once their command has been taken.
+  // On a host reset the beats of commands already finished (on the port or in
   // the spare) are kept and marked old, and every beat behind them is dropped.
-  logic               taken_valid;
-  logic               taken_write;
-  logic [BEATS_W-1:0] taken_beats;
+  logic               command_fire;
   logic               spare_write;
   logic [BEATS_W-1:0] spare_beats;
-  logic [STAGE_W:0]   taken_keep;
   logic [STAGE_W:0]   port_keep;
   logic [STAGE_W:0]   spare_keep;
 
-  assign taken_keep = (taken_valid && taken_write) ? (STAGE_W + 1)'(taken_beats) : '0;
   assign port_keep  = (chan_cmd_valid && chan_cmd_write) ? (STAGE_W + 1)'(chan_cmd_beats) : '0;
   assign spare_keep = (spare_valid && spare_write) ? (STAGE_W + 1)'(spare_beats) : '0;
-  assign keep_end   = issue_ptr + taken_keep + port_keep + spare_keep;
+  assign keep_end   = issue_ptr + port_keep + spare_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,8 +207,8 @@ module chan_phy_side
       end else if (beat_load) begin
         load_ptr <= load_ptr + 1'b1;
       end
-      if (taken_valid && taken_write) begin
-        issue_ptr <= issue_ptr + (STAGE_W + 1)'(taken_beats);
+      if (command_fire && chan_cmd_write) begin
+        issue_ptr <= issue_ptr + (STAGE_W + 1)'(chan_cmd_beats);
       end
     end
   end
@@ -241,16 +236,14 @@ module chan_phy_side
   end
 
   // COMMAND PORT
-  // chan_cmd_ready only enables the port register and its spare. The taken
-  // command is known from registered copies of the port a cycle later.
+  // chan_cmd_ready only enables the port register, its spare and the beat
+  // issue pointer. The beats are issued on the handshake itself, because a
+  // cycle more in the four-beat stage slows a stream of writes.
   logic [CADDR_W-1:0] spare_addr;
   logic               port_load;
-  logic               ready_pin;
-  logic               shown_valid;
-  logic               shown_write;
-  logic [BEATS_W-1:0] shown_beats;
 
-  assign port_load = !chan_cmd_valid || chan_cmd_ready;
+  assign port_load    = !chan_cmd_valid || chan_cmd_ready;
+  assign command_fire = chan_cmd_valid && chan_cmd_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,25 +275,6 @@ module chan_phy_side
       spare_beats <= current_beats;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_pin   <= 1'b0;
-      shown_valid <= 1'b0;
-    end else begin
-      ready_pin   <= chan_cmd_ready;
-      shown_valid <= chan_cmd_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    shown_write <= chan_cmd_write;
-    shown_beats <= chan_cmd_beats;
-  end
-
-  assign taken_valid = shown_valid && ready_pin;
-  assign taken_write = shown_write;
-  assign taken_beats = shown_beats;
 
   // WRITE BEATS
   logic send_beat;
@@ -464,7 +438,7 @@ module chan_phy_side
     .q     (slow_on_synced)
   );
 
-  assign drained     = !chan_cmd_valid && !spare_valid && !taken_valid && !chan_wr_valid && (send_ptr == issue_ptr) && !read_pending && !read_in_valid;
+  assign drained     = !chan_cmd_valid && !spare_valid && !chan_wr_valid && (send_ptr == issue_ptr) && !read_pending && !read_in_valid;
   assign switch_done = select_slow ? (slow_on_synced && !fast_on_synced) : (fast_on_synced && !slow_on_synced);
 
   // rate_changing is a flop of its own because it crosses to the ring.
@@ -523,7 +497,7 @@ module chan_phy_side
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= desc_valid || next_valid || current_valid || load_pending || chan_cmd_valid || spare_valid || taken_valid || chan_wr_valid || wr_shown_valid || (load_ptr != send_ptr) || read_pending || read_in_valid || rate_changing || (rate_target != rate_current);
+      busy <= desc_valid || next_valid || current_valid || load_pending || chan_cmd_valid || spare_valid || chan_wr_valid || wr_shown_valid || (load_ptr != send_ptr) || read_pending || read_in_valid || rate_changing || (rate_target != rate_current);
     end
   end
 
