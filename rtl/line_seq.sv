@@ -270,6 +270,27 @@ module line_seq
     end
   end
 
+  // ENTRY DATA
+  // The current entry's line is registered beside the merge buffer before the
+  // command register takes it, which splits the long select and wire between
+  // them. The copy lags a new operation by one cycle, so a write command waits
+  // for data_fresh. Changes to the entry while it is current lag their flags
+  // by the same cycle.
+  logic [LINE_W-1:0] entry_held;
+  logic              data_fresh;
+
+  always_ff @(posedge clk) begin
+    entry_held <= entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_fresh <= 1'b0;
+    end else begin
+      data_fresh <= ~cur_load;
+    end
+  end
+
   // COMMAND DECISION
   logic [1:0] old_tag;
   logic [1:0] new_tag;
@@ -394,7 +415,7 @@ module line_seq
                 update_valid = 1'b1;
                 done         = 1'b1;
               end else if (new_tag != TAG_FALLBACK) begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -409,7 +430,7 @@ module line_seq
               end
             end else begin
               if (new_tag == TAG_FALLBACK) begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   cmd_region      = REGION_FALLBACK;
@@ -423,7 +444,7 @@ module line_seq
                 force_valid  = 1'b1;
                 state_next   = ST_RELEASE;
               end else begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -557,9 +578,9 @@ module line_seq
       if (state == ST_SLOT) begin
         lc_cmd_data <= {{(LINE_W-PTR_W){1'b0}}, new_ptr};
       end else if (state == ST_EVAL && (cur_tag == TAG_BASE || cur_tag == TAG_PLANE)) begin
-        lc_cmd_data <= {{HALF_W{1'b0}}, entry_data[HALF_W-1:0]};
+        lc_cmd_data <= {{HALF_W{1'b0}}, entry_held[HALF_W-1:0]};
       end else begin
-        lc_cmd_data <= entry_data;
+        lc_cmd_data <= entry_held;
       end
     end
   end
