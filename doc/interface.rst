@@ -196,7 +196,7 @@ The partition carries one channel's host and channel groups without the ``<i>`` 
      - 32
      - allocated pointer
 
-Every input and output of both levels is registered at the boundary, and no path runs from an input port to an output port without a register.
+Every input and output of both levels is registered at the boundary, and no path runs from an input port to an output port without a register. An input lands in a pin register before any logic. A ``ready`` input enables only the output register of its port, the spare register behind it and, on the channel port, the write-beat issue pointer, because a handshake completes on the edge where both signals are 1. Outputs come straight from flops. On the host request and on the metadata and free-list responses the pin registers add no cycle, because an empty queue behind them passes the beat straight on. A metadata fill or writeback beat reaches the partition's queue one cycle after its handshake. The one exception is the partition's ``ring_in`` and ``ring_in_valid``, which the ring node decodes in the cycle they arrive, since a node forwards a byte one ``ring_clk`` cycle later.
 
 Host link
 ---------
@@ -530,4 +530,4 @@ After ``ring_rst_n`` alone, the ring registers take their reset values. A rate c
 Root clock gates
 ----------------
 
-Each partition domain (``hclk`` and channel clock) has a root clock gate. A gate closes after ``idle_threshold`` cycles with no busy unit, no queue entry and no valid on any input port of the domain, and opens again on the first valid. A valid input is registered on the ungated clock, and the matching ``ready`` stays 0 until the first gated edge, so a request is never lost. Both gates are held open while any reset of the partition is asserted or synchronizing, while a rate change is pending, and while ``scan_en`` is 1. The ring domain is never gated.
+Each partition domain (``hclk`` and channel clock) has a root clock gate. A gate closes after ``idle_threshold`` cycles with no busy unit, no queue entry and no valid on any input port of the domain, and opens again on the first valid. A valid input is sampled on the ungated clock and opens the gate. A ``ready`` output is 1 only in a cycle that ends in a gated edge, so every handshake is captured by the pin registers behind the gate and a request is never lost. Both gates are held open while any reset of the partition is asserted or synchronizing, while a rate change is pending, and while ``scan_en`` is 1. The ring domain is never gated.

@@ -221,7 +221,7 @@ The top's own registers and the SRAM clock pins are balanced to the mean arrival
 Timing budgets across the boundary
 ----------------------------------
 
-The partition's ``meta_``, ``mfill_`` and ``free_`` ports are registered at the pin on both sides, so the top gets about 800 ps of the cycle for the wire and its repeaters. Their partition-level budget is 700 ps of input and output delay. The partition's host and channel ports carry the chip budgets (400 ps in and 450 ps out on ``hclk``, 35% and 40% of the channel period) less 30 ps for the top's short connection. Port budgets count from the mean clock arrival at the port registers, as sign-off measures them.
+The partition's ``meta_``, ``mfill_`` and ``free_`` ports are registered at the pin on both sides, so the top gets about 800 ps of the cycle for the wire and its repeaters. Inside the partition an input reaches a flop directly, and a ``ready`` input only enables its port's output register and the spare behind it, so the partition needs little of the cycle at any port. Their partition-level budget is 700 ps of input and output delay. The partition's host and channel ports carry the chip budgets (400 ps in and 450 ps out on ``hclk``, 35% and 40% of the channel period) less 30 ps for the top's short connection. Port budgets count from the mean clock arrival at the port registers, as sign-off measures them.
 
 Design for test
 ---------------
