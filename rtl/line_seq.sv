@@ -75,6 +75,7 @@ module line_seq
   output logic [PTR_W-1:0]      free_req_ptr,
   input  logic                  free_rsp_valid,
   input  logic [PTR_W-1:0]      free_rsp_ptr,
+  output logic                  free_rsp_seen,
   output logic                  free_rsp_held,
 
   // CHANNEL SEQUENCER
@@ -269,6 +270,27 @@ module line_seq
     end
   end
 
+  // ENTRY DATA
+  // The current entry's line is registered beside the merge buffer before the
+  // command register takes it, which splits the long select and wire between
+  // them. The copy lags a new operation by one cycle, so a write command waits
+  // for data_fresh. Changes to the entry while it is current lag their flags
+  // by the same cycle.
+  logic [LINE_W-1:0] entry_held;
+  logic              data_fresh;
+
+  always_ff @(posedge clk) begin
+    entry_held <= entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_fresh <= 1'b0;
+    end else begin
+      data_fresh <= ~cur_load;
+    end
+  end
+
   // COMMAND DECISION
   logic [1:0] old_tag;
   logic [1:0] new_tag;
@@ -393,7 +415,7 @@ module line_seq
                 update_valid = 1'b1;
                 done         = 1'b1;
               end else if (new_tag != TAG_FALLBACK) begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -408,7 +430,7 @@ module line_seq
               end
             end else begin
               if (new_tag == TAG_FALLBACK) begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   cmd_region      = REGION_FALLBACK;
@@ -422,7 +444,7 @@ module line_seq
                 force_valid  = 1'b1;
                 state_next   = ST_RELEASE;
               end else begin
-                if (cmd_free) begin
+                if (cmd_free && data_fresh) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -556,9 +578,9 @@ module line_seq
       if (state == ST_SLOT) begin
         lc_cmd_data <= {{(LINE_W-PTR_W){1'b0}}, new_ptr};
       end else if (state == ST_EVAL && (cur_tag == TAG_BASE || cur_tag == TAG_PLANE)) begin
-        lc_cmd_data <= {{HALF_W{1'b0}}, entry_data[HALF_W-1:0]};
+        lc_cmd_data <= {{HALF_W{1'b0}}, entry_held[HALF_W-1:0]};
       end else begin
-        lc_cmd_data <= entry_data;
+        lc_cmd_data <= entry_held;
       end
     end
   end
@@ -583,18 +605,25 @@ module line_seq
   assign free_req_release = free_out_data[PTR_W];
   assign free_req_ptr     = free_out_data[PTR_W-1:0];
 
-  port_fifo #(.WIDTH(PTR_W), .DEPTH(2), .PTR_W(1)) u_free_response (
-    .clk_free  (clk_free),
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (free_rsp_valid),
-    .in_data   (free_rsp_ptr),
-    .in_allow  (1'b1),
-    .in_ready  (free_rsp_ready_unused),
-    .held      (free_rsp_held),
-    .out_valid (free_rsp_out_valid),
-    .out_data  (free_rsp_out_ptr),
-    .out_pop   (free_rsp_pop)
+  logic             free_taken_unused;
+  logic [PTR_W-1:0] free_taken_data_unused;
+
+  port_fifo #(.WIDTH(PTR_W), .DEPTH(2), .PTR_W(1), .STROBE(1'b1)) u_free_response (
+    .clk_free    (clk_free),
+    .clk         (clk),
+    .clk_capture (clk_free),
+    .rst_n       (rst_n),
+    .in_valid    (free_rsp_valid),
+    .in_data     (free_rsp_ptr),
+    .in_allow    (1'b1),
+    .in_ready    (free_rsp_ready_unused),
+    .seen        (free_rsp_seen),
+    .held        (free_rsp_held),
+    .taken       (free_taken_unused),
+    .taken_data  (free_taken_data_unused),
+    .out_valid   (free_rsp_out_valid),
+    .out_data    (free_rsp_out_ptr),
+    .out_pop     (free_rsp_pop)
   );
 
   // EVENTS
