@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level skew"
+  lassign [measure::open_db skew] level stage
   set limit [measure::limit MEASURE_SKEW_PS 80]
   set corner [measure::read_corner $level]
   measure::parasitics $corner

@@ -39,8 +39,7 @@ proc pin_clocks {vertex} {
 }
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level clock_slew"
+  lassign [measure::open_db clock_slew] level stage
   set corner [measure::read_corner $level]
   measure::parasitics $corner
   set mode [measure::read_constraints $level $stage]

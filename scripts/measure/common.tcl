@@ -48,11 +48,11 @@ proc measure::env {name {default ""}} {
   return $default
 }
 
-# A limit in ps, from the environment when given there.
-proc measure::limit {name default} {
+# A limit, from the environment when given there.
+proc measure::limit {name default {unit ps}} {
   set value [measure::env $name $default]
   if {![string is double -strict $value]} {
-    measure::fail "$name must be a number of ps, not '$value'"
+    measure::fail "$name must be a number ($unit), not '$value'"
   }
   return $value
 }
@@ -67,7 +67,9 @@ proc measure::readable {path} {
 # DATABASE
 # The level comes from the block's name, the stage from the file name as ORFS
 # numbers its results (4 and later have a clock tree).
-proc measure::open_db {} {
+proc measure::open_db {name} {
+  variable key
+  set key $name
   set path [measure::readable [measure::env MEASURE_DB]]
   read_db $path
   set block [ord::get_db_block]
@@ -82,6 +84,7 @@ proc measure::open_db {} {
   if {![string is integer -strict $stage]} {
     measure::fail "MEASURE_STAGE is not set and [file tail $path] carries no stage number"
   }
+  set key "$level $name"
   puts "database: $path ($level, stage $stage)"
   return [list $level $stage]
 }
@@ -108,13 +111,16 @@ proc measure::flow_variable {level name} {
   measure::fail "no $name in the flow's output"
 }
 
-proc measure::corner_libs {level corner} {
+proc measure::corner_libs {level corner {skip ""}} {
   set name [string toupper $corner]_LIB_FILES
   set override MEASURE_[string toupper $corner]_LIBS
   if {[info exists ::env($override)] && $::env($override) ne ""} {
     set files $::env($override)
   } else {
     set files [measure::flow_variable $level $name]
+  }
+  if {$skip ne ""} {
+    set files [lsearch -all -inline -not -glob $files $skip]
   }
   if {![llength $files]} {
     measure::fail "the $corner corner has no Liberty"

@@ -17,8 +17,9 @@ proc worst_through {pins side scene} {
   return $worst
 }
 
+set measure::key "hearne_cmp flat_timing"
+
 measure::run {
-  set measure::key "hearne_cmp flat_timing"
   set top_netlist [measure::readable [measure::env FLAT_TOP]]
   set partition_netlist [measure::readable [measure::env FLAT_PARTITION]]
   set mode [measure::env SIGNOFF_MODE full]
@@ -28,11 +29,9 @@ measure::run {
   # since the partition enters as its netlist. No generated clock is defined
   # at the top, so both corners share one session: setup is read at slow,
   # hold at fast.
-  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach file [measure::corner_libs hearne_cmp $corner] {
-      if {[string match cmp_partition_* [file tail $file]]} continue
+    foreach file [measure::corner_libs hearne_cmp $corner */cmp_partition_*.lib] {
       read_liberty -corner $corner $file
     }
   }

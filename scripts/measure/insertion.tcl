@@ -15,8 +15,7 @@ proc insertion_limit {level clock hclk_limit channel_limit} {
 }
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level insertion"
+  lassign [measure::open_db insertion] level stage
   set hclk_limit [measure::limit MEASURE_HCLK_PS [expr {$level eq "cmp_partition" ? 320 : 600}]]
   set channel_limit [measure::limit MEASURE_CHANNEL_PS 420]
   set corner [measure::read_corner $level]

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level skew_partitions"
-  if {$level ne "hearne_cmp"} {
+  lassign [measure::open_db skew_partitions] level stage
+    if {$level ne "hearne_cmp"} {
     measure::fail "the skew across partitions is measured on hearne_cmp, not $level"
   }
   set limit [measure::limit MEASURE_SKEW_PS 100]

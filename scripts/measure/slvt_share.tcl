@@ -15,9 +15,8 @@ proc logic_cell {master} {
 }
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level slvt"
-  set limit [measure::limit MEASURE_SLVT_PCT 25]
+  lassign [measure::open_db slvt] level stage
+  set limit [measure::limit MEASURE_SLVT_PCT 25 %]
 
   # COUNT BY THRESHOLD VOLTAGE
   # The ASAP7 cell names end in _R, _L or _SL for RVT, LVT and SLVT.

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 measure::run {
-  lassign [measure::open_db] level stage
-  set measure::key "$level utilization"
-  set plan [measure::limit MEASURE_PLAN_PCT [expr {$level eq "cmp_partition" ? 54 : 0}]]
+  lassign [measure::open_db utilization] level stage
+  set plan [measure::limit MEASURE_PLAN_PCT [expr {$level eq "cmp_partition" ? 54 : 0}] %]
 
   # AREAS
   # Utilization is the standard-cell area over the core area that macros
