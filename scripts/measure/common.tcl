@@ -167,7 +167,8 @@ proc measure::parasitics {corner} {
 }
 
 # CONSTRAINTS
-# The level's own SDC in the mode SIGNOFF_MODE, as sign-off reads it.
+# The level's own SDC in the mode SIGNOFF_MODE, as sign-off reads it, with
+# every clock propagated.
 proc measure::read_constraints {level stage} {
   variable root
   set mode [measure::env SIGNOFF_MODE full]
@@ -177,8 +178,9 @@ proc measure::read_constraints {level stage} {
     set ::clock_tree_built 1
   }
   read_sdc $sdc
-  if {$stage >= 4} {
-    set_propagated_clock [all_clocks]
+  set_propagated_clock [all_clocks]
+  if {$stage < 4} {
+    measure::note "no clock tree yet: the clocks are propagated over their unbuffered nets, so the figures show the placement only"
   }
   puts "constraints: $sdc, mode $mode"
   return $mode
@@ -217,7 +219,7 @@ proc measure::arrivals {pin edge} {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> scene clock mark]} continue
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> scene clock mark]} continue
       set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
       set time [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12}]
       set index [expr {$side eq "min" ? 0 : 1}]

@@ -25,17 +25,19 @@ measure::run {
   set mode [measure::env SIGNOFF_MODE full]
 
   # LIBERTY
-  # Standard cells and SRAMs of both corners, without the partition's views,
-  # since the partition enters as its netlist. No generated clock is defined
-  # at the top, so both corners share one session: setup is read at slow,
-  # hold at fast.
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach file [measure::corner_libs hearne_cmp $corner */cmp_partition_*.lib] {
-      read_liberty -corner $corner $file
-    }
+  # Standard cells and SRAMs of the session's corner, without the
+  # partition's views, since the partition enters as its netlist. One corner
+  # per session keeps the flat design within memory: setup is judged at
+  # slow, hold at fast.
+  set corner [measure::env MEASURE_CORNER slow]
+  if {$corner ni {slow fast}} {
+    measure::fail "MEASURE_CORNER must be slow or fast, not $corner"
   }
-  measure::note "the SRAM macros have a typical view only, which stands in at both corners"
+  define_corners $corner
+  foreach file [measure::corner_libs hearne_cmp $corner */cmp_partition_*.lib] {
+    read_liberty -corner $corner $file
+  }
+  measure::note "the SRAM macros have a typical view only, which stands in at the $corner corner"
 
   # NETLISTS
   read_verilog $partition_netlist
@@ -48,24 +50,18 @@ measure::run {
   puts "netlists: $top_netlist, $partition_netlist ([llength $partitions] partitions)"
 
   # PARASITICS
-  # The top's SPEF, and the partition's for every copy, per corner.
-  set extracted 1
-  foreach corner {slow fast} {
-    set upper [string toupper $corner]
-    set top_spef [measure::env FLAT_SPEF_TOP_$upper none]
-    set partition_spef [measure::env FLAT_SPEF_PARTITION_$upper none]
-    if {$top_spef eq "none" || $partition_spef eq "none"} {
-      set extracted 0
-      continue
-    }
+  # The top's SPEF, and the partition's for every copy.
+  set top_spef [measure::env FLAT_SPEF_TOP none]
+  set partition_spef [measure::env FLAT_SPEF_PARTITION none]
+  set extracted [expr {$top_spef ne "none" && $partition_spef ne "none"}]
+  if {$extracted} {
     read_spef -corner $corner [measure::readable $top_spef]
     foreach inst $partitions {
       read_spef -corner $corner -path [get_full_name $inst] [measure::readable $partition_spef]
     }
-    puts "parasitics, $corner: $top_spef, $partition_spef"
-  }
-  if {!$extracted} {
-    measure::note "no SPEF for both levels at both corners, so wires count as zero and the result cannot pass"
+    puts "parasitics: $top_spef, $partition_spef"
+  } else {
+    measure::note "no SPEF for both levels, so wires count as zero and the result cannot pass"
   }
 
   # CONSTRAINTS
@@ -78,15 +74,14 @@ measure::run {
   puts "constraints: mode $mode"
 
   # WHOLE DESIGN
-  set slow [sta::find_scene slow]
-  set fast [sta::find_scene fast]
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-  if {$setup > 1e6 || $hold > 1e6} {
+  # Setup at the slow corner, hold at the fast one.
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+  set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+  if {$worst > 1e6} {
     measure::fail "mode $mode has no timed path"
   }
-  report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-  report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+  report_checks -path_delay $side -group_path_count 10 -format end
 
   # ACROSS THE PARTITION BOUNDARY
   # Paths through the metadata, fill and free-list pins of every partition.
@@ -99,24 +94,18 @@ measure::run {
   if {![llength $pins]} {
     measure::fail "no meta_, mfill_ or free_ pin on the partitions"
   }
-  set boundary_setup [worst_through $pins max slow]
-  set boundary_hold [worst_through $pins min fast]
-  if {$boundary_setup eq "" || $boundary_hold eq ""} {
+  set boundary [worst_through $pins $side $corner]
+  if {$boundary eq ""} {
     measure::fail "no timed path through the partitions' meta_, mfill_ and free_ pins (mode $mode)"
   }
   puts "across the boundary ([llength $pins] pins):"
-  report_checks -through $pins -path_delay max -scenes slow -group_path_count 10 -format end
-  report_checks -through $pins -path_delay min -scenes fast -group_path_count 10 -format end
-  report_checks -through $pins -path_delay min -scenes fast
+  report_checks -through $pins -path_delay $side -group_path_count 10 -format end
+  report_checks -through $pins -path_delay $side
 
   # VERDICT
-  puts [format "%-22s %10s %10s" "mode $mode" "setup slow" "hold fast"]
-  puts [format "%-22s %10.1f %10.1f" "whole design" $setup $hold]
-  puts [format "%-22s %10.1f %10.1f" "across the boundary" $boundary_setup $boundary_hold]
-  set detail [format "setup %.1f ps at slow, hold %.1f ps at fast, across the boundary %.1f and %.1f ps (mode %s)" \
-    $setup $hold $boundary_setup $boundary_hold $mode]
+  set detail [format "worst %s %.1f ps, across the boundary %.1f ps (%s corner, mode %s)" $check $worst $boundary $corner $mode]
   if {!$extracted} {
     measure::finish 0 "$detail, without SPEF"
   }
-  measure::finish [expr {$setup >= 0 && $hold >= 0}] $detail
+  measure::finish [expr {$worst >= 0}] $detail
 }
