@@ -112,8 +112,9 @@ Results
      - 600 ps, 80 ps, SDC's limit
      - FAIL
    * - ``hearne_cmp flat_timing``
-     - both netlists, no SPEF
-     - see below
+     - both netlists, no SPEF, mode full, slow corner
+     - setup -15,934.7 ps, on a path into ``u_part5`` through its ``meta_``
+       pins; the top's ``hclk`` arrives at 12,970 ps over its unbuffered net
      - no negative slack
      - FAIL
 
@@ -170,6 +171,9 @@ Not run or not checked
 - The skew across partitions is measured from the views, not flat. A flat
   measure would remove the derate pessimism noted above.
 - The clock-path slew script counts cell pins only, not the clock ports.
-- Flat timing of the whole top (about 1.7 million instances) needed more than
-  15 GB with both corners in one session and was stopped by the machine's
-  memory limit. It now loads one corner per session.
+- Flat timing ran once, in the full mode at the slow corner (27 minutes,
+  11.3 GB). A first attempt with both corners in one session passed 15 GB
+  and was stopped by the machine's memory limit, so the script now loads one
+  corner per session. Hold at the fast corner and the reduced and shift
+  modes were not run. The worst path is set by the top's missing tree, not
+  by the boundary.
