@@ -29,7 +29,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
+.PHONY: measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -123,6 +123,37 @@ STAGE_DB ?= 3_place
 check-floorplan:
 	PLAN_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb PLAN_LEVEL=$(LEVEL) \
 	  PLAN_SETTINGS="$(CONFIG)" openroad -exit -no_init -no_splash scripts/check_plan.tcl
+
+# OWN MEASUREMENTS
+# Targets that sign-off does not measure: skew, insertion delay, clock-pin
+# slew, SLVT share and utilization of one level's database, and flat timing
+# across the hierarchy from sign-off's netlists and parasitics. One corner and
+# one mode a session, since a session with both corners mixes their latencies.
+MEASURE     = openroad -exit -no_init -no_splash -threads 3
+MEASURE_ENV = MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb \
+  MEASURE_PARTITION=$(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)
+SIGNOFF_OUT = build/signoff
+measure:
+	status=0; \
+	for mode in full reduced; do for corner in slow fast; do for script in clock_skew insertion; do \
+	  $(MEASURE_ENV) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/$$script.tcl || status=1; \
+	done; done; done; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  $(MEASURE_ENV) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/clock_slew.tcl || status=1; \
+	done; done; \
+	$(if $(filter hearne_cmp,$(LEVEL)),for corner in slow fast; do \
+	  $(MEASURE_ENV) SIGNOFF_MODE=full MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/partition_skew.tcl || status=1; \
+	done;) \
+	for script in slvt_share utilization; do $(MEASURE_ENV) $(MEASURE) scripts/measure/$$script.tcl || status=1; done; \
+	exit $$status
+
+measure-flat:
+	status=0; for mode in $(MODES); do for corner in slow fast; do \
+	  FLAT_TOP=$(SIGNOFF_OUT)/hearne_cmp/layout/final.v FLAT_PARTITION=$(SIGNOFF_OUT)/cmp_partition/layout/final.v \
+	  FLAT_SPEF_TOP=$(SIGNOFF_OUT)/hearne_cmp/parasitics/$$corner.spef \
+	  FLAT_SPEF_PARTITION=$(SIGNOFF_OUT)/cmp_partition/parasitics/$$corner.spef \
+	  SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner sta -no_splash -exit -threads 3 scripts/measure/flat_timing.tcl || status=1; \
+	done; done; exit $$status
 
 # PICTURE
 # A small PNG of the placed level for runs/.
