@@ -133,13 +133,17 @@ MEASURE     = openroad -exit -no_init -no_splash -threads 3
 MEASURE_ENV = MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb \
   MEASURE_PARTITION=$(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)
 SIGNOFF_OUT = build/signoff
+# Sign-off's extracted parasitics of the corner once it has run, else the
+# placement estimate.
+MEASURE_SPEF = MEASURE_SPEF=$$(spef=$(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner.spef; \
+  [ -f $$spef ] && echo $$spef || echo none)
 measure:
 	status=0; \
 	for mode in full reduced; do for corner in slow fast; do for script in clock_skew insertion; do \
-	  $(MEASURE_ENV) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/$$script.tcl || status=1; \
+	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/$$script.tcl || status=1; \
 	done; done; done; \
 	for mode in $(MODES); do for corner in slow fast; do \
-	  $(MEASURE_ENV) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/clock_slew.tcl || status=1; \
+	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/clock_slew.tcl || status=1; \
 	done; done; \
 	$(if $(filter hearne_cmp,$(LEVEL)),for corner in slow fast; do \
 	  $(MEASURE_ENV) SIGNOFF_MODE=full MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/partition_skew.tcl || status=1; \
