@@ -239,20 +239,22 @@ module host_port
   assign read_line  = req_line;
   assign fetch_push = read_fetch;
   assign invalidate = write_accept;
-  // METADATA HINT
-  // The first write of a line starts its metadata lookup from the head of the
-  // capture queue, ahead of its operation.
-  logic                  fifo_write;
-  logic [LINE_IDX_W-1:0] fifo_line;
-  logic [LINE_IDX_W-1:0] hinted_line;
-  logic                  hinted_valid;
 
-  // The line of every captured write is also kept in a register of its own,
-  // so the hint is offered without the queue's read mux and whether or not
-  // the request is taken yet. A hint lost while the gate is closed costs
+  // METADATA HINT
+  // The first request to a metadata word starts its lookup as it is
+  // captured, ahead of its operation. Once the requests have stepped from
+  // one word to the next, the hint names the word after the current one, so
+  // a sequential stream has its metadata read a word ahead. That hint stays
+  // in the sector of the current word, which the current word's own lookup
+  // brings into the bank, so it adds no fill of its own. Later requests to
+  // a word already hinted send nothing.
+  localparam int HINT_WORD_W = LINE_IDX_W - 2;
+
+  // The line of every captured request is also kept in a register of its
+  // own, so the hint is found without the queue's read mux and whether or
+  // not the request is taken yet. A hint lost while the gate is closed costs
   // only time.
   logic                  capture_valid;
-  logic                  capture_write;
   logic [LINE_IDX_W-1:0] capture_line;
 
   always_ff @(posedge clk_free) begin
@@ -264,26 +266,64 @@ module host_port
   end
 
   always_ff @(posedge clk_free) begin
-    capture_write <= host_req_write;
-    capture_line  <= host_req_addr[ADDR_W-1:6];
+    capture_line <= host_req_addr[ADDR_W-1:6];
   end
 
-  assign fifo_write = capture_write;
-  assign fifo_line  = capture_line;
-  assign hint_valid = capture_valid & fifo_write & ~(hinted_valid & (hinted_line == fifo_line));
-  assign hint_line  = fifo_line;
+  logic [HINT_WORD_W-1:0] capture_word;
+  logic                   last_valid;
+  logic [HINT_WORD_W-1:0] last_word;
+  logic [HINT_WORD_W-1:0] last_plus_one;
+  logic [HINT_WORD_W-1:0] last_plus_two;
+  logic                   stream;         // the last new word followed its predecessor
+  logic                   ahead;          // the word after last_word is hinted
+  logic                   same_word;
+  logic                   next_word;
+  logic                   hint_here;
+  logic                   hint_next;
+
+  assign capture_word = capture_line[LINE_IDX_W-1:2];
+  assign same_word    = last_valid & (capture_word == last_word);
+  assign next_word    = last_valid & (capture_word == last_plus_one);
+  assign hint_here    = capture_valid & ~same_word & ~(next_word & ahead);
+  assign hint_next    = capture_valid & (capture_word[1:0] != 2'b11) & ((next_word & ahead) | (same_word & stream & ~ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hinted_valid <= 1'b0;
-    end else if (hint_valid) begin
-      hinted_valid <= 1'b1;
+      last_valid <= 1'b0;
+      stream     <= 1'b0;
+      ahead      <= 1'b0;
+    end else if (capture_valid) begin
+      last_valid <= 1'b1;
+      if (!same_word) begin
+        stream <= next_word;
+        ahead  <= hint_next;
+      end else if (hint_next) begin
+        ahead <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hint_valid) begin
-      hinted_line <= fifo_line;
+    if (capture_valid & ~same_word) begin
+      last_word     <= capture_word;
+      last_plus_one <= capture_word + HINT_WORD_W'(1);
+      last_plus_two <= capture_word + HINT_WORD_W'(2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_valid <= 1'b0;
+    end else begin
+      hint_valid <= hint_here | hint_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_here) begin
+      hint_line <= capture_line;
+    end else if (hint_next) begin
+      hint_line <= {(next_word ? last_plus_two : last_plus_one), 2'b00};
     end
   end
 

@@ -96,33 +96,55 @@ module meta_client
   logic               c_alloc;
 
   // Operations pass stage A, which reads the queue. A hint enters stage B
-  // directly when no operation is there, and is dropped otherwise.
+  // when no operation is there. A hint that finds stage A busy waits in a
+  // register of its own, because the first write of the next word often
+  // arrives while the operations of the last one stream through stage A,
+  // and a dropped hint leaves that word's read until its first operation.
+  // A newer hint is dropped while one waits.
+  logic                  hint_wait;
+  logic [LINE_IDX_W-1:0] hint_wait_line;
+  logic                  hint_any;
+  logic [LINE_IDX_W-1:0] hint_any_line;
+  logic                  hint_used;
+  logic                  hint_store;
   logic                  b_from_hint;
   logic [LINE_IDX_W-1:0] b_line;
 
-  assign c_free      = ~c_valid | c_go;
-  assign b_free      = ~b_valid | c_free;
-  assign a_free      = ~a_valid | b_free;
-  assign a_load      = a_free & la_valid;
-  assign la_take     = a_load;
-  assign b_from_hint = ~a_valid & hint_valid;
-  assign b_line      = a_valid ? a_line : hint_line;
+  assign c_free        = ~c_valid | c_go;
+  assign b_free        = ~b_valid | c_free;
+  assign a_free        = ~a_valid | b_free;
+  assign a_load        = a_free & la_valid;
+  assign la_take       = a_load;
+  assign hint_any      = hint_wait | hint_valid;
+  assign hint_any_line = hint_wait ? hint_wait_line : hint_line;
+  assign b_from_hint   = ~a_valid & hint_any;
+  assign hint_used     = b_free & b_from_hint;
+  assign hint_store    = hint_valid & (hint_wait ? hint_used : ~hint_used);
+  assign b_line        = a_valid ? a_line : hint_any_line;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
+      a_valid   <= 1'b0;
+      b_valid   <= 1'b0;
+      c_valid   <= 1'b0;
+      hint_wait <= 1'b0;
     end else begin
       if (a_free) begin
         a_valid <= la_valid;
       end
       if (b_free) begin
-        b_valid <= a_valid | hint_valid;
+        b_valid <= a_valid | hint_any;
       end
       if (c_free) begin
         c_valid <= b_valid;
       end
+      hint_wait <= (hint_wait & ~hint_used) | hint_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_store) begin
+      hint_wait_line <= hint_line;
     end
   end
 
@@ -449,7 +471,7 @@ module meta_client
   assign next_fields = fields[next_index];
   assign seq_clean  = (dirty[seq_index] == '0) & ~cmd_wait[seq_index] & req_idle;
 
-  assign busy = a_valid | b_valid | c_valid | rsp_valid | ~req_idle | (|reading) | (|writing) | (|cmd_wait)
+  assign busy = a_valid | b_valid | c_valid | hint_wait | rsp_valid | ~req_idle | (|reading) | (|writing) | (|cmd_wait)
               | (dirty[0] != '0) | (dirty[1] != '0) | (dirty[2] != '0) | (dirty[3] != '0)
               | (dirty[4] != '0) | (dirty[5] != '0) | (dirty[6] != '0) | (dirty[7] != '0);
 
