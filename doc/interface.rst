@@ -401,7 +401,8 @@ The metadata protocol check (see the protocol check document) needed these rules
 
 - The crossbar keeps the order of one partition's requests to one bank.
 - Only field writes take hazard entries. A write is answered from its entry, before the word reaches the SRAM.
-- A bank handles one miss at a time. The set of a miss is blocked from the cycle after the miss is found until the new tag is written, merges included. The request compared in the cycle of a miss is replayed directly behind the missing request.
+- A bank handles one miss at a time. The set of a miss is blocked from the cycle after the miss is found until the new tag is written, merges included.
+- A request is not compared while a request to the same word is in its tag check, because the hazard entry of that word is written only there. A request to another word of the set may be compared in the cycle in which a miss is found. A missing request never takes an entry, so such a request cannot be answered from one. If it hits the victim it is served from the victim. A write that does so takes its entry before the miss looks for live entries of its set, so the entry reaches the SRAM before the victim is written back. If it misses it is replayed behind the missing request.
 - An entry that takes a merge in the cycle of its SRAM write stays live and is written again.
 - The victim is written back before the fill is sent. A clean victim is dropped without a writeback.
 - The home partition runs fills and writebacks in the order that it takes them, so a fill behind a writeback of another sector reads DRAM after that writeback.

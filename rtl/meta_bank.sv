@@ -299,13 +299,16 @@ module meta_bank
   assign entry_credit    = entries_free > 4'(check_valid && check_allocates);
 
   // SET CONFLICTS
-  // A request waits while a request of its set is in the check stage, and
-  // while its set is in the miss queue, which also covers a set under fill
-  // or writeback.
+  // A request waits while a request of its word is in the check stage, whose
+  // hazard entry it could not see yet, and while its set is in the miss
+  // queue, which also covers a set under fill or writeback. Other words of
+  // the set go on behind the check stage: a write among them that hits the
+  // victim of a miss found there allocates its entry before the miss engine
+  // looks for live entries of the set, so the victim drains it first.
   logic set_busy;
 
   always_comb begin
-    set_busy = check_valid && (check_request.set == in_head.set);
+    set_busy = check_valid && (check_request.set == in_head.set) && (check_request.tag == in_head.tag) && (check_request.offset == in_head.offset);
     for (int slot = 0; slot < 2; slot++) begin
       if ((2'(slot) < miss_count) && (miss_slot[slot].set == in_head.set)) begin
         set_busy = 1'b1;
