@@ -46,7 +46,7 @@ A host request is one 32-byte half of a 64-byte line. The partition works on who
 - ``write_merge`` holds lines under assembly, each with a byte-valid mask. Two full-mask halves make a full-line write. Anything else becomes a read-modify-write of the whole line. A read is served from an entry only when all 32 bytes that it asks for are valid there. Otherwise the entry is written out first and the read follows it.
 - ``enc_base_delta`` and ``enc_bit_plane`` run in parallel on every line to be written. ``fit_check`` picks tag 0 for a zero line, then base-delta, then bit-plane, and tag 3 (fallback) when neither fits in 256 bits.
 - ``decoder`` reverses either encoding. ``read_buffer`` keeps the last two decoded lines, so the second half of a line costs no second fetch.
-- ``meta_client`` keeps the channel's own fields of recently used metadata words. It sends one read when the stream enters a word and one field write when it leaves the word, or after 16 quiet cycles.
+- ``meta_client`` keeps the channel's own fields of recently used metadata words. It sends one read when the stream enters a word and one field write when it leaves the word, or after 16 quiet cycles. The host port names the word of each request as the request is captured, so the read starts before the request reaches its operation. Once a stream has stepped from one word to the next, the host port names the following word of the same sector instead, so a sequential stream reads its metadata one word ahead.
 - ``line_seq`` carries out line operations in order and issues their channel commands, the tag update after the data, and the free-list traffic for fallback moves.
 - ``chan_seq`` crosses commands and read beats between ``hclk`` and the channel clock through asynchronous FIFOs with Gray pointers. Metadata fills and writebacks from the home bank have their own queue and go ahead of waiting line commands, so a metadata miss never waits behind the traffic that waits for it.
 - ``clock_mux`` switches the channel clock between ``ch_fast_clk`` and ``ch_slow_clk`` without glitches. ``ring_node`` and ``part_regs`` hold the partition's ring registers.
@@ -104,6 +104,12 @@ Throughput
 A compressible line takes two 128-bit channel beats. At full rate the channel carries one line every 2 cycles, and at 667 MHz one every 3 ``hclk`` cycles. The host port, merge buffer, encoders and decoder are therefore sized for one line every 2 cycles with no bubble, and the metadata path for 8 outstanding lookups per partition.
 
 A bank carries at most one SRAM access per cycle. A sequential stream costs a bank 3 accesses per word, a read, a read and a write, and one word covers 4 lines, so 8 channels load each bank at well under one access per cycle. A write to a random line that changes its tag costs 3 accesses for that line alone, so eight channels of such writes ask about 1.5 accesses per bank per cycle and run at about 3 cycles per block. This is a limit of the design, not a fault.
+
+Channels are seldom in step, though. After the metadata warm-up of the workload run the channels start their write passes 10 to 70 ``hclk`` cycles apart, which nearly cancels the rotation, so three channels often stream through one sector of one bank together. Three such streams ask 9 accesses per 8 cycles of that bank while they overlap. We keep the channels at full rate through these stretches in three ways:
+
+- A request waits behind the tag-check stage only when that stage holds the same word, whose hazard entry is written only there. Requests to other words of the set go on, so streams of one sector are not held to one access every second cycle.
+- ``HAZARD_ENTRIES`` is 4, so a field write seldom has to wait for an entry and the entries are written to the SRAM in cycles that lookups leave free.
+- The metadata read of a word starts a word ahead of a sequential stream, and a hint that finds the client's first stage busy waits in a register of its own instead of being dropped. The lookahead then covers the lookup latency of a loaded bank, which reaches 23 cycles from the request handshake to the response in the workload run, against 5 on an idle bank.
 
 Clocks and modes
 ----------------

@@ -3,7 +3,7 @@ package cmp_pkg;
 
   // SIZES
   localparam int CHANNELS       = 8;
-  localparam int HAZARD_ENTRIES = 2;   // per bank, 2 to 8
+  localparam int HAZARD_ENTRIES = 4;   // per bank, 2 to 8
   localparam int SCAN_CHAINS    = 8;   // per partition
   localparam int TOP_CHAINS     = 2;   // the top's own flops
 
