@@ -196,6 +196,13 @@ Reads gain from the hint too. Their lookups started only from the operation
 queue, about 10 cycles ahead, and a bank delay of a few cycles cost the read
 pass one or two cycles.
 
+The same-word rule is needed for correctness and not only for speed. With
+the check-stage block removed altogether, the workload run fails (64 errors,
+for example channel 0 reads line 20 as zero), because two field writes to one
+word in consecutive cycles each take an entry and the later one overwrites the
+earlier. The directed and random runs pass with that fault, so the workload
+run is the test that holds the rule.
+
 With the fix the lookup latency from the request handshake to the response is
 5 to 23 cycles in the workload run. Channels 0 to 4 still see 10 to 20 cycles
 of ``host_req_ready`` low inside the full-rate window, which the buffers behind
