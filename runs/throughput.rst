@@ -198,9 +198,9 @@ pass one or two cycles.
 
 The same-word rule is needed for correctness and not only for speed. With
 the check-stage block removed altogether, the workload run fails (64 errors,
-for example channel 0 reads line 20 as zero), because two field writes to one
-word in consecutive cycles each take an entry and the later one overwrites the
-earlier. The directed and random runs pass with that fault, so the workload
+for example channel 0 reads line 20 as zero), which fits a second field write to a
+word that cannot see the entry of the first and writes the word's old fields
+back over it (the failure was not traced further). The directed and random runs pass with that fault, so the workload
 run is the test that holds the rule.
 
 With the fix the lookup latency from the request handshake to the response is
