@@ -302,9 +302,9 @@ module meta_bank
   // A request waits while a request of its word is in the check stage, whose
   // hazard entry it could not see yet, and while its set is in the miss
   // queue, which also covers a set under fill or writeback. Other words of
-  // the set go on behind the check stage: a write among them that hits the
-  // victim of a miss found there allocates its entry before the miss engine
-  // looks for live entries of the set, so the victim drains it first.
+  // the set go on behind the check stage. A write to the victim of a miss
+  // found there allocates its entry before the miss engine looks for live
+  // entries of the set, so the entry drains before the writeback.
   logic set_busy;
 
   always_comb begin

@@ -97,7 +97,7 @@ module meta_client
 
   // Operations pass stage A, which reads the queue. A hint enters stage B
   // when no operation is there. A hint that finds stage A busy waits in a
-  // register of its own, because the first write of the next word often
+  // register of its own, because the first request of the next word often
   // arrives while the operations of the last one stream through stage A,
   // and a dropped hint leaves that word's read until its first operation.
   // A newer hint is dropped while one waits.
