@@ -285,5 +285,9 @@ Not done
   alone.
 - The top's size at four hazard entries was not synthesized again. Trial
   synthesis gave 45,607 cells at 4 against 38,077 at 2.
-- The partition's cell count after the change is below, from
-  ``make synth LEVEL=cmp_partition VARIANT=thr NUM_CORES=3``.
+
+The partition synthesizes to 194,214 cells, 33,333 flops and 25,194 um2 with
+the fix (``make synth LEVEL=cmp_partition``). The second synthesis recorded
+206,891 cells and 33,247 flops on an older working tree, so most of the
+difference comes from other changes since then and not from this fix, which
+adds about 100 flops.
