@@ -270,6 +270,11 @@ two stores, or reserving landing slots at the decoder's output, would save
 several thousand flops but changes the flow control of the read path and was
 not attempted.
 
+The partition synthesizes to 194,214 cells, 33,333 flops and 25,194 um2 with
+the fix (``make synth LEVEL=cmp_partition``). The second synthesis recorded
+206,891 cells and 33,247 flops on an older working tree. This fix adds about
+100 flops, and the rest of the difference was not looked into.
+
 Not done
 --------
 
@@ -285,9 +290,3 @@ Not done
   alone.
 - The top's size at four hazard entries was not synthesized again. Trial
   synthesis gave 45,607 cells at 4 against 38,077 at 2.
-
-The partition synthesizes to 194,214 cells, 33,333 flops and 25,194 um2 with
-the fix (``make synth LEVEL=cmp_partition``). The second synthesis recorded
-206,891 cells and 33,247 flops on an older working tree, so most of the
-difference comes from other changes since then and not from this fix, which
-adds about 100 flops.
