@@ -228,30 +228,77 @@ module host_port
   assign invalidate = write_accept;
 
   // METADATA HINT
-  // The first write of a line starts its metadata lookup from the pin
-  // registers, ahead of the queue's read mux and of its operation. A hint lost
-  // while the gate is closed costs only time.
-  logic                  capture_write;
-  logic [LINE_IDX_W-1:0] capture_line;
-  logic [LINE_IDX_W-1:0] hinted_line;
-  logic                  hinted_valid;
+  // The first request to a metadata word starts its lookup as it is
+  // captured, ahead of its operation. Once the requests have stepped from
+  // one word to the next, the hint names the word after the current one, so
+  // a sequential stream has its metadata read a word ahead. That hint stays
+  // in the sector of the current word, which the current word's own lookup
+  // brings into the bank, so it adds no fill of its own. Later requests to
+  // a word already hinted send nothing.
+  localparam int HINT_WORD_W = LINE_IDX_W - 2;
 
-  assign capture_write = capture_data[REQ_W-1];
-  assign capture_line  = capture_data[REQ_W-2 -: LINE_IDX_W];
-  assign hint_valid = capture_valid & capture_write & ~(hinted_valid & (hinted_line == capture_line));
-  assign hint_line  = capture_line;
+  // The pin register's taken flag and data give the line of every captured
+  // request, whether or not the request is taken yet. A hint lost while the
+  // gate is closed costs only time.
+  logic [LINE_IDX_W-1:0] capture_line;
+
+  assign capture_line = capture_data[REQ_W-2 -: LINE_IDX_W];
+
+  logic [HINT_WORD_W-1:0] capture_word;
+  logic                   last_valid;
+  logic [HINT_WORD_W-1:0] last_word;
+  logic [HINT_WORD_W-1:0] last_plus_one;
+  logic [HINT_WORD_W-1:0] last_plus_two;
+  logic                   stream;         // the last new word followed its predecessor
+  logic                   ahead;          // the word after last_word is hinted
+  logic                   same_word;
+  logic                   next_word;
+  logic                   hint_here;
+  logic                   hint_next;
+
+  assign capture_word = capture_line[LINE_IDX_W-1:2];
+  assign same_word    = last_valid & (capture_word == last_word);
+  assign next_word    = last_valid & (capture_word == last_plus_one);
+  assign hint_here    = capture_valid & ~same_word & ~(next_word & ahead);
+  assign hint_next    = capture_valid & (capture_word[1:0] != 2'b11) & ((next_word & ahead) | (same_word & stream & ~ahead));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hinted_valid <= 1'b0;
-    end else if (hint_valid) begin
-      hinted_valid <= 1'b1;
+      last_valid <= 1'b0;
+      stream     <= 1'b0;
+      ahead      <= 1'b0;
+    end else if (capture_valid) begin
+      last_valid <= 1'b1;
+      if (!same_word) begin
+        stream <= next_word;
+        ahead  <= hint_next;
+      end else if (hint_next) begin
+        ahead <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hint_valid) begin
-      hinted_line <= capture_line;
+    if (capture_valid & ~same_word) begin
+      last_word     <= capture_word;
+      last_plus_one <= capture_word + HINT_WORD_W'(1);
+      last_plus_two <= capture_word + HINT_WORD_W'(2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hint_valid <= 1'b0;
+    end else begin
+      hint_valid <= hint_here | hint_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hint_here) begin
+      hint_line <= capture_line;
+    end else if (hint_next) begin
+      hint_line <= {(next_word ? last_plus_two : last_plus_one), 2'b00};
     end
   end
 
