@@ -16,9 +16,24 @@ if {$sdc_mode ni {full reduced shift}} {
 set functional [expr {$sdc_mode ne "shift"}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# TIMING VIEWS
+# Sign-off takes one view of the partition per corner for both rates of the
+# top, so the flow sets VIEW_SDC while it writes them. Scan is then off and
+# the glitch-free mux select is left free, so both channel clocks reach the
+# channel registers and the view carries the channel port arcs against both
+# clock pins. The session reads the full-rate port section, which the view
+# writer sets aside.
+set views [expr {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC)}]
+if {$views} {
+  set sdc_mode full
+  set functional 1
+}
+
 # CLOCKS
 # The functional clocks stay defined in shift, because the glitch-free mux
-# flops sit ahead of the scan mux and keep their own clocks.
+# flops sit ahead of the scan mux and keep their own clocks. In the functional
+# modes scan_clk only reaches the scan muxes' deselected inputs, so it has no
+# clock there and, as a clock pin, no input delay either.
 create_clock -name hclk -period 1000 [get_ports hclk]
 create_clock -name ch_fast -period 1000 [get_ports ch_fast_clk]
 create_clock -name ch_slow -period 1500 [get_ports ch_slow_clk]
@@ -37,48 +52,88 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # TEST PINS AND CLOCK SELECT
 # Each mode fixes the scan controls, and the functional modes fix the output
 # gate of the glitch-free mux so that one channel clock reaches the channel
-# domain.
+# domain. OpenSTA keeps the arc of an AO22 input live when only its partner
+# input is held at 0, so case analysis alone lets both clocks through the
+# clock mux and the scan muxes. Each mode therefore also disables the arc of
+# the clock that it deselects.
 set mux_fast u_clock_ctrl.u_clock_mux.u_out/A2
 set mux_slow u_clock_ctrl.u_clock_mux.u_out/B2
-switch $sdc_mode {
-  full {
-    # Full rate: scan off, mux on ch_fast_clk.
-    set_case_analysis 0 [get_ports scan_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [get_pins $mux_fast]
-    set_case_analysis 0 [get_pins $mux_slow]
-  }
-  reduced {
-    # Reduced rate: scan off, mux on ch_slow_clk.
-    set_case_analysis 0 [get_ports scan_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_pins $mux_fast]
-    set_case_analysis 1 [get_pins $mux_slow]
-  }
-  shift {
-    # Shift: every scan flop on scan_clk through the scan muxes.
-    set_case_analysis 1 [get_ports scan_mode]
-    set_case_analysis 1 [get_ports scan_en]
+set mux_out [get_cells u_clock_ctrl.u_clock_mux.u_out]
+if {$views} {
+  # Views: scan off, mux select free.
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  switch $sdc_mode {
+    full {
+      # Full rate: scan off, mux on ch_fast_clk, ch_slow_clk cut at the mux.
+      set_case_analysis 0 [get_ports scan_mode]
+      set_case_analysis 0 [get_ports scan_en]
+      set_case_analysis 1 [get_pins $mux_fast]
+      set_case_analysis 0 [get_pins $mux_slow]
+      set_disable_timing -from B1 -to Y $mux_out
+    }
+    reduced {
+      # Reduced rate: scan off, mux on ch_slow_clk, ch_fast_clk cut at the mux.
+      set_case_analysis 0 [get_ports scan_mode]
+      set_case_analysis 0 [get_ports scan_en]
+      set_case_analysis 0 [get_pins $mux_fast]
+      set_case_analysis 1 [get_pins $mux_slow]
+      set_disable_timing -from A1 -to Y $mux_out
+    }
+    shift {
+      # Shift: every scan flop on scan_clk through the scan muxes, and the
+      # functional clocks cut at the scan muxes.
+      set_case_analysis 1 [get_ports scan_mode]
+      set_case_analysis 1 [get_ports scan_en]
+      set_disable_timing -from A1 -to Y [get_cells {
+        u_clock_ctrl.u_hclk_scan_mux.u_mux
+        u_clock_ctrl.u_ch_scan_mux.u_mux
+        u_clock_ctrl.u_ring_scan_mux.u_mux
+      }]
+    }
   }
 }
 
 # GENERATED CLOCKS
 # The channel domain runs on a clock of its own behind the mux. Two generated
 # clocks on one pin stop the tree builder, so each mode creates only the one
-# that its case analysis lets through, and only once the tree is built.
+# that its case analysis lets through, and only once the tree is built. The
+# master is stopped just past the mux output, so that the channel registers
+# see the generated clock alone. The views keep the masters, since a view has
+# arcs only against clocks that start at a port.
 set channel_clock [expr {$sdc_mode eq "reduced" ? "ch_slow" : "ch_fast"}]
-if {$functional && $tree_built} {
-  set channel_clock ${channel_clock}_mux
+set mux_clock_pin [get_pins u_clock_ctrl.u_clock_mux.u_out/Y]
+if {$functional && $tree_built && !$views} {
   if {$sdc_mode eq "full"} {
     create_generated_clock -name ch_fast_mux -combinational \
-      -source [get_ports ch_fast_clk] [get_pins u_clock_ctrl.u_clock_mux.u_out/Y]
+      -source [get_ports ch_fast_clk] $mux_clock_pin
     set_clock_uncertainty -setup 30 [get_clocks ch_fast_mux]
   } else {
     create_generated_clock -name ch_slow_mux -combinational \
-      -source [get_ports ch_slow_clk] [get_pins u_clock_ctrl.u_clock_mux.u_out/Y]
+      -source [get_ports ch_slow_clk] $mux_clock_pin
     set_clock_uncertainty -setup 45 [get_clocks ch_slow_mux]
   }
-  set_clock_uncertainty -hold 10 [get_clocks $channel_clock]
+  set_clock_uncertainty -hold 10 [get_clocks ${channel_clock}_mux]
+
+  # Stop the master at the loads of the mux output, so that it still reaches
+  # the generated clock's source pin and sets its latency.
+  set mux_loads [get_pins -of_objects [get_nets -of_objects $mux_clock_pin] -filter "direction == input"]
+  set_sense -type clock -stop_propagation -clocks [get_clocks $channel_clock] $mux_loads
+  set channel_clock ${channel_clock}_mux
+}
+
+# The views reach the channel registers on both channel clocks.
+set channel_clocks [expr {$views ? {ch_fast ch_slow} : [list $channel_clock]}]
+
+# LOCKUP LATCHES IN THE VIEWS
+# The view writer took scan_out's clock-to-output time through the lockup
+# latch's D to Q arc and measured it from the opening edge, which gave -176 ps
+# on scan_out[7], and -69 ns in a trial with scan_clk also defined. The view
+# models each lockup latch by its opening edge, and its D pin keeps the setup
+# check inside the partition.
+if {$views} {
+  set_disable_timing -from D -to Q [get_cells -quiet scan_lockup_*]
 }
 
 # DERATES
@@ -86,12 +141,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-# write_timing_model counts a clock port's driver into every arc of the
-# view, so the flow sets VIEW_SDC while it writes the partition's views and
-# the clock ports are then left undriven.
-if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# write_timing_model counts a port's driving cell into every arc of the view,
+# and the top drives the pins with its own cells, so the views are written
+# with none.
+if {!$views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -148,7 +201,11 @@ if {$functional} {
   # ASYNCHRONOUS AND STATIC INPUTS
   # Resets assert asynchronously and release through the reset synchronizers,
   # chan_rate_ack enters a two-flop synchronizer and part_id is a strap that
-  # the top ties. Each gets a bound instead of a clock.
+  # the top ties. None has a clock, so none has an input delay, and each gets
+  # a bound instead. The top bounds each reset from its pin to the last
+  # synchronizer well inside its minimum low time, and 1 ns of that is this
+  # partition's share from its pin. The bound keeps the recovery check at the
+  # synchronizers' clear pins.
   set_max_delay 1000 -ignore_clock_latency -from $resets
   set_max_delay 1000 -ignore_clock_latency -from [get_ports chan_rate_ack]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports part_id*]
@@ -160,8 +217,10 @@ if {$functional} {
   # With scan_en at 0 the chains carry nothing, but their paths stay in the
   # netlist and cross clocks at the scan pins and at the lockup latches that
   # join segments of different clock trees. They get a bound here and are
-  # timed in full in the shift mode. The flow stitches the chains after
-  # global placement, and until then the scan pins are unconnected.
+  # timed in full in the shift mode. scan_in has no clock in these modes, so
+  # the SI pin of each chain's first flop has a setup bound and no hold
+  # check. The flow stitches the chains after global placement, and until
+  # then the scan pins are unconnected.
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups]} {
     set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
@@ -176,16 +235,37 @@ if {$functional} {
   # Every port is timed against scan_clk, resets included, since the reset
   # synchronizers are bypassed and the tester drives them.
   set outside [at_mean_arrival scan_clk]
+  set scan_in [get_ports scan_in*]
+  set scan_out [get_ports scan_out*]
   set shift_in {}
   foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_mode scan_en}} {
+    if {[get_full_name $port] ni {scan_mode scan_en} && ![string match scan_in* [get_full_name $port]]} {
       lappend shift_in $port
+    }
+  }
+  set shift_out {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend shift_out $port
     }
   }
   set_input_delay -max 5000 {*}$outside $shift_in
   set_input_delay -min 0 {*}$outside $shift_in
-  set_output_delay -max 5000 {*}$outside [all_outputs]
-  set_output_delay -min 0 {*}$outside [all_outputs]
+  set_output_delay -max 5000 {*}$outside $shift_out
+  set_output_delay -min 0 {*}$outside $shift_out
+
+  # SCAN CHAIN LINKS
+  # Each chain ends in a lockup latch that opens on the falling edge, and the
+  # next partition, or the top's retiming flop ahead of scan_out, takes the
+  # bit on the rising edge that follows. That half cycle of 5 ns is shared as
+  # 1.5 ns in this partition from the latch to scan_out, 2 ns for the top's
+  # wire, and 1.5 ns in the next partition from scan_in to the first flop.
+  # The output's budget is stated against the falling edge that launches it,
+  # so 8.5 ns before the next falling edge is 1.5 ns after this one.
+  set_input_delay -max 8500 {*}$outside $scan_in
+  set_input_delay -min 0 {*}$outside $scan_in
+  set_output_delay -max 8500 {*}$outside -clock_fall $scan_out
+  set_output_delay -min 0 {*}$outside -clock_fall $scan_out
 
   # ch_rst_n also clears the glitch-free mux flops, which keep their channel
   # clocks in shift. The path crosses from scan_clk and gets a bound of 1 ns
@@ -270,8 +350,8 @@ if {$functional} {
   set to_ring [get_cells u_regs.snapshot_*]
 
   # Held data into the channel domain.
-  set_max_delay 1000 -ignore_clock_latency -from $to_channel -to [get_clocks $channel_clock]
-  set_false_path -hold -from $to_channel -to [get_clocks $channel_clock]
+  set_max_delay 1000 -ignore_clock_latency -from $to_channel -to [get_clocks $channel_clocks]
+  set_false_path -hold -from $to_channel -to [get_clocks $channel_clocks]
 
   # Held data into hclk.
   set_max_delay 1000 -ignore_clock_latency -from $to_hclk -to [get_clocks hclk]
