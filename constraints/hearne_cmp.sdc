@@ -18,7 +18,9 @@ set channels {0 1 2 3 4 5 6 7}
 
 # CLOCKS
 # The functional clocks stay defined in shift, because the glitch-free mux
-# flops inside each partition keep the channel clocks.
+# flops inside each partition keep the channel clocks. In the functional
+# modes scan_clk only reaches the scan muxes' deselected inputs, so it has no
+# clock there and, as a clock pin, no input delay either.
 create_clock -name hclk -period 1000 [get_ports hclk]
 foreach i $channels {
   create_clock -name ch${i}_fast -period 1000 [get_ports ch${i}_fast_clk]
@@ -36,13 +38,6 @@ if {!$functional} {
 }
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# Each channel's two clocks meet only at the glitch-free mux inside its
-# partition, which passes one of them at a time. At this level they only
-# reach the partition's pins, so they are timed apart.
-foreach i $channels {
-  set_clock_groups -logically_exclusive -group ch${i}_fast -group ch${i}_slow
-}
-
 # TEST PINS
 switch $sdc_mode {
   full -
@@ -52,9 +47,12 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Shift: every scan flop on scan_clk through the scan muxes.
+    # Shift: every scan flop on scan_clk through the scan muxes. OpenSTA keeps
+    # the arc of an AO22 input live when only its partner input is held at 0,
+    # so the functional clocks are also cut at the scan muxes.
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_disable_timing -from A1 -to Y [get_cells {u_clocks.u_hclk_mux.u_mux u_clocks.u_ring_mux.u_mux}]
   }
 }
 
@@ -107,6 +105,19 @@ if {$functional} {
     set_output_delay -min 0 {*}$outside $chan_out
   }
 
+  # The partition's views carry the channel port arcs against both of its
+  # clock pins, since one view serves both rates, so each port also meets the
+  # clock that the mode does not select. The rate handshake holds the port
+  # idle while the mux switches (the bench checks 200 live switches per
+  # partition), so those paths never carry a transfer. They get a bound of
+  # one fast period and no hold check.
+  foreach i $channels {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ch${i}_fast] -to [get_clocks ch${i}_slow]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ch${i}_slow] -to [get_clocks ch${i}_fast]
+    set_false_path -hold -from [get_clocks ch${i}_fast] -to [get_clocks ch${i}_slow]
+    set_false_path -hold -from [get_clocks ch${i}_slow] -to [get_clocks ch${i}_fast]
+  }
+
   # REGISTER RING
   set outside [at_mean_arrival ring_clk]
   set_input_delay -max 5000 {*}$outside $ring_in
@@ -114,34 +125,56 @@ if {$functional} {
   set_output_delay -max 5000 {*}$outside $ring_out
   set_output_delay -min 0 {*}$outside $ring_out
 
-  # ASYNCHRONOUS INPUTS
-  # Resets assert asynchronously and release through reset synchronizers
-  # here and in the partitions, and each chan<i>_rate_ack enters a two-flop
-  # synchronizer in its partition. They get a bound instead of a clock.
-  set_max_delay 1000 -ignore_clock_latency -from $resets
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports chan*_rate_ack]
+  # RESETS
+  # Each reset asserts asynchronously and releases through a two-flop
+  # synchronizer in every domain that it serves, here and in the partitions,
+  # so its pin has no clock. What the design needs is that every synchronizer
+  # of one reset is asserted together for two edges of its slowest clock,
+  # within the reset's minimum low time. For hrst_n and ch<i>_rst_n that is
+  # 20 ns less two ch_slow periods, and for ring_rst_n 60 ns less two ring_clk
+  # periods. Half of each remainder bounds the path from the pin to the last
+  # synchronizer, through the partitions' own share, and the bound keeps the
+  # recovery check at the synchronizers' clear pins.
+  set_max_delay 8500 -ignore_clock_latency -from [get_ports {hrst_n ch*_rst_n}]
+  set_max_delay 20000 -ignore_clock_latency -from [get_ports ring_rst_n]
   set_false_path -hold -from $resets
+
+  # RATE ACKNOWLEDGE
+  # Each chan<i>_rate_ack enters a two-flop synchronizer in its partition, so
+  # it gets a bound instead of a clock.
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports chan*_rate_ack]
   set_false_path -hold -from [get_ports chan*_rate_ack]
 
   # SCAN PATHS
   # With scan_en at 0 the chains carry nothing, but their paths stay in the
-  # netlist and cross clocks at the scan pins and at the lockup latches that
-  # join segments of different clock trees. They get a bound here and are
-  # timed in full in the shift mode. Chains 0 to 7 run through the
-  # partitions, and the top's own two are stitched after global placement.
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-  set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+  # netlist and cross clocks at the scan pins, between partitions and at the
+  # lockup latches that join segments of different clock trees. Chains 0 to 7
+  # run through the partitions, and the top's own two are stitched after
+  # global placement. Their bound is the half period of scan_clk that the
+  # same wires get in shift, because the chain from u_part7 to scan_out[7]
+  # crosses the die and no functional path depends on it.
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -from [get_ports scan_in*]
   set_false_path -hold -to [get_ports scan_out*]
+
+  # The links between partitions join the last segment of one partition's
+  # chain to the first of the next, each on its own partition's clocks.
+  set_max_delay 5000 -ignore_clock_latency -through [get_pins u_part*/scan_out*]
+  set_false_path -hold -through [get_pins u_part*/scan_out*]
+
+  # The top's own lockup latches.
   set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups]} {
-    set_max_delay 1000 -ignore_clock_latency -from $lockups
+    set_max_delay 5000 -ignore_clock_latency -from $lockups
     set_false_path -hold -from $lockups
   }
 } else {
   # SHIFT
   # Every port is timed against scan_clk, resets included, since the reset
-  # synchronizers are bypassed and the tester drives them.
+  # synchronizers are bypassed and the tester drives them. scan_out keeps its
+  # 5 ns against the rising edge, so each chain must reach the pin from a
+  # rising-edge flop and not from the lockup latch that ends a segment.
   set outside [at_mean_arrival scan_clk]
   set shift_in {}
   foreach port [all_inputs -no_clocks] {
