@@ -132,8 +132,9 @@ set channel_clocks [expr {$views ? {ch_fast ch_slow} : [list $channel_clock]}]
 # on scan_out[7], and -69 ns in a trial with scan_clk also defined. The view
 # models each lockup latch by its opening edge, and its D pin keeps the setup
 # check inside the partition.
-if {$views} {
-  set_disable_timing -from D -to Q [get_cells -quiet scan_lockup_*]
+set lockups [get_cells -quiet scan_lockup_*]
+if {$views && [llength $lockups]} {
+  set_disable_timing -from D -to Q $lockups
 }
 
 # DERATES
@@ -221,7 +222,6 @@ if {$functional} {
   # the SI pin of each chain's first flop has a setup bound and no hold
   # check. The flow stitches the chains after global placement, and until
   # then the scan pins are unconnected.
-  set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups]} {
     set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
     set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]

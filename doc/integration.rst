@@ -27,6 +27,58 @@ Bring-up
 
 ``hrst_n`` at any later time discards the compressed memory. Software must repeat steps 3 and 4 after it.
 
+Constraints
+-----------
+
+Each level has one SDC (``constraints/hearne_cmp.sdc``, ``constraints/cmp_partition.sdc``) that reads its mode from ``SIGNOFF_MODE`` (``full``, ``reduced`` or ``shift``). The top's chip budgets are given below. The partition carries the same budgets less 30 ps for the top's connection, and 700 ps at the ``meta_``, ``mfill_`` and ``free_`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - modes
+     - budget
+     - against
+   * - ``host<i>_*``
+     - full, reduced
+     - 400 ps in, 450 ps out
+     - ``hclk``
+   * - ``chan<i>_*``
+     - full, reduced
+     - 35% in, 40% out of the period
+     - ``ch<i>_fast`` in full, ``ch<i>_slow`` in reduced
+   * - ``ring_in``, ``ring_out``
+     - full, reduced
+     - 5 ns
+     - ``ring_clk``
+   * - every pin but the clocks, ``scan_mode`` and ``scan_en``
+     - shift
+     - 5 ns
+     - ``scan_clk``
+   * - ``hrst_n``, ``ch<i>_rst_n``
+     - full, reduced
+     - 8.5 ns from the pin to the last synchronizer
+     - no clock
+   * - ``ring_rst_n``
+     - full, reduced
+     - 20 ns from the pin to the last synchronizer
+     - no clock
+   * - ``chan<i>_rate_ack``
+     - full, reduced
+     - 1 ns to its synchronizer
+     - no clock
+
+The reset bounds follow from the minimum low times in the interface document. Every synchronizer of one reset must be asserted together for two edges of its slowest clock, so half of what remains of the minimum low time after those two edges bounds the path. For ``hrst_n`` and ``ch<i>_rst_n`` this is (20 - 2 x 1.5) / 2 ns, and for ``ring_rst_n`` (60 - 2 x 10) / 2 ns.
+
+In each mode every register has exactly one clock:
+
+- In ``full`` and ``reduced`` the glitch-free mux's select is fixed by case analysis and the arc of the deselected clock through its output gate is disabled, since OpenSTA keeps that arc live when only the gate's other input is held. Once the tree is built, the channel domain runs on ``ch_fast_mux`` or ``ch_slow_mux``, generated at the mux output, and the master is stopped at the loads of that output.
+- In ``shift`` the functional clocks are cut at the scan muxes of both levels. They stay defined for the glitch-free mux's own flops, which sit ahead of the scan mux.
+
+Scan chains end in a lockup latch that opens on the falling edge of ``scan_clk``. Between two partitions the next flop takes the bit on the following rising edge, so that half cycle is shared as 1.5 ns in the sending partition, 2 ns for the top's wire and 1.5 ns in the receiving partition. The partition states its ``scan_out`` budget against the falling edge. A chip pin must meet 5 ns against the rising edge, so each chain must leave the top through a rising-edge flop after its last lockup latch.
+
+The partition's Liberty views must be written with ``VIEW_SDC=1``, one session per corner. The SDC then keeps scan off, leaves the clock mux select free, creates no generated clock and sets no driving cell. Both channel clocks reach the channel registers, so one view carries the channel port arcs of both rates, and the top bounds the paths between each channel's two clocks at the partition pins by 1 ns. Each lockup latch is modelled by its opening edge. The views carry no ``scan_clk`` arcs, so the top's shift mode sees the partitions' scan ports only through their functional arcs, and the partition's own shift mode is what times them.
+
 Hand-off views
 --------------
 
