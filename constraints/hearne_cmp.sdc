@@ -159,7 +159,10 @@ if {$functional} {
   set_false_path -hold -to [get_ports scan_out*]
 
   # The links between partitions join the last segment of one partition's
-  # chain to the first of the next, each on its own partition's clocks.
+  # chain to the first of the next, each on its own partition's clocks, and
+  # some links stay within hclk. scan_en is held at 0 here, so every scan
+  # flop takes D and no bit on SI is ever captured. Their hold check guards
+  # nothing in these modes, and shift times the same wires with hold.
   set_max_delay 5000 -ignore_clock_latency -through [get_pins u_part*/scan_out*]
   set_false_path -hold -through [get_pins u_part*/scan_out*]
 
