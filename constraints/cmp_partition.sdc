@@ -126,17 +126,6 @@ if {$functional && $tree_built && !$views} {
 # The views reach the channel registers on both channel clocks.
 set channel_clocks [expr {$views ? {ch_fast ch_slow} : [list $channel_clock]}]
 
-# LOCKUP LATCHES IN THE VIEWS
-# The view writer took scan_out's clock-to-output time through the lockup
-# latch's D to Q arc and measured it from the opening edge, which gave -176 ps
-# on scan_out[7], and -69 ns in a trial with scan_clk also defined. The view
-# models each lockup latch by its opening edge, and its D pin keeps the setup
-# check inside the partition.
-set lockups [get_cells -quiet scan_lockup_*]
-if {$views && [llength $lockups]} {
-  set_disable_timing -from D -to Q $lockups
-}
-
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -222,6 +211,7 @@ if {$functional} {
   # the SI pin of each chain's first flop has a setup bound and no hold
   # check. The flow stitches the chains after global placement, and until
   # then the scan pins are unconnected.
+  set lockups [get_cells -quiet scan_lockup_*]
   if {[llength $lockups]} {
     set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
     set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]

@@ -77,7 +77,7 @@ In each mode every register has exactly one clock:
 
 Scan chains end in a lockup latch that opens on the falling edge of ``scan_clk``. Between two partitions the next flop takes the bit on the following rising edge, so that half cycle is shared as 1.5 ns in the sending partition, 2 ns for the top's wire and 1.5 ns in the receiving partition. The partition states its ``scan_out`` budget against the falling edge. A chip pin must meet 5 ns against the rising edge, so each chain must leave the top through a rising-edge flop after its last lockup latch.
 
-The partition's Liberty views must be written with ``VIEW_SDC=1``, one session per corner. The SDC then keeps scan off, leaves the clock mux select free, creates no generated clock and sets no driving cell. Both channel clocks reach the channel registers, so one view carries the channel port arcs of both rates, and the top bounds the paths between each channel's two clocks at the partition pins by 1 ns. Each lockup latch is modelled by its opening edge. The views carry no ``scan_clk`` arcs, so the top's shift mode sees the partitions' scan ports only through their functional arcs, and the partition's own shift mode is what times them.
+The partition's Liberty views must be written with ``VIEW_SDC=1``, one session per corner. The SDC then keeps scan off, leaves the clock mux select free, creates no generated clock and sets no driving cell. Both channel clocks reach the channel registers, so one view carries the channel port arcs of both rates, and the top bounds the paths between each channel's two clocks at the partition pins by 1 ns. The views carry no ``scan_clk`` arcs, so the top's shift mode sees the partitions' scan ports only through their functional arcs, and the partition's own shift mode is what times them.
 
 Hand-off views
 --------------
