@@ -168,7 +168,9 @@ gone, and the only failure was the pending row that they had left empty::
             early/hearne_cmp:constrained:crossings/reduced: remove the row
             PASS  exceptions 3 of 3, sdc 47 of 47
 
-The row is removed. Sign-off notes that the hold exception on the scan links
+With the row removed, the early check on the placed top gives SIGNOFF
+PARTIAL with every check that it runs passed (constrained 26 of 26, sdc 47 of
+47, exceptions 3 of 3). Sign-off notes that the hold exception on the scan links
 between partitions includes paths within one clock (``hclk``), so the SDC
 gives the reason in place: with ``scan_en`` held at 0 no scan flop captures
 SI. A first trial with logically exclusive groups in place of the 1 ns bounds
