@@ -78,7 +78,7 @@ abstract:
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/cmp_partition/config.mk WORK_HOME=$(WORK) \
 	    FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) PROJECT_SDC=$(CURDIR)/constraints/cmp_partition.sdc \
-	    SIGNOFF_MODE=$(MODE) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1 ; \
+	    SIGNOFF_MODE=$(MODE) VIEW_SDC=1 ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1 ; \
 	done
 
 # SIGN-OFF
