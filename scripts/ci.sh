@@ -31,6 +31,7 @@ function_lane() {
   step encoding tests/unit/encoding/run
   step bench_top signoff run signoff/hearne_cmp.toml --only lock,design,bench,mutants --out "$out/bench_top"
   step bench_partition signoff run signoff/cmp_partition.toml --only lock,design,bench --out "$out/bench_partition"
+  step reset_x tests/reset_x/run
 }
 
 # PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP FROM ITS NETLIST
@@ -57,7 +58,7 @@ flow_pid=$!
 wait "$function_pid" "$flow_pid"
 cat "$out/function_lane.txt" "$out/flow_lane.txt"
 
-expected="encoding bench_top bench_partition place_partition plan_partition early_partition views_partition synth_top early_top"
+expected="encoding bench_top bench_partition reset_x place_partition plan_partition early_partition views_partition synth_top early_top"
 passed=0
 failed=0
 for name in $expected; do
