@@ -19,7 +19,9 @@ PORTS = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+\
 
 
 def saif_name(name):
-    return "".join(ch if ch.isalnum() or ch == "_" else "\\" + ch for ch in name)
+    # The STA tool finds an instance only when brackets and dots stand
+    # unescaped, as the SAIF grammar allows them in a name.
+    return "".join(ch if ch.isalnum() or ch in "_$[]." else "\\" + ch for ch in name)
 
 
 def plain_name(name):

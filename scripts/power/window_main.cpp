@@ -16,22 +16,21 @@ int main(int argc, char** argv) {
   auto bench = std::make_unique<Vbench>(context.get());
 
   // WINDOW
-  const char* prefix_arg = context->commandArgsPlusMatch("power_saif=");
-  const char* from_arg = context->commandArgsPlusMatch("power_from_ns=");
-  const char* to_arg = context->commandArgsPlusMatch("power_to_ns=");
-  const bool tracing = prefix_arg[0] && from_arg[0] && to_arg[0];
+  // The plusarg lookup returns a buffer that the next lookup overwrites.
+  auto plusarg = [&context](const std::string& name) {
+    const std::string match = context->commandArgsPlusMatch(name.c_str());
+    return match.empty() ? match : match.substr(name.size() + 1);
+  };
+  const std::string prefix = plusarg("power_saif=");
+  const std::string from_ns = plusarg("power_from_ns=");
+  const std::string to_ns = plusarg("power_to_ns=");
+  const bool tracing = !prefix.empty() && !from_ns.empty() && !to_ns.empty();
   const double ticks_per_ns = std::pow(10.0, -9 - context->timeprecision());
-  std::string prefix;
-  uint64_t from_ticks = 0;
-  uint64_t to_ticks = 0;
-  if (tracing) {
-    prefix = std::string(prefix_arg).substr(std::string("+power_saif=").size());
-    from_ticks = std::llround(std::atof(from_arg + std::string("+power_from_ns=").size()) * ticks_per_ns);
-    to_ticks = std::llround(std::atof(to_arg + std::string("+power_to_ns=").size()) * ticks_per_ns);
-    if (to_ticks <= from_ticks) {
-      std::fprintf(stderr, "POWER ERROR window ends before it starts\n");
-      return 2;
-    }
+  const uint64_t from_ticks = tracing ? std::llround(std::stod(from_ns) * ticks_per_ns) : 0;
+  const uint64_t to_ticks = tracing ? std::llround(std::stod(to_ns) * ticks_per_ns) : 0;
+  if (tracing && to_ticks <= from_ticks) {
+    std::fprintf(stderr, "POWER ERROR window ends before it starts\n");
+    return 2;
   }
 
   // The SAIF writer counts a toggle for every bit that is 1 when it opens.
