@@ -1,10 +1,3 @@
-"""Per-pin switching activity of one netlist scope for one window of a run.
-
-The SAIF writer of the simulator gives net activity since time zero, and the
-STA tool annotates pins only. This turns the window's net activity into a
-SAIF file with one entry per cell pin, under the names of the database.
-"""
-
 import argparse
 import re
 import sys
@@ -14,7 +7,8 @@ DURATION = re.compile(r"^\(DURATION (\d+)\)\s*$")
 TIMESCALE = re.compile(r"^\(TIMESCALE (\S+)\)\s*$")
 INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\s*$")
 CELL = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]+)\s*\)")
+BITS = re.compile(r"\\\S+\s|[^\s,{}]+")
 PORTS = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+\s|\S+)\s*;", re.M)
 
 
@@ -102,6 +96,8 @@ def main():
         sys.exit(f"activity: no net of scope {args.scope} toggled in the window")
 
     # PINS
+    # The STA tool annotates pins, not nets, so each net's activity goes onto
+    # every pin that it connects, under the database's instance names.
     renamed = {}
     with open(args.renames) as renames:
         for line in renames:
@@ -143,12 +139,19 @@ def main():
             instance = plain_name(instance)
             instance = renamed.get(instance, instance)
             entries = []
-            for pin, net in PIN.findall(connections):
-                net = plain_name(net)
-                if net in activity:
-                    entries.append(f"({pin} {stats(activity[net])})")
-                elif not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
-                    missing.add(net)
+            for pin, connection in PIN.findall(connections):
+                # A bus pin of a macro is joined to a list of nets, most
+                # significant bit first.
+                if connection.startswith("{"):
+                    nets = [plain_name(net) for net in BITS.findall(connection)]
+                    bits = [(f"{pin}[{len(nets) - 1 - index}]", net) for index, net in enumerate(nets)]
+                else:
+                    bits = [(pin, plain_name(connection))]
+                for name, net in bits:
+                    if net in activity:
+                        entries.append(f"({saif_name(name)} {stats(activity[net])})")
+                    elif not re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+                        missing.add(net)
             if entries:
                 output.write(f"(INSTANCE {saif_name(instance)}\n(NET\n" + "\n".join(entries) + "\n)\n)\n")
                 pins += len(entries)

@@ -1,5 +1,3 @@
-"""Idle and load standard-cell power per level, and the verdict."""
-
 import argparse
 import json
 import os

@@ -1,4 +1,3 @@
-// Simulation main that writes switching activity for one window of the run.
 #include "Vbench.h"
 #include "verilated.h"
 #include "verilated_saif_c.h"
