@@ -29,7 +29,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
+.PHONY: idle-power measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -158,6 +158,12 @@ measure-flat:
 	  FLAT_SPEF_PARTITION=$(SIGNOFF_OUT)/cmp_partition/parasitics/$$corner.spef \
 	  SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner sta -no_splash -exit -threads 3 scripts/measure/flat_timing.tcl || status=1; \
 	done; done; exit $$status
+
+# IDLE POWER
+# Standard-cell power of the idle run against the workload run, from
+# gate-level activity of the bench on the final databases (about 25 minutes).
+idle-power:
+	scripts/power/run
 
 # PICTURE
 # A small PNG of the placed level for runs/.
