@@ -522,7 +522,7 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 
 The minimum lengths cover two edges of the slowest clock that each reset must clear (``ch_slow_clk`` at 1.5 ns for the crossing FIFOs, ``ring_clk`` at 10 ns for the ring) through two-flop synchronizers, with margin.
 
-After ``hrst_n`` alone, the memory reads as zero. Each bank invalidates its 64 tag entries and writes zero to its first ``clear_sectors`` metadata sectors (``S = 8n + b``) before it takes a metadata request, and the free list is empty. Host writes are accepted meanwhile and wait for their lookups. Lines whose metadata sectors lie beyond ``clear_sectors`` read undefined data until written, so software must set ``clear_sectors`` to cover the memory it uses before it releases ``hrst_n``. The channel side discards the read beats of commands issued before the reset.
+After ``hrst_n`` alone, the memory reads as zero. Each bank invalidates its 64 tag entries and writes zero to its first ``clear_sectors`` metadata sectors (``S = 8n + b``) before it takes a metadata request, and the free list is empty. Host writes are accepted meanwhile and wait for their lookups. Lines whose metadata sectors lie beyond ``clear_sectors`` read undefined data until written, so software must set ``clear_sectors`` to cover the memory it uses before it releases ``hrst_n``. A command that the channel port shows when ``hrst_n`` is asserted completes, with its write beats. No other command from before the reset reaches the port, including one that already waits in a channel-side register, and the channel side discards the read beats of commands issued before the reset.
 
 After ``ch<i>_rst_n`` alone, the PHY's port logic is reset with it (an integration rule). The ``hclk`` side reissues, in order, every channel command that had not completed: a write is complete once all its beats are accepted, and a read once all its beats have returned. No host request, metadata fill or writeback is lost, and the channel port returns to full rate, with ``rate_sel`` set to 0. A write that the PHY took in the last few cycles before the reset may be sent once more. It carries the same bytes to the same address, and no later command has reached that address yet, so the PHY must simply accept it.
 

@@ -185,17 +185,15 @@ module chan_phy_side
   end
 
   // Beats sit in front of the port only once their command has been taken.
-  // On a host reset the beats of commands already finished (on the port or in
-  // the spare) are kept and marked old, and every beat behind them is dropped.
+  // On a host reset the beats of the command shown on the port are kept and
+  // marked old, and every beat behind them is dropped with the spare.
   logic               command_fire;
   logic               spare_write;
   logic [BEATS_W-1:0] spare_beats;
   logic [STAGE_W:0]   port_keep;
-  logic [STAGE_W:0]   spare_keep;
 
-  assign port_keep  = (chan_cmd_valid && chan_cmd_write) ? (STAGE_W + 1)'(chan_cmd_beats) : '0;
-  assign spare_keep = (spare_valid && spare_write) ? (STAGE_W + 1)'(spare_beats) : '0;
-  assign keep_end   = issue_ptr + port_keep + spare_keep;
+  assign port_keep = (chan_cmd_valid && chan_cmd_write) ? (STAGE_W + 1)'(chan_cmd_beats) : '0;
+  assign keep_end  = issue_ptr + port_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,15 +243,26 @@ module chan_phy_side
   assign port_load    = !chan_cmd_valid || chan_cmd_ready;
   assign command_fire = chan_cmd_valid && chan_cmd_ready;
 
+  // A host reset lets the command shown on the port complete and drops the
+  // spare, which the PHY has not seen, so nothing issued before the reset
+  // follows it.
+  logic spare_drop;
+
+  assign spare_drop = spare_valid && !crossing_rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chan_cmd_valid <= 1'b0;
       spare_valid    <= 1'b0;
-    end else if (port_load) begin
-      chan_cmd_valid <= spare_valid || current_finish;
-      spare_valid    <= 1'b0;
-    end else if (current_finish) begin
-      spare_valid <= 1'b1;
+    end else begin
+      if (port_load) begin
+        chan_cmd_valid <= (spare_valid && crossing_rst_n) || current_finish;
+      end
+      if (port_load || !crossing_rst_n) begin
+        spare_valid <= 1'b0;
+      end else if (current_finish) begin
+        spare_valid <= 1'b1;
+      end
     end
   end
 
@@ -339,8 +348,9 @@ module chan_phy_side
   // Reads return in command order. Each finished read is queued with its beat
   // count as it leaves for the port, and a host reset marks every queued read
   // old so its beats are dropped instead of being handed to the new host-side
-  // state. A beat lands in the pin registers and is classified and pushed
-  // from there on the next edge.
+  // state. A read dropped from the spare is the newest entry and leaves the
+  // queue again. A beat lands in the pin registers and is classified and
+  // pushed from there on the next edge.
   logic [BEATS_W-1:0]  read_queue_beats [16];
   logic                read_queue_old [16];
   logic [4:0]          read_head;
@@ -376,6 +386,8 @@ module chan_phy_side
     end else begin
       if (read_push) begin
         read_tail <= read_tail + 5'd1;
+      end else if (spare_drop && !spare_write) begin
+        read_tail <= read_tail - 5'd1;
       end
       if (read_done) begin
         read_head    <= read_head + 5'd1;
