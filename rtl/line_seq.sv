@@ -47,6 +47,8 @@ module line_seq
   input  logic                  entry_encoded,
   input  logic [1:0]            entry_tag,
   output logic [2:0]            next_entry,
+  output logic [7:0]            head_select,
+  input  logic [HALF_W-1:0]     head_payload,
   input  logic                  next_full,
   input  logic                  next_encoded,
   input  logic [1:0]            next_tag,
@@ -273,14 +275,38 @@ module line_seq
   // ENTRY DATA
   // The current entry's line is registered beside the merge buffer before the
   // command register takes it, which splits the long select and wire between
-  // them. The copy lags a new operation by one cycle, so a write command waits
-  // for data_fresh. Changes to the entry while it is current lag their flags
-  // by the same cycle.
+  // them. The copy lags a new operation by one cycle, so a full-line write
+  // command waits for data_fresh. Changes to the entry while it is current
+  // lag their flags by the same cycle.
   logic [LINE_W-1:0] entry_held;
   logic              data_fresh;
 
   always_ff @(posedge clk) begin
     entry_held <= entry_data;
+  end
+
+  // The payload half of the head operation's entry is registered the same
+  // way, so a compressible write loads its command in the first cycle of its
+  // operation. An operation is pushed at least two cycles before it loads,
+  // because its metadata flag is cleared on the push, so its entry number is
+  // in place when head_select is formed.
+  logic [3:0]        head_following;
+  logic [HALF_W-1:0] head_held;
+
+  assign head_following = head[3:0] + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= '0;
+    end else if (cur_load) begin
+      head_select <= 8'b1 << op_entry[head_following];
+    end else begin
+      head_select <= 8'b1 << op_entry[head[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_held <= head_payload;
   end
 
   always_ff @(posedge clk) begin
@@ -415,7 +441,7 @@ module line_seq
                 update_valid = 1'b1;
                 done         = 1'b1;
               end else if (new_tag != TAG_FALLBACK) begin
-                if (cmd_free && data_fresh) begin
+                if (cmd_free) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -444,7 +470,7 @@ module line_seq
                 force_valid  = 1'b1;
                 state_next   = ST_RELEASE;
               end else begin
-                if (cmd_free && data_fresh) begin
+                if (cmd_free) begin
                   cmd_load        = 1'b1;
                   cmd_write_next  = 1'b1;
                   update_valid    = 1'b1;
@@ -577,6 +603,8 @@ module line_seq
     if (cmd_free) begin
       if (state == ST_SLOT) begin
         lc_cmd_data <= {{(LINE_W-PTR_W){1'b0}}, new_ptr};
+      end else if (state == ST_EVAL && (cur_tag == TAG_BASE || cur_tag == TAG_PLANE) && !data_fresh) begin
+        lc_cmd_data <= {{HALF_W{1'b0}}, head_held};
       end else if (state == ST_EVAL && (cur_tag == TAG_BASE || cur_tag == TAG_PLANE)) begin
         lc_cmd_data <= {{HALF_W{1'b0}}, entry_held[HALF_W-1:0]};
       end else begin

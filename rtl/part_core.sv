@@ -161,6 +161,8 @@ module part_core
   logic                  seq_encoded;
   logic [1:0]            seq_tag;
   logic [2:0]            next_entry;
+  logic [7:0]            head_select;
+  logic [HALF_W-1:0]     head_payload;
   logic                  next_full;
   logic                  next_encoded;
   logic [1:0]            next_tag;
@@ -207,6 +209,8 @@ module part_core
     .seq_encoded     (seq_encoded),
     .seq_tag         (seq_tag),
     .next_entry      (next_entry),
+    .head_select     (head_select),
+    .head_payload    (head_payload),
     .next_full       (next_full),
     .next_encoded    (next_encoded),
     .next_tag        (next_tag),
@@ -398,6 +402,8 @@ module part_core
     .entry_encoded    (seq_encoded),
     .entry_tag        (seq_tag),
     .next_entry       (next_entry),
+    .head_select      (head_select),
+    .head_payload     (head_payload),
     .next_full        (next_full),
     .next_encoded     (next_encoded),
     .next_tag         (next_tag),

@@ -44,6 +44,8 @@ module write_merge
   output logic                   seq_encoded,
   output logic [1:0]             seq_tag,
   input  logic [2:0]             next_entry,       // entry of the next operation
+  input  logic [7:0]             head_select,      // the same entry, one-hot, registered
+  output logic [HALF_W-1:0]      head_payload,
   output logic                   next_full,
   output logic                   next_encoded,
   output logic [1:0]             next_tag,
@@ -389,6 +391,15 @@ module write_merge
     seq_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       seq_data = seq_data | (data[e] & {LINE_W{seq_vec[e]}});
+    end
+  end
+
+  // The head operation's payload half has a read port of its own, so the
+  // sequencer can hold it before the operation becomes current.
+  always_comb begin
+    head_payload = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_payload = head_payload | (data[e][HALF_W-1:0] & {HALF_W{head_select[e]}});
     end
   end
 
