@@ -2,7 +2,7 @@
 module chan_cmd_queue
   import cmp_pkg::*;
 #(
-  parameter int DESC_W     = 1 + CADDR_W + BEATS_W + 4,
+  parameter int DESC_W     = 1 + CADDR_W + BEATS_W + 5,
   parameter int READ_BEATS = 24
 ) (
   input  logic                  clk,
@@ -35,7 +35,7 @@ module chan_cmd_queue
   output logic                  desc_valid,
   input  logic                  desc_ready,
   output logic [DESC_W-1:0]     desc_data,
-  input  logic [15:0]           beat_read_select,   // one-hot, channel domain
+  input  logic [23:0]           beat_read_select,   // one-hot, channel domain
   output logic [BEAT_W-1:0]     beat_read_data,
   input  logic                  rd_beat_valid,
   output logic                  rd_beat_ready,
@@ -49,7 +49,8 @@ module chan_cmd_queue
 
   localparam int ENTRIES     = 12;
   localparam int ORDER_DEPTH = 16;      // completion queues, at least ENTRIES
-  localparam int BEAT_SLOTS  = 16;
+  localparam int BEAT_SLOTS  = 24;      // 12 pairs, one per command entry
+  localparam int PAIRS       = BEAT_SLOTS / 2;
   localparam int CREDIT_W    = $clog2(READ_BEATS + 1);
   localparam int MFILL_W = 1 + SECTOR_W + MWORD_W;
 
@@ -171,7 +172,7 @@ module chan_cmd_queue
   logic                 entry_write [ENTRIES];
   logic [CADDR_W-1:0]   entry_addr [ENTRIES];
   logic [BEATS_W-1:0]   entry_beats [ENTRIES];
-  logic [3:0]           entry_start [ENTRIES];
+  logic [4:0]           entry_start [ENTRIES];
   logic [BEAT_W-1:0]    beat_slot [BEAT_SLOTS];
 
   // Entry pointers hold an index below ENTRIES and a lap bit on top.
@@ -188,12 +189,21 @@ module chan_cmd_queue
 
   // Beats are stored in pairs of slots, so every command starts on an even
   // slot and a one-beat command takes a whole pair. Beat k of a command then
-  // lands in bank k or k+2 of four, which halves the write rotation.
-  logic [3:0] pair_alloc_ptr;
-  logic [3:0] pair_free_ptr;
-  logic [3:0] pairs_used;
+  // lands in bank k or k+2 of four, which halves the write rotation. Pair
+  // pointers hold an index below PAIRS and a lap bit on top, like the entry
+  // pointers. A write holds its pair until its completion returns, so the
+  // pairs cover the whole round trip through the channel side.
+  function automatic logic [4:0] advance_pair(input logic [4:0] pointer, input logic [1:0] count);
+    logic [4:0] index;
+    index = {1'b0, pointer[3:0]} + {3'd0, count};
+    return (index >= 5'(PAIRS)) ? {!pointer[4], 4'(index - 5'(PAIRS))} : {pointer[4], index[3:0]};
+  endfunction
 
-  assign pairs_used = pair_alloc_ptr - pair_free_ptr;
+  logic [4:0] pair_alloc_ptr;
+  logic [4:0] pair_free_ptr;
+  logic [4:0] pairs_used;
+
+  assign pairs_used = (pair_alloc_ptr[4] == pair_free_ptr[4]) ? ({1'b0, pair_alloc_ptr[3:0]} - {1'b0, pair_free_ptr[3:0]}) : ({1'b0, pair_alloc_ptr[3:0]} + 5'(PAIRS) - {1'b0, pair_free_ptr[3:0]});
 
   // ALLOCATION
   // Room is judged from registered flags, and the next cycle goes to the
@@ -212,14 +222,14 @@ module chan_cmd_queue
   logic [LINE_W-1:0]    new_data;
   logic [ENTRIES-1:0]   address_match;
   logic [4:0]           entries_used_next;
-  logic [3:0]           pairs_used_next;
+  logic [4:0]           pairs_used_next;
   logic [1:0]           new_pairs;
   logic [1:0]           retire_pairs;
   logic                 retire;
   logic [3:0]           retire_entry;
 
   assign meta_turn  = !line_open;
-  assign meta_room  = (entries_used != 5'(ENTRIES)) && (pairs_used <= 4'd7);
+  assign meta_room  = (entries_used != 5'(ENTRIES)) && (pairs_used <= 5'(PAIRS - 1));
   assign meta_alloc = meta_turn && meta_cmd_valid && meta_room;
   assign line_alloc = lc_cmd_valid && lc_cmd_ready;
   assign alloc      = meta_alloc || line_alloc;
@@ -227,7 +237,7 @@ module chan_cmd_queue
   assign entries_used_next = entries_used + {4'd0, alloc} - {4'd0, retire};
   assign new_pairs         = (new_beats > 3'd2) ? 2'd2 : 2'd1;
   assign retire_pairs      = (entry_beats[retire_entry] > 3'd2) ? 2'd2 : 2'd1;
-  assign pairs_used_next   = pairs_used + ((alloc && new_write) ? {2'd0, new_pairs} : 4'd0) - ((retire && entry_write[retire_entry]) ? {2'd0, retire_pairs} : 4'd0);
+  assign pairs_used_next   = pairs_used + ((alloc && new_write) ? {3'd0, new_pairs} : 5'd0) - ((retire && entry_write[retire_entry]) ? {3'd0, retire_pairs} : 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,8 +246,8 @@ module chan_cmd_queue
       room_large <= 1'b0;
     end else begin
       line_open  <= (entries_used_next < 5'(ENTRIES)) && (mfill_count_next == 3'd0);
-      room_small <= (pairs_used_next <= 4'd7);
-      room_large <= (pairs_used_next <= 4'd6);
+      room_small <= (pairs_used_next <= 5'(PAIRS - 1));
+      room_large <= (pairs_used_next <= 5'(PAIRS - 2));
     end
   end
 
@@ -275,11 +285,13 @@ module chan_cmd_queue
   end
 
   for (genvar slot = 0; slot < BEAT_SLOTS; slot++) begin : g_slot
-    logic [3:0] offset;
-    assign offset = 4'(slot) - {pair_alloc_ptr[2:0], 1'b0};
+    logic [5:0] distance;
+    logic [4:0] offset;
+    assign distance = 6'(slot) - {1'b0, pair_alloc_ptr[3:0], 1'b0};
+    assign offset   = distance[5] ? 5'(distance + 6'(BEAT_SLOTS)) : distance[4:0];
 
     always_ff @(posedge clk) begin
-      if (alloc && new_write && ({1'b0, offset} < {2'd0, new_beats})) begin
+      if (alloc && new_write && (offset < {2'd0, new_beats})) begin
         beat_slot[slot] <= bank_data[slot % 4];
       end
     end
@@ -454,20 +466,20 @@ module chan_cmd_queue
       alloc_ptr      <= 5'd0;
       retire_ptr     <= 5'd0;
       push_ptr       <= 5'd0;
-      pair_alloc_ptr <= 4'd0;
-      pair_free_ptr  <= 4'd0;
+      pair_alloc_ptr <= 5'd0;
+      pair_free_ptr  <= 5'd0;
     end else begin
       if (alloc) begin
         alloc_ptr <= next_entry(alloc_ptr);
       end
       if (alloc && new_write) begin
-        pair_alloc_ptr <= pair_alloc_ptr + {2'd0, new_pairs};
+        pair_alloc_ptr <= advance_pair(pair_alloc_ptr, new_pairs);
       end
       if (retire) begin
         retire_ptr <= next_entry(retire_ptr);
       end
       if (retire && entry_write[retire_entry]) begin
-        pair_free_ptr <= pair_free_ptr + {2'd0, retire_pairs};
+        pair_free_ptr <= advance_pair(pair_free_ptr, retire_pairs);
       end
       // Replay restarts at the oldest entry and skips completed ones. A write
       // that the PHY took in the few cycles before ch_rst_n is not yet seen
@@ -526,7 +538,7 @@ module chan_cmd_queue
         entry_write[entry] <= new_write;
         entry_addr[entry]  <= new_addr;
         entry_beats[entry] <= new_beats;
-        entry_start[entry] <= {pair_alloc_ptr[2:0], 1'b0};
+        entry_start[entry] <= {pair_alloc_ptr[3:0], 1'b0};
       end
     end
   end

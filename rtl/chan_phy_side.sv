@@ -2,7 +2,7 @@
 module chan_phy_side
   import cmp_pkg::*;
 #(
-  parameter int DESC_W = 1 + CADDR_W + BEATS_W + 4
+  parameter int DESC_W = 1 + CADDR_W + BEATS_W + 5
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -13,7 +13,7 @@ module chan_phy_side
   input  logic                  desc_valid,
   output logic                  desc_ready,
   input  logic [DESC_W-1:0]     desc_data,
-  output logic [15:0]           beat_read_select,   // one-hot
+  output logic [23:0]           beat_read_select,   // one-hot
   input  logic [BEAT_W-1:0]     beat_read_data,
   output logic                  rd_push_valid,
   output logic [BEAT_W-1:0]     rd_push_data,
@@ -56,12 +56,12 @@ module chan_phy_side
   logic               desc_write;
   logic [CADDR_W-1:0] desc_addr;
   logic [BEATS_W-1:0] desc_beats;
-  logic [3:0]         desc_start;
+  logic [4:0]         desc_start;
   logic               next_valid;
   logic               next_write;
   logic [CADDR_W-1:0] next_addr;
   logic [BEATS_W-1:0] next_beats;
-  logic [3:0]         next_start;
+  logic [4:0]         next_start;
   logic               take_desc;
 
   assign {desc_write, desc_addr, desc_beats, desc_start} = desc_data;
@@ -160,9 +160,9 @@ module chan_phy_side
       current_write   <= next_write;
       current_addr    <= next_addr;
       current_beats   <= next_beats;
-      beat_read_select <= 16'(1) << next_start;
+      beat_read_select <= 24'(1) << next_start;
     end else if (beat_load) begin
-      beat_read_select <= {beat_read_select[14:0], beat_read_select[15]};
+      beat_read_select <= {beat_read_select[22:0], beat_read_select[23]};
     end
   end
 

@@ -61,7 +61,7 @@ module chan_seq
   output logic                  ch_busy
 );
 
-  localparam int DESC_W     = 1 + CADDR_W + BEATS_W + 4;
+  localparam int DESC_W     = 1 + CADDR_W + BEATS_W + 5;
   localparam int READ_BEATS = 24;       // read FIFO depth and read credit
 
   // CROSSING RESETS
@@ -79,7 +79,7 @@ module chan_seq
   logic                desc_pop_valid;
   logic                desc_pop_ready;
   logic [DESC_W-1:0]   desc_pop_data;
-  logic [15:0]         beat_read_select;
+  logic [23:0]         beat_read_select;
   logic [BEAT_W-1:0]   beat_read_data;
   logic                rd_push_valid;
   logic [BEAT_W-1:0]   rd_push_data;
