@@ -210,6 +210,14 @@ What changed
   select into ``lc_cmd_data``, which placement had found at -358 ps. A write
   command waits one cycle after its operation loads (``data_fresh``).
 
+The spare behind the channel command register first kept its command
+through a host reset, like the command on the port, so a command that the PHY
+had not yet seen was still sent after ``hrst_n`` with its read beats dropped.
+The bench's reset run found it once the throughput fix was merged
+(``read 0000001ca issued after hrst_n before any new host request``). A host
+reset now drops the spare, its write beats and, for a read, its entry of the
+read queue, and the interface document states the rule under Resets.
+
 A first version issued the write beats from registered copies of the
 channel port, a cycle after the handshake. Each beat then stayed a cycle
 longer in the four-beat stage, and the reduced-rate write pass slowed from

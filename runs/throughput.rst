@@ -259,9 +259,10 @@ The partition's large buffers, as the RTL has them:
      - 3,072
      - read credit from descriptor push to beat return
    * - ``chan_seq``
-     - 16 write beat slots of 128 bits
-     - 2,048
+     - 24 write beat slots of 128 bits
+     - 3,072
      - held until the write completes, for the reissue after ``ch_rst_n``
+       (16 before the merged design below)
 
 Against the plan, ``read_buffer`` keeps the two lines that the plan names and
 six more for the decoder's latency, and the read data of one line is held in
@@ -290,3 +291,113 @@ Not done
   alone.
 - The top's size at four hazard entries was not synthesized again. Trial
   synthesis gave 45,607 cells at 4 against 38,077 at 2.
+
+Merged with the port registers
+------------------------------
+
+With the port registers of the partition (the record of that change) merged
+in, the hint takes its line from the host port's pin register instead of a
+capture register of its own. Both record the request on the edge of its
+handshake, so the hint is not later. The merged RTL missed both goals by a
+few cycles, in different channels:
+
+.. code-block:: text
+
+   channel 4 write pass: 256 blocks in 513 cycles, 2.004 cycles per block
+   channel 1 write pass: 256 blocks in 770 cycles, 3.008 cycles per block
+
+Two added cycles of the port work cost this:
+
+- ``line_seq`` holds a write command for one cycle after its operation loads,
+  until ``entry_held`` has the entry's line (``data_fresh``). A write operation
+  then takes two cycles, exactly the full-rate rate, so the sequencer could no
+  longer catch up after a wait for metadata.
+- The write completion is formed from registered copies of the channel's
+  write port, one channel cycle after the last beat is taken. The write beat
+  slots are held until it returns, and a trace of channel 1 at reduced rate
+  showed all 8 pairs held for 10 cycles with ``lc_cmd_ready`` low, after which
+  the channel side ran out of commands for 3 channel cycles. At full rate
+  channel 4 also reached 8 of 8 pairs.
+
+Fixes, each on its own commit:
+
+- ``write_merge`` has a second read port for the payload half of the entry
+  at the head of the operation queue, selected by a register in ``line_seq``.
+  ``line_seq`` registers that half as well (``head_held``), and a
+  compressible write takes it in the first cycle of its operation. Full-line
+  writes (fallback blocks) still wait for ``data_fresh``.
+- ``chan_cmd_queue`` has 24 write beat slots (12 pairs, one per command
+  entry) instead of 16, so the slots no longer run out before the entries.
+
+Figures from the sign-off bench unless marked as a quick run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - full rate
+     - reduced rate
+     - random writes
+   * - b5cd22b
+     - merge
+     - 2.004
+     - 3.008
+     - 4.086
+   * - 54d7d5f
+     - host reset drops the channel spare (record of the port registers)
+     - 2.004
+     - 3.008
+     - 4.086
+   * - c97fbb2
+     - payload of the head entry
+     - 2.000
+     - 3.004
+     - 3.996
+   * - 5f524bc
+     - 24 write beat slots
+     - 2.000
+     - 2.996
+     - 4.285
+
+At 5f524bc the write pass gives 2.000 in every channel at full rate and 2.938
+in the worst channel at reduced rate, so the reduced-rate figure is now the
+read pass (2.996). The bench passes 29 of 29 items at the top and 15 of 15 at
+the partition. The partition bench of c97fbb2 was not run, since the next
+commit landed before it started.
+
+Variants tried in quick runs (workload and reduced runs only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - full rate
+     - reduced rate
+   * - command data straight from the merge buffer, no ``entry_held``
+     - 2.000
+     - 3.004
+   * - the same, with the write completion taken at the handshake
+     - 2.012
+     - 2.996
+   * - payload of the head entry, a write retired in the cycle its completion
+       arrives
+     - 2.012
+     - 3.000
+   * - payload of the head entry, 32 write beat slots
+     - 2.000
+     - 2.996 (write pass 2.938)
+
+The two rows with the completion returned sooner show how chaotic the
+full-rate margin is: channel 4 loses 3 cycles waiting for metadata when the
+slots come back earlier. The first two rows drop a port register or put
+logic behind ``chan_wr_ready`` and were only used to find the cost.
+Thirty-two slots gave nothing over 24, because the 12 command entries bound
+the writes in flight.
+
+Not run on the merged design: the random figure rose from 3.996 to 4.285
+with the deeper slots and was not traced. It is a limit that the
+specification states, not a goal. Timing of the second read port of
+``write_merge`` and of the 24-way slot select is not measured, and the
+partition was not synthesized again unless the pending list says so.
+
