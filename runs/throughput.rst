@@ -398,6 +398,10 @@ the writes in flight.
 Not run on the merged design: the random figure rose from 3.996 to 4.285
 with the deeper slots and was not traced. It is a limit that the
 specification states, not a goal. Timing of the second read port of
-``write_merge`` and of the 24-way slot select is not measured, and the
-partition was not synthesized again unless the pending list says so.
+``write_merge`` and of the 24-way slot select is not measured. The
+partition synthesizes to 205,856 cells, 26,966 um2 and 36,085 flop lines in
+the netlist at 5f524bc (``make synth LEVEL=cmp_partition NUM_CORES=3``),
+against 198,612 cells and 34,641 flop lines with the port registers alone.
+The added flops are mainly the 8 write beat slots (1,024) and ``head_held``
+(256).
 
