@@ -35,3 +35,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 # nothing after the first thousand iterations.
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
+
+# Hold repair waits for a tree whose free branch matches the gated one. On
+# the present tree the free branch's registers are clocked up to 200 ps after
+# the gated ones, and the hold pass added 11,800 buffers without moving the
+# worst check (-70 ps) or the total (-4.6 ns), so it is left out here and at
+# global route, and the misses stay listed until the tree is rebuilt.
+export TREE_REPAIR_HOLD         = 0
+export SKIP_INCREMENTAL_REPAIR  = 1

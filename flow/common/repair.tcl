@@ -10,6 +10,10 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # SLVT is allowed from here on only.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing_helper
+if {[info exists ::env(TREE_REPAIR_HOLD)] && !$::env(TREE_REPAIR_HOLD)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
