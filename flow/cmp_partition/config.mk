@@ -28,6 +28,12 @@ export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cmp_partition/scan.tcl
 
 # CLOCK TREE
+# BUFx12f in the tree and BUFx24 at each root. With BUFx24 throughout, a
+# stage costs 25 ps or more at the slow corner even at fanout one, and the
+# hclk tree has eight of them behind the root gate. The listed flags repeat
+# the stock ones, because CTS_ARGS replaces them.
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
+                      -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 
 # Repair after the tree works on the worst path only. With 10% of the
