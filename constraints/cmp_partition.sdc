@@ -139,6 +139,11 @@ if {!$views} {
 }
 set_load 5 [all_outputs]
 
+# CLOCK SLEW
+# A tenth of the hclk period at every pin of the clock network, so that the
+# tree's edges stay sharp enough for the skew and hold budgets at SS.
+set_max_transition -clock_path 100 [all_clocks]
+
 # PORT GROUPS
 set host_in [get_ports -filter "direction == input" host_*]
 set host_out [get_ports -filter "direction == output" host_*]

@@ -68,6 +68,11 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# CLOCK SLEW
+# A tenth of the hclk period at every pin of the clock network, so that the
+# tree's edges stay sharp enough for the skew and hold budgets at SS.
+set_max_transition -clock_path 100 [all_clocks]
+
 # PORT GROUPS
 set host_in [get_ports -filter "direction == input" host*]
 set host_out [get_ports -filter "direction == output" host*]
