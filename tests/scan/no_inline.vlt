@@ -1,0 +1,2 @@
+`verilator_config
+no_inline -module "cmp_partition"
