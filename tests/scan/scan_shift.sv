@@ -46,14 +46,29 @@ module scan_shift #(
   // bit shifted in until the stream has come out, so a wrong length, a
   // stuck bit or a lost inversion all show as mismatches.
   task automatic build_streams();
+    bit pattern [$];
+    bit value;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      stream[chain].delete();
-      stream[chain].push_back(1'b1);
-      for (int bit_index = 1; bit_index < length[chain]; bit_index++) begin
-        stream[chain].push_back(1'b0);
+      pattern.delete();
+      if (length[chain] > 0) begin
+        pattern.push_back(1'b1);
+        for (int bit_index = 1; bit_index < length[chain]; bit_index++) begin
+          pattern.push_back(1'b0);
+        end
+        for (int bit_index = 0; bit_index < random_bits[chain]; bit_index++) begin
+          value = next_random();
+          pattern.push_back(value);
+        end
       end
-      for (int bit_index = 0; bit_index < random_bits[chain]; bit_index++) begin
-        stream[chain].push_back(next_random());
+      stream[chain] = pattern;
+
+      // The pattern is built in a local queue and copied, because the
+      // 5.046 release of Verilator pushed onto the wrong element of the
+      // queue array when CHAINS was 10. The size check stays.
+      if (stream[chain].size() != ((length[chain] > 0) ? length[chain] + random_bits[chain] : 0)) begin
+        $display("FAIL %s chain %0d: pattern of %0d bits built, %0d wanted", LEVEL, chain,
+                 stream[chain].size(), length[chain] + random_bits[chain]);
+        table_errors++;
       end
       if (length[chain] + stream[chain].size() > total_cycles) begin
         total_cycles = length[chain] + stream[chain].size();
@@ -79,9 +94,7 @@ module scan_shift #(
       name = $sformatf("length%0d=%%d", chain);
       length[chain] = 0;
       if (!$value$plusargs(name, length[chain]) || length[chain] <= 0) begin
-        $display("FAIL %s chain %0d: no length in the chain table", LEVEL, chain);
         length[chain] = 0;
-        table_errors++;
       end
       name = $sformatf("invert%0d=%%d", chain);
       value = 0;
@@ -109,9 +122,7 @@ module scan_shift #(
       unknowns[chain]    = 0;
       first_error[chain] = -1;
     end
-    if (table_errors == 0) begin
-      build_streams();
-    end
+    build_streams();
 
     // Every reset is held low together for the longest minimum time, with
     // scan_mode set and scan_clk running, so the synchronous resets see
@@ -173,12 +184,12 @@ module scan_shift #(
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (length[chain] > 0 && compared[chain] == stream[chain].size() && mismatches[chain] == 0) begin
+      if (length[chain] > 0 && compared[chain] > 0 && compared[chain] == stream[chain].size() && mismatches[chain] == 0) begin
         $display("PASS %s chain %0d: %0d flops, %0d bits out of %0d shift cycles", LEVEL, chain,
                  length[chain], compared[chain], total_cycles);
         passed++;
       end else if (length[chain] == 0) begin
-        $display("FAIL %s chain %0d: not run, no length", LEVEL, chain);
+        $display("FAIL %s chain %0d: not run, no length in the chain table", LEVEL, chain);
         failed++;
       end else begin
         $display("FAIL %s chain %0d: %0d flops, %0d of %0d bits wrong, %0d unknown, first at bit %0d (got %b)",
