@@ -4,8 +4,8 @@ Scan shift simulation of both levels
 ``tests/scan/run`` shifts a pattern through every scan chain of a netlist
 written from a placed or routed database, with ``ch_fast_clk`` and
 ``ch_slow_clk`` held low, and compares what comes out at ``scan_out`` after
-exactly the chain's length. This closes design review R8 for the databases
-named below: the glitch-free mux's flops are outside the chains and the root
+exactly the chain's length. The runs below show design review R8 closed on
+the placed databases: the glitch-free mux's flops are outside the chains and the root
 gates pass ``scan_clk`` on ``scan_en``, so every chain shifts with the PHY
 clocks quiet. ``hclk`` and ``ring_clk`` are held low as well.
 
@@ -46,6 +46,19 @@ other sequential cells, and ties ``D`` of each scan flop low. While ``SE`` is
 through the glitch-free mux, scan mux and root gate, and the scan enable tree
 are simulated cell for cell. A flop whose ``SE`` is not 1 loads 0 and fails
 its chain. The top's own netlist is read whole.
+
+The check runs as::
+
+    tests/scan/run
+    tests/scan/run --partition PARTITION.odb --top TOP.odb
+    tests/scan/run --level cmp_partition --mutant
+
+Without arguments it reads ``3_place.odb`` of both levels under
+``build/flow/results/asap7/<level>/base`` and the stitcher's lines from
+``3_3_place_gp.log`` of the same run. It prints a PASS or FAIL line per chain
+and a total, and exits non-zero unless every chain passes. ``--mutant``
+breaks two chains of the partition netlist (``break_netlist.py``) and must
+fail.
 
 Databases
 ---------
@@ -125,17 +138,98 @@ reset synchronizers).
 Results
 -------
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist simulated
+     - result
+   * - ``cmp_partition``
+     - whole partition, 198,666 cells
+     - 8 of 8 chains pass
+   * - ``cmp_partition``, ``--cone``
+     - partition shift cone, 34,802 cells
+     - 8 of 8 chains pass, the same as the whole netlist
+   * - ``cmp_partition``, ``--mutant``
+     - whole partition with two chains broken
+     - 6 pass, chains 3 and 5 fail (see Failures seen)
+   * - ``cmp_partition``, ``--mutant --cone``
+     - shift cone of the same
+     - 6 pass, chains 3 and 5 fail (chain 5: 2084 of 8312 bits wrong)
+   * - ``hearne_cmp``, partitions whole
+     - top and eight whole partitions
+     - not built: Verilator reached 17.4 GB and was stopped by the kernel
+   * - ``hearne_cmp``
+     - top whole (58,176 cells), eight partition shift cones
+     - 10 of 10 chains pass (99,744 shift cycles)
+
+Verilator keeps one copy of the partition's code (``no_inline.vlt``), but it
+scopes every variable once per instance, so eight whole partitions need about
+eight times the 3.6 GB of one. With the cones the top took 6.0 GB. The cut
+leaves out only cells that cannot reach a chain while ``scan_en`` is 1, and
+the partition-level run on the whole netlist and on the cone gave the same
+result.
 
 Failures seen
 -------------
 
-FAILURES
+Each bad input below failed as it should, and the run exited non-zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - what failed
+   * - ``tests/scan/run --mutant``: the ``SI`` of the middle flop of
+       partition chain 3 cut
+     - the trace (``net _021404_ reaches no scan input, latch or scan_out``,
+       9 lockup latches traced against 10 reported), and chain 3 in the
+       simulation (``not run, no length in the chain table``)
+   * - the same run: ``SE`` of the middle flop of partition chain 5 tied low
+     - chain 5 in the simulation (``2090 of 8312 bits wrong``), while its
+       trace passed
+   * - chain 3's length given one flop too long
+     - chain 3 (``2019 of 8312 bits wrong``)
+   * - the partition's placement log rewritten by a later run
+     - the comparison with the stitcher on all eight chains (``4155 flops
+       traced, 4147 reported by the stitcher``)
+   * - no chain table
+     - all eight chains (``not run, no length in the chain table``)
+
+The first top run also showed a fault of the testbench. With ten chains,
+Verilator 5.046 built the array of pattern queues with the wrong sizes
+(chain 0 had no random bits, later chains far too many), so that run passed
+on the wrong patterns. The pattern is now built in a local queue and copied,
+and a size check fails the chain if it happens again. The run in Results is
+the one after the fix.
 
 Run times
 ---------
 
-RUNTIMES
+Wall-clock times on the shared machine, with a load of 25 to 35 on 15 cores
+from other jobs during most of them. ``-j 3`` unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cmp_partition``
+     - ``hearne_cmp``
+   * - netlist from the database, trace, cell models
+     - 12 s
+     - 20 s
+   * - Verilator and C++ build
+     - 1,218 s (20 min at a load of 30), 5 min at a lower load with ``-j 2``
+     - 571 s
+   * - simulation
+     - 20 s (12,468 shift cycles)
+     - 541 s (99,744 shift cycles)
+   * - memory of the Verilator run
+     - 3.8 GB
+     - 6.0 GB
+
+At ``-Os`` the partition's C++ took half an hour to compile and ran 5 s
+faster than at ``-O0``.
 
 Not run
 -------
@@ -154,4 +248,26 @@ Not run
 Weaknesses
 ----------
 
-WEAKNESSES
+- The scan enable tree names each buffer after the net it drives (1,447 such
+  cells in the partition, 334 at the top). A netlist written from the
+  database is then not legal Verilog, and Verilator refuses it (``Instance has
+  the same name as variable``). ``scripts/scan_netlist.tcl`` renames them in
+  its own session only. The flow's netlists, the hand-off netlist included,
+  are written from the same database and will carry the clash too (not
+  checked here).
+- The check trusts that the placement log given belongs to the database
+  given. A later placement run rewrites the log, and the comparison then
+  fails (as it did here) rather than pass on the wrong figures.
+- Two states only, so an unknown at ``scan_out`` is never seen as such. A
+  random start value fails a chain with a probability of one half for each
+  bit it reaches.
+- The top reads the partitions' shift cones, not the whole partition
+  netlists.
+- Inputs that the shift path does not read are left open in both
+  testbenches. The cone shows that no chain depends on them.
+- The chains at the top are unbalanced: the eight chains through the
+  partitions hold 33,240 to 33,248 flops and the top's own two hold 3,824 and
+  3,825, so the top's shift time is set by the partition chains (about 0.33 ms
+  a pattern at 100 MHz).
+- The build takes minutes to tens of minutes per level on this machine, so
+  the check belongs with ``make signoff`` and not with CI.
