@@ -206,8 +206,8 @@ the one after the fix.
 Run times
 ---------
 
-Wall-clock times on the shared machine, with a load of 25 to 35 on 15 cores
-from other jobs during most of them. ``-j 3`` unless noted.
+Wall-clock times on a machine of 15 cores that other jobs held at a load of 25 to 35
+during most of them. ``-j 3`` unless noted.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     incr renamed
   }
 }
-puts "scan_netlist: $renamed cells renamed that shared a net's name"
+puts "scan_netlist: $renamed cells renamed that carried a net's name"
 
 write_verilog $::env(SCAN_NETLIST)
 puts "scan_netlist: [llength [$block getInsts]] instances written to $::env(SCAN_NETLIST)"
