@@ -29,7 +29,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: idle-power measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
+.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -82,13 +82,23 @@ abstract:
 	done
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, then the command.
+# Every level from its sources to GDS, the partition first, then the command
+# on each level and the project's own measurements. Every step runs, and the
+# target fails if any of them failed.
 signoff:
 	$(MAKE) finish LEVEL=cmp_partition
 	$(MAKE) abstract
 	$(MAKE) finish LEVEL=hearne_cmp
-	signoff run signoff/cmp_partition.toml
-	signoff run signoff/hearne_cmp.toml
+	status=0; \
+	signoff run signoff/cmp_partition.toml || status=1; \
+	signoff run signoff/hearne_cmp.toml || status=1; \
+	$(MAKE) measure LEVEL=cmp_partition STAGE_DB=6_final || status=1; \
+	$(MAKE) measure LEVEL=hearne_cmp STAGE_DB=6_final || status=1; \
+	$(MAKE) measure-flat || status=1; \
+	$(MAKE) scan-shift STAGE_DB=6_final || status=1; \
+	$(MAKE) idle-power || status=1; \
+	tests/reset_x/run || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The test command of every landing: unit test, bench, the partition through
@@ -164,6 +174,13 @@ measure-flat:
 # gate-level activity of the bench on the final databases (about 25 minutes).
 idle-power:
 	scripts/power/run
+
+# SCAN SHIFT
+# Every chain of both levels shifted with the PHY clocks held low (R8), on
+# the final databases. The top takes each partition as its shift cone.
+scan-shift:
+	tests/scan/run --partition $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/$(STAGE_DB).odb \
+	  --top $(WORK)/results/asap7/hearne_cmp/$(VARIANT)/$(STAGE_DB).odb
 
 # PICTURE
 # A small PNG of the placed level for runs/.

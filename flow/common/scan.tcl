@@ -66,7 +66,7 @@ proc buffer_tree {net fanout master_name} {
   while {[llength $loads] > $fanout} {
     set inputs {}
     for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
-      set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$first]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer_${level}_$first]
       set out [odb::dbNet_create $block ${name}_tree_${level}_$first]
       [$buffer findITerm Y] connect $out
       foreach iterm [lrange $loads $first [expr {$first + $fanout - 1}]] {
