@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common sdc.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 # SRAM CLOCK PINS
 # Each SRAM goes back on the leaf net of the nearest register that was on its
@@ -24,6 +25,55 @@ foreach entry $::sram_clock_pins {
     error "no register shares the clock of [$sram getName]"
   }
   [$sram findITerm clk] connect [[$best findITerm CLK] getNet]
+}
+
+# TOP REGISTERS AGAINST THE PARTITION FLOPS
+# The top's registers and SRAMs are balanced to the mean arrival at the
+# partitions' flops, which is the partitions' pin arrival plus the mean clock
+# tree path of the view. The balance is struck at the fast corner. The host
+# ports' budgets count from the top registers' mean arrival, so about 2,600
+# host inputs would otherwise miss hold at the partitions' pins by up to
+# 200 ps. At the slow corner the top registers then follow the partitions'
+# flops by some 300 ps, which the registered ports' setup margin absorbs.
+# Delay stages go in front of the hclk input of the scan mux until the two
+# means agree within half a stage.
+set_propagated_clock [all_clocks]
+lassign [view_latency [lindex $::env(FAST_BLOCK_LIBS) 0] hclk] inner_min inner_max
+set mux_input [[$block findInst u_clocks.u_hclk_mux.u_mux] findITerm A1]
+set register_pins {}
+foreach pin [all_registers -clock hclk -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match u_part?/* $name]} {
+    lappend register_pins $name
+  }
+}
+set stage_delay 20.0
+set added 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set flops [expr {[mean [lmap pin [get_pins u_part*/hclk] {early_arrival [get_full_name $pin]}]] \
+    + ($inner_min + $inner_max) / 2.0}]
+  set registers [mean [lmap pin $register_pins {early_arrival $pin}]]
+  if {$added > 0} {
+    set stage_delay [expr {($registers - $previous_registers) / $added}]
+  }
+  set gap [expr {$flops - $registers}]
+  puts [format "clock: round %d, fast corner, partition flops %.1f ps, top registers %.1f ps, stage %.1f ps" \
+    $round $flops $registers $stage_delay]
+  if {$gap <= $stage_delay / 2} break
+  set stages [expr {$gap / $stage_delay}]
+  set added [expr {$round == 0 ? int(floor($stages)) : int(round($stages))}]
+  if {$added == 0} break
+  pad_pin $mux_input $added BUFx4_ASAP7_75t_L hclk_root_pad
+  set previous_registers $registers
+}
+if {$gap < -$stage_delay / 2} {
+  puts [format "clock: top registers %.1f ps after the partition flops" [expr {-$gap}]]
+}
+
+# The flow's own snapshot of the tree is taken with the SRAMs still off it.
+if {$::env(CTS_SNAPSHOTS)} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair_hold_setup.odb
 }
 
 source [file join [file dirname [info script]] .. common repair.tcl]
