@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] .. common sdc.tcl]
+
+# M1 TO M5 OVER THE PARTITIONS
+# The partition's abstract obstructs M1 to M5 from its core edge on, which
+# leaves a 0.756 um strip along its west edge (east when mirrored) open to
+# the top's router. Every part of a partition that its obstructions and pins
+# leave open on those layers gets a routing obstruction for signal nets, so
+# that the top's signal wires cross the partitions on M6 and M7 only.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set pin_clearance 100   ;# nm kept open around a partition pin
+
+proc placed_box {inst box} {
+  set origin [$inst getLocation]
+  set width [[$inst getMaster] getWidth]
+  lassign $origin x y
+  switch [$inst getOrient] {
+    R0 {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    MY {
+      return [list [expr {$x + $width - [$box xMax]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + $width - [$box xMin]}] [expr {$y + [$box yMax]}]]
+    }
+    default {
+      error "route: [$inst getName] is placed [$inst getOrient], only R0 and MY are handled"
+    }
+  }
+}
+
+set created 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "cmp_partition"} continue
+  set outline [$inst getBBox]
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    set open [odb::newSetFromRect [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] ne $layer} continue
+      set open [odb::subtractSet $open [odb::newSetFromRect {*}[placed_box $inst $box]]]
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} continue
+          lassign [placed_box $inst $box] x_low y_low x_high y_high
+          set open [odb::subtractSet $open [odb::newSetFromRect \
+            [expr {$x_low - $pin_clearance}] [expr {$y_low - $pin_clearance}] \
+            [expr {$x_high + $pin_clearance}] [expr {$y_high + $pin_clearance}]]]
+        }
+      }
+    }
+    foreach rect [odb::getRectangles $open] {
+      set obstruction [odb::dbObstruction_create $block $layer \
+        [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      $obstruction setExceptPGNetsObstruction
+      incr created
+    }
+  }
+}
+puts "route: $created signal obstructions over the partitions on M1 to M5"
