@@ -87,7 +87,7 @@ def write(path, block):
         sys.exit("feed_points: %s has no [power.sources] table" % path)
     # The block replaces the table and the comment lines just above it.
     head = text[:start].rstrip("\n").split("\n")
-    while head and head[-1].startswith("#"):
+    while head and (head[-1].startswith("#") or not head[-1].strip()):
         head.pop()
     rest = text[start + len("[power.sources]"):]
     following = re.search(r"^\[", rest, re.M)
