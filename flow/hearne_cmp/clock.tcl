@@ -76,4 +76,20 @@ if {$::env(CTS_SNAPSHOTS)} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_pre_repair_hold_setup.odb
 }
 
-source [file join [file dirname [info script]] .. common repair.tcl]
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# SLVT is allowed from here on only. The setup pass works on the worst path
+# alone and skips the last gasp. The worst endpoints (scan_out, and paths
+# inside the free list that cross the die) are not mended by sizing or
+# buffering, and a pass over all 5,682 violating endpoints had gained 12% of
+# their TNS after 25 minutes. Hold is repaired in full, at both corners.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose

@@ -62,15 +62,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/hearne_cmp/clock.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
                       -clk_nets {hclk_root ring_clk ring_clk_root}
 
-# Repair after the tree takes the worst 5% of the violating endpoints. The
-# worst of all are scan_out and partition pins whose misses lie inside the
-# partition's view, and a full repair spent 25 minutes on them for no gain.
-export TNS_END_PERCENT = 5
-export SKIP_LAST_GASP  = 1
 
 # ROUTING
-# Over the partitions the top routes on M6 and M7 only (route.tcl).
+# Over the partitions the top routes on M6 and M7 only (route.tcl). The
+# repair at global routing works on the worst path alone, as after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hearne_cmp/route.tcl
+export TNS_END_PERCENT      = 0
+export SKIP_LAST_GASP       = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hearne_cmp/final.tcl

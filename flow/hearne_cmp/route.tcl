@@ -61,3 +61,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $created signal obstructions over the partitions on M1 to M5"
+
+# LAYER ADJUSTMENTS
+# The partition-to-centre wires leave the partitions' east edges in a band
+# about 140 um tall at mid-height, and over the partitions M6 is the only
+# horizontal layer open to them. With the platform's 0.25 on every layer,
+# global routing left 176,843 overflowing M6 edges in that band after two
+# rip-up rounds, with M7 at 1% use. M6 and M7 get 0.1, so that the router
+# counts nearly all of their tracks and spreads the band over M7. M2 to M5,
+# which only the channels and the centre column offer, keep 0.25.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
