@@ -185,9 +185,11 @@ partitions.
 What failed or was not run
 --------------------------
 
-- The flow's global route on the repaired tree (30 rounds) had not ended
-  when this record was written. Detailed routing, fill, GDS, the layout
-  sign-off group and the routed picture were not reached.
+- The flow's global route on the repaired tree (``do-5_1_grt``, 0.1 on M6
+  and M7, 30 rip-up rounds) was ended by signal 9 in its 12th round after
+  31 minutes (peak 5.3 GB), with no database written. Detailed routing,
+  fill, GDS, the layout sign-off group and the routed picture were not
+  reached.
 - The repair was run once from the tree's snapshot
   (``4_1_pre_repair_hold_setup.odb``) with the lines of ``clock.tcl``, to
   save the rebuild of the tree. The flow runs them in one session.
