@@ -57,16 +57,16 @@ place: floorplan
 
 cts: place
 	$(STAGE) $(STAMPS)/cts.stamp $(STAMPS)/place.stamp "CLOCK TREE" $(CONFIG) -- \
-	  $(SCRIPTS) flow/$(LEVEL)/clock.tcl -- \
+	  $(SCRIPTS) $(wildcard flow/$(LEVEL)/tree.tcl flow/$(LEVEL)/trunk.tcl) flow/$(LEVEL)/clock.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
 route: cts
-	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) -- \
+	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/route.tcl) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
 
 finish: route
-	$(STAGE) $(STAMPS)/finish.stamp $(STAMPS)/route.stamp FINISH $(CONFIG) -- $(SCRIPTS) -- \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish
+	$(STAGE) $(STAMPS)/finish.stamp $(STAMPS)/route.stamp FINISH $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/final.tcl) -- \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # PARTITION VIEWS
 # One session a corner, since a session with both corners loaded writes the
@@ -185,13 +185,15 @@ scan-shift:
 # PICTURE
 # A small PNG of the placed level for runs/.
 PICTURE_SIZE = $(if $(filter hearne_cmp,$(LEVEL)),1600 400,300 640)
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME = $(if $(filter 3_place,$(PICTURE_STAGE)),placed,routed)
 picture:
 	mkdir -p build/$(LEVEL)
-	PICTURE_ODB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/3_place.odb \
-	  PICTURE_BOXES=$(CURDIR)/build/$(LEVEL)/placed.boxes \
+	PICTURE_ODB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(PICTURE_STAGE).odb \
+	  PICTURE_BOXES=$(CURDIR)/build/$(LEVEL)/$(PICTURE_NAME).boxes \
 	  openroad -exit -no_splash flow/common/picture.tcl
-	klayout -zz -r flow/common/picture.py -rd boxes=build/$(LEVEL)/placed.boxes \
-	  -rd out=runs/$(LEVEL)_placed.png \
+	klayout -zz -r flow/common/picture.py -rd boxes=build/$(LEVEL)/$(PICTURE_NAME).boxes \
+	  -rd out=runs/$(LEVEL)_$(PICTURE_NAME).png \
 	  -rd width=$(word 1,$(PICTURE_SIZE)) -rd height=$(word 2,$(PICTURE_SIZE))
 
 # MODELS
