@@ -13,6 +13,9 @@ set host_pin_step  0.096
 set host_layers    {M5}
 set chan_pin_step  0.096
 set chan_layers    {M5}
-set side_pin_step  0.096
+# The east-edge pins are spread over about three quarters of the height,
+# since the top carries their wires to the centre column on M6 alone. Packed
+# at one track (336 pins in 32 um) they overflowed M6 on 134,000 edges.
+set side_pin_step  0.768
 set side_layers    {M4}
 set pin_depth      0.4
