@@ -29,6 +29,10 @@ module host_port
   output logic [63:0]           req_bytes,
   output logic                  head_load,
   output logic [LINE_IDX_W-1:0] head_line,
+  output logic                  head_slot,      // slot that the head loads
+  output logic                  head_same,      // head line equals the request's
+  output logic                  req_slot,       // slot of the request
+  output logic                  slots_same,     // the waiting slot holds the request's line
   output logic                  write_enable,
   output logic                  force_flush,
   input  logic                  write_accept,
@@ -93,18 +97,38 @@ module host_port
     .out_pop     (fifo_pop)
   );
 
-  // REQUEST REGISTER
-  logic accept;
-  logic req_free;
+  // REQUEST SLOTS
+  // Requests wait in two slots that load in turn. A slot loads on its own
+  // registered flag, so the accept decision only moves the slot pointers and
+  // never reaches the enables of the 324-bit request.
+  logic                  accept;
+  logic [1:0]            slot_valid;
+  logic                  slot_fill;
+  logic                  slot_write [2];
+  logic [LINE_IDX_W-1:0] slot_line  [2];
+  logic                  slot_half  [2];
+  logic [HALF_W-1:0]     slot_data  [2];
+  logic [MASK_W-1:0]     slot_mask  [2];
+  logic [MASK_W-1:0]     req_mask;
 
-  assign req_free = ~req_valid | accept;
-  assign fifo_pop = req_free & fifo_valid;
+  assign fifo_pop  = fifo_valid & ~slot_valid[slot_fill];
+  assign head_load = fifo_pop;
+  assign head_slot = slot_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else if (req_free) begin
-      req_valid <= fifo_valid;
+      slot_valid <= '0;
+      slot_fill  <= 1'b0;
+      req_slot   <= 1'b0;
+    end else begin
+      if (fifo_pop) begin
+        slot_valid[slot_fill] <= 1'b1;
+        slot_fill             <= ~slot_fill;
+      end
+      if (accept) begin
+        slot_valid[req_slot] <= 1'b0;
+        req_slot             <= ~req_slot;
+      end
     end
   end
 
@@ -114,15 +138,34 @@ module host_port
   logic [MASK_W-1:0]     head_mask;
 
   assign {head_write, head_line, head_half, head_data, head_mask} = fifo_data;
-  assign head_load = fifo_pop;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (fifo_valid && !slot_valid[s] && slot_fill == s[0]) begin
+        slot_write[s] <= head_write;
+        slot_line[s]  <= head_line;
+        slot_half[s]  <= head_half;
+        slot_data[s]  <= head_data;
+        slot_mask[s]  <= head_mask;
+      end
+    end
+  end
+
+  assign req_valid = slot_valid[req_slot];
+  assign req_write = slot_write[req_slot];
+  assign req_line  = slot_line[req_slot];
+  assign req_half  = slot_half[req_slot];
+  assign req_data  = slot_data[req_slot];
+  assign req_mask  = slot_mask[req_slot];
+  assign req_bytes = req_half ? {req_mask, 32'b0} : {32'b0, req_mask};
+
+  // A slot that loads while the other waits is compared with it here, so the
+  // line compares behind the request start from flops.
+  assign head_same = (head_line == req_line);
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      req_write <= head_write;
-      req_line  <= head_line;
-      req_half  <= head_half;
-      req_data  <= head_data;
-      req_bytes <= head_half ? {head_mask, 32'b0} : {32'b0, head_mask};
+      slots_same <= head_same;
     end
   end
 
@@ -184,8 +227,6 @@ module host_port
   assign write_enable = req_valid & req_write & desc_space;
   assign read_go      = req_valid & ~req_write;
 
-  // A read that the open entry covers is answered from it once every earlier
-  // response has left, because later writes may change the entry.
   // A read that the open entry covers is answered from it once every earlier
   // response has left, because later writes may change the entry. The data
   // follows two cycles later.

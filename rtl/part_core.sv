@@ -67,6 +67,10 @@ module part_core
   logic [63:0]           req_bytes;
   logic                  head_load;
   logic [LINE_IDX_W-1:0] head_line;
+  logic                  head_slot;
+  logic                  head_same;
+  logic                  req_slot;
+  logic                  slots_same;
   logic                  write_enable;
   logic                  force_flush;
   logic                  write_accept;
@@ -118,6 +122,10 @@ module part_core
     .req_bytes       (req_bytes),
     .head_load       (head_load),
     .head_line       (head_line),
+    .head_slot       (head_slot),
+    .head_same       (head_same),
+    .req_slot        (req_slot),
+    .slots_same      (slots_same),
     .write_enable    (write_enable),
     .force_flush     (force_flush),
     .write_accept    (write_accept),
@@ -183,6 +191,10 @@ module part_core
     .req_bytes       (req_bytes),
     .head_load       (head_load),
     .head_line       (head_line),
+    .head_slot       (head_slot),
+    .head_same       (head_same),
+    .req_slot        (req_slot),
+    .slots_same      (slots_same),
     .write_enable    (write_enable),
     .write_accept    (write_accept),
     .hit             (merge_hit),
@@ -511,6 +523,12 @@ module part_core
     .clk          (clk),
     .rst_n        (rst_n),
     .req_line     (req_line),
+    .head_load    (head_load),
+    .head_slot    (head_slot),
+    .head_line    (head_line),
+    .head_same    (head_same),
+    .req_slot     (req_slot),
+    .slots_same   (slots_same),
     .hit_recent   (hit_recent),
     .hit_older    (hit_older),
     .fetch_push   (fetch_push),

@@ -7,6 +7,12 @@ module read_buffer
 
   // FETCH TRACKING
   input  logic [LINE_IDX_W-1:0] req_line,
+  input  logic                  head_load,
+  input  logic                  head_slot,
+  input  logic [LINE_IDX_W-1:0] head_line,
+  input  logic                  head_same,
+  input  logic                  req_slot,
+  input  logic                  slots_same,
   output logic                  hit_recent,     // line of the last fetch
   output logic                  hit_older,      // line of the fetch before it
   input  logic                  fetch_push,
@@ -45,8 +51,31 @@ module read_buffer
   logic                  older_valid;
 
   // FETCH TRACKING
-  assign hit_recent = recent_valid & (recent_line == req_line);
-  assign hit_older  = older_valid & (older_line == req_line);
+  // Each request slot keeps its compare with the two fetched lines, made as
+  // the slot loads and moved along by later fetches, so the hits come from
+  // flops.
+  logic [1:0] slot_recent;
+  logic [1:0] slot_older;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (head_load && head_slot == s[0]) begin
+        if (fetch_push) begin
+          slot_recent[s] <= head_same;
+          slot_older[s]  <= (recent_line == head_line);
+        end else begin
+          slot_recent[s] <= (recent_line == head_line);
+          slot_older[s]  <= (older_line == head_line);
+        end
+      end else if (fetch_push) begin
+        slot_recent[s] <= slots_same;
+        slot_older[s]  <= slot_recent[s];
+      end
+    end
+  end
+
+  assign hit_recent = recent_valid & slot_recent[req_slot];
+  assign hit_older  = older_valid & slot_older[req_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,6 +14,10 @@ module write_merge
   input  logic [63:0]            req_bytes,        // byte enables placed in the line
   input  logic                   head_load,        // request register loads this cycle
   input  logic [LINE_IDX_W-1:0]  head_line,
+  input  logic                   head_slot,        // request slot that loads
+  input  logic                   head_same,        // head line equals the request's
+  input  logic                   req_slot,         // slot of the request
+  input  logic                   slots_same,       // the waiting slot holds the request's line
   input  logic                   write_enable,     // response slot free
   output logic                   write_accept,
   output logic                   hit,              // an open entry holds the line
@@ -83,24 +87,31 @@ module write_merge
   logic [ENTRIES-1:0] merge_we;
   logic [ENTRIES-1:0] alloc_we;
   logic [63:0]        byte_we;
-  logic [LINE_W-1:0]  req_wide;
 
   // LINE MATCH
-  // The match is found as the request register loads. An entry opened in the
-  // same cycle is compared with the request that opens it.
+  // Each request slot keeps its match with every entry, found as the slot
+  // loads. An entry opened meanwhile is compared with the request that opens
+  // it, whose line the slots compared as they loaded.
+  logic [ENTRIES-1:0] slot_match [2];
   logic [ENTRIES-1:0] match;
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    for (int s = 0; s < 2; s++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_we[e]) begin
-          match[e] <= (req_line == head_line);
-        end else begin
-          match[e] <= (line[e] == head_line);
+        if (head_load && head_slot == s[0]) begin
+          if (alloc_we[e]) begin
+            slot_match[s][e] <= head_same;
+          end else begin
+            slot_match[s][e] <= (line[e] == head_line);
+          end
+        end else if (alloc_we[e]) begin
+          slot_match[s][e] <= slots_same;
         end
       end
     end
   end
+
+  assign match = slot_match[req_slot];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -140,7 +151,34 @@ module write_merge
   assign merge_we       = hit_vec & {ENTRIES{write_go}};
   assign alloc_we       = alloc_vec & {ENTRIES{write_go & ~hit}};
   assign byte_we        = req_bytes;
-  assign req_wide       = {req_data, req_data};
+
+  // DATA WRITE STAGE
+  // Host data reaches its entry one cycle after the write is taken, so the
+  // accept decision loads only these enables and never the 4,096 data flops.
+  // The entry flags change at once. An encode read of the entry in that cycle
+  // takes the bytes from this stage.
+  logic [ENTRIES-1:0] fill_alloc;
+  logic [ENTRIES-1:0] fill_merge;
+  logic [63:0]        fill_bytes;
+  logic [HALF_W-1:0]  fill_data;
+  logic [LINE_W-1:0]  fill_wide;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_alloc <= '0;
+      fill_merge <= '0;
+    end else begin
+      fill_alloc <= alloc_we;
+      fill_merge <= merge_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_bytes <= byte_we;
+    fill_data  <= req_data;
+  end
+
+  assign fill_wide = {fill_data, fill_data};
 
   // READ CHECK
   logic               direct_half;
@@ -244,6 +282,12 @@ module write_merge
   // registered here.
   logic [LINE_W-1:0] encode_line;
 
+  logic fill_sel_alloc;
+  logic fill_sel_merge;
+
+  assign fill_sel_alloc = |(encode_sel & fill_alloc);
+  assign fill_sel_merge = |(encode_sel & fill_merge);
+
   always_comb begin
     encode_line  = '0;
     encode_index = '0;
@@ -251,6 +295,13 @@ module write_merge
       encode_line = encode_line | (data[e] & {LINE_W{encode_sel[e]}});
       if (encode_sel[e]) begin
         encode_index = e[2:0];
+      end
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (fill_sel_alloc) begin
+        encode_line[8*k +: 8] = fill_bytes[k] ? fill_wide[8*k +: 8] : 8'h00;
+      end else if (fill_sel_merge & fill_bytes[k]) begin
+        encode_line[8*k +: 8] = fill_wide[8*k +: 8];
       end
     end
   end
@@ -371,10 +422,10 @@ module write_merge
       end
 
       for (int k = 0; k < 64; k++) begin
-        if (alloc_we[e]) begin
-          data[e][8*k +: 8] <= byte_we[k] ? req_wide[8*k +: 8] : 8'h00;
-        end else if (merge_we[e] & byte_we[k]) begin
-          data[e][8*k +: 8] <= req_wide[8*k +: 8];
+        if (fill_alloc[e]) begin
+          data[e][8*k +: 8] <= fill_bytes[k] ? fill_wide[8*k +: 8] : 8'h00;
+        end else if (fill_merge[e] & fill_bytes[k]) begin
+          data[e][8*k +: 8] <= fill_wide[8*k +: 8];
         end else if (merge_valid & seq_vec[e] & merge_halves[k / 32] & ~valid[e][k]) begin
           data[e][8*k +: 8] <= merge_line[8*k +: 8];
         end else if (result_vec[e] & (res_tag == TAG_BASE || res_tag == TAG_PLANE) & (k < 32)) begin
