@@ -52,9 +52,9 @@ module host_port
   output logic                  fetch_push,
   output logic                  invalidate,
   input  logic                  line_ready,
-  output logic                  out_reuse,
-  output logic                  out_back,
-  output logic                  out_half,
+  output logic                  next_reuse,
+  output logic                  next_back,
+  output logic                  next_half,
   input  logic [HALF_W-1:0]     out_data,
   output logic                  out_consume,
 
@@ -317,9 +317,14 @@ module host_port
   assign head_ok   = head_valid & ((head_kind != KIND_NEW) | line_ready);
   assign out_go    = rsp_free & head_ok & ~direct_pending;
 
-  assign out_reuse   = (head_kind == KIND_REUSE);
-  assign out_back    = head_desc[1];
-  assign out_half    = head_desc[0];
+  // The read buffer registers its line select, so it is given the head of
+  // the next cycle.
+  logic [3:0] head_desc_next;
+
+  assign head_desc_next = desc_pop ? desc_head : head_desc;
+  assign next_reuse     = (head_desc_next[3:2] == KIND_REUSE);
+  assign next_back      = head_desc_next[1];
+  assign next_half      = head_desc_next[0];
   assign out_consume = out_go & (head_kind == KIND_NEW);
 
   assign rsp_in_valid = out_go | direct_pending;

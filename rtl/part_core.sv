@@ -86,9 +86,9 @@ module part_core
   logic                  fetch_push;
   logic                  invalidate;
   logic                  line_ready;
-  logic                  out_reuse;
-  logic                  out_back;
-  logic                  out_half;
+  logic                  next_reuse;
+  logic                  next_back;
+  logic                  next_half;
   logic [HALF_W-1:0]     out_data;
   logic                  out_consume;
   logic                  op_space;
@@ -141,9 +141,9 @@ module part_core
     .fetch_push      (fetch_push),
     .invalidate      (invalidate),
     .line_ready      (line_ready),
-    .out_reuse       (out_reuse),
-    .out_back        (out_back),
-    .out_half        (out_half),
+    .next_reuse       (next_reuse),
+    .next_back        (next_back),
+    .next_half        (next_half),
     .out_data        (out_data),
     .out_consume     (out_consume),
     .op_space        (op_space),
@@ -540,9 +540,9 @@ module part_core
     .land_last    (land_last),
     .land_line    (land_line),
     .line_ready   (line_ready),
-    .out_reuse    (out_reuse),
-    .out_back     (out_back),
-    .out_half     (out_half),
+    .next_reuse    (next_reuse),
+    .next_back     (next_back),
+    .next_half     (next_half),
     .out_data     (out_data),
     .out_consume  (out_consume),
     .busy         (buffer_busy)

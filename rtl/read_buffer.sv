@@ -28,9 +28,9 @@ module read_buffer
 
   // RESPONSE SIDE
   output logic                  line_ready,
-  input  logic                  out_reuse,
-  input  logic                  out_back,       // 0 last line, 1 the one before
-  input  logic                  out_half,
+  input  logic                  next_reuse,
+  input  logic                  next_back,      // 0 last line, 1 the one before
+  input  logic                  next_half,
   output logic [HALF_W-1:0]     out_data,
   input  logic                  out_consume,
 
@@ -132,32 +132,41 @@ module read_buffer
 
   // RESPONSE SIDE
   // One-hot selects of the next line and the two kept lines move with the
-  // read pointer, so the data mux needs no pointer arithmetic.
+  // read pointer, so the data mux needs no pointer arithmetic. The select of
+  // the line answered is registered from the next cycle's response head.
   logic [SLOTS-1:0]  select_next;
   logic [SLOTS-1:0]  select_last;
   logic [SLOTS-1:0]  select_older;
+  logic [SLOTS-1:0]  step_next;
+  logic [SLOTS-1:0]  step_last;
+  logic [SLOTS-1:0]  step_older;
   logic [SLOTS-1:0]  select;
+  logic              select_half;
   logic [LINE_W-1:0] out_line;
+
+  assign step_next  = out_consume ? {select_next[SLOTS-2:0], select_next[SLOTS-1]} : select_next;
+  assign step_last  = out_consume ? select_next : select_last;
+  assign step_older = out_consume ? select_last : select_older;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_next  <= 8'b0000_0001;
       select_last  <= 8'b1000_0000;
       select_older <= 8'b0100_0000;
-    end else if (out_consume) begin
-      select_next  <= {select_next[SLOTS-2:0], select_next[SLOTS-1]};
-      select_last  <= select_next;
-      select_older <= select_last;
-    end
-  end
-
-  always_comb begin
-    if (!out_reuse) begin
-      select = select_next;
-    end else if (out_back) begin
-      select = select_older;
+      select       <= 8'b0000_0001;
+      select_half  <= 1'b0;
     end else begin
-      select = select_last;
+      select_next  <= step_next;
+      select_last  <= step_last;
+      select_older <= step_older;
+      select_half  <= next_half;
+      if (!next_reuse) begin
+        select <= step_next;
+      end else if (next_back) begin
+        select <= step_older;
+      end else begin
+        select <= step_last;
+      end
     end
   end
 
@@ -169,7 +178,7 @@ module read_buffer
   end
 
   assign line_ready = (unread != '0);
-  assign out_data   = out_half ? out_line[LINE_W-1:HALF_W] : out_line[HALF_W-1:0];
+  assign out_data   = select_half ? out_line[LINE_W-1:HALF_W] : out_line[HALF_W-1:0];
 
   assign busy = (unread != '0) | (reserved != '0);
 
