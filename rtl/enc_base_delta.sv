@@ -63,9 +63,9 @@ module enc_base_delta
   logic [63:0]       s1_base;
   logic [7:1][15:0]  s1_word_delta;
   logic [15:1][7:0]  s1_half_delta;
-  logic              s1_fits_byte;
-  logic              s1_fits_short;
-  logic              s1_fits_half;
+  logic [7:1]        s1_fits_byte;
+  logic [7:1]        s1_fits_short;
+  logic [15:1]       s1_fits_half;
   logic [USER_W-1:0] s1_user;
 
   always_ff @(posedge clk) begin
@@ -85,9 +85,9 @@ module enc_base_delta
     for (int i = 1; i < 16; i++) begin
       s1_half_delta[i] <= half_delta[i];
     end
-    s1_fits_byte <= &word_fits_byte;
-    s1_fits_short <= &word_fits_short;
-    s1_fits_half <= &half_fits_byte;
+    s1_fits_byte <= word_fits_byte;
+    s1_fits_short <= word_fits_short;
+    s1_fits_half <= half_fits_byte;
     s1_user <= in_user;
   end
 
@@ -97,10 +97,20 @@ module enc_base_delta
   logic         use_short;
   logic [255:0] payload;
 
+  // The range checks of the words are combined here rather than ahead of
+  // the first register, which keeps their reduction out of the compare stage.
+  logic fits_byte;
+  logic fits_short;
+  logic fits_half;
+
+  assign fits_byte  = &s1_fits_byte;
+  assign fits_short = &s1_fits_short;
+  assign fits_half  = &s1_fits_half;
+
   always_comb begin
-    use_byte = s1_fits_byte;
-    use_half = !s1_fits_byte && s1_fits_half;
-    use_short = !s1_fits_byte && !s1_fits_half && s1_fits_short;
+    use_byte = fits_byte;
+    use_half = !fits_byte && fits_half;
+    use_short = !fits_byte && !fits_half && fits_short;
 
     payload = '0;
     if (use_byte) begin
