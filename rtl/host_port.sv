@@ -115,11 +115,17 @@ module host_port
   assign head_load = fifo_pop;
   assign head_slot = slot_fill;
 
+  // The 256-bit data mux has its own copy of the slot pointer, so the
+  // control fields see a small fanout. The copy is held inverted to keep
+  // synthesis from merging the two flops.
+  logic data_slot_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-      slot_fill  <= 1'b0;
-      req_slot   <= 1'b0;
+      slot_valid  <= '0;
+      slot_fill   <= 1'b0;
+      req_slot    <= 1'b0;
+      data_slot_n <= 1'b1;
     end else begin
       if (fifo_pop) begin
         slot_valid[slot_fill] <= 1'b1;
@@ -128,6 +134,7 @@ module host_port
       if (accept) begin
         slot_valid[req_slot] <= 1'b0;
         req_slot             <= ~req_slot;
+        data_slot_n          <= req_slot;
       end
     end
   end
@@ -139,9 +146,10 @@ module host_port
 
   assign {head_write, head_line, head_half, head_data, head_mask} = fifo_data;
 
+  // An empty slot follows the queue head, so its load needs no decision.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (fifo_valid && !slot_valid[s] && slot_fill == s[0]) begin
+      if (!slot_valid[s]) begin
         slot_write[s] <= head_write;
         slot_line[s]  <= head_line;
         slot_half[s]  <= head_half;
@@ -155,7 +163,7 @@ module host_port
   assign req_write = slot_write[req_slot];
   assign req_line  = slot_line[req_slot];
   assign req_half  = slot_half[req_slot];
-  assign req_data  = slot_data[req_slot];
+  assign req_data  = data_slot_n ? slot_data[0] : slot_data[1];
   assign req_mask  = slot_mask[req_slot];
   assign req_bytes = req_half ? {req_mask, 32'b0} : {32'b0, req_mask};
 

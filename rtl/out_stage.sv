@@ -39,7 +39,8 @@ module out_stage #(
     end
   end
 
-  // The data is reset too, because these fields leave the partition.
+  // The data is reset too, because these fields leave the partition. An
+  // empty spare follows the input, so its enable waits for no decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data   <= '0;
@@ -48,7 +49,7 @@ module out_stage #(
       if (!out_valid || take) begin
         out_data <= spare_valid ? spare_data : in_data;
       end
-      if (push) begin
+      if (!spare_valid) begin
         spare_data <= in_data;
       end
     end

@@ -43,6 +43,8 @@ module read_buffer
   logic [LINE_W-1:0]     ring [SLOTS];
   logic [3:0]            write_ptr;
   logic [3:0]            read_ptr;
+  logic [3:0]            write_ptr_next;
+  logic [3:0]            read_ptr_next;
   logic [3:0]            reserved;
   logic [3:0]            unread;
   logic [LINE_IDX_W-1:0] recent_line;
@@ -111,13 +113,9 @@ module read_buffer
       read_ptr  <= '0;
       reserved  <= '0;
     end else begin
-      if (land_valid & land_last) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      if (out_consume) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      reserved <= reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
+      write_ptr <= write_ptr_next;
+      read_ptr  <= read_ptr_next;
+      reserved  <= reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
     end
   end
 
@@ -177,7 +175,19 @@ module read_buffer
     end
   end
 
-  assign line_ready = (unread != '0);
+  // The ready flag is registered from the pointers of the next cycle, so the
+  // response decision starts from a flop.
+  assign write_ptr_next = write_ptr + {3'b0, land_valid & land_last};
+  assign read_ptr_next  = read_ptr + {3'b0, out_consume};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_ready <= 1'b0;
+    end else begin
+      line_ready <= (write_ptr_next != read_ptr_next);
+    end
+  end
+
   assign out_data   = select_half ? out_line[LINE_W-1:HALF_W] : out_line[HALF_W-1:0];
 
   assign busy = (unread != '0) | (reserved != '0);
