@@ -28,6 +28,7 @@ module read_buffer
 
   // RESPONSE SIDE
   output logic                  line_ready,
+  input  logic                  next_none,      // no line answered
   input  logic                  next_reuse,
   input  logic                  next_back,      // 0 last line, 1 the one before
   input  logic                  next_half,
@@ -104,18 +105,26 @@ module read_buffer
   end
 
   // LANDING
-  assign unread    = write_ptr - read_ptr;
-  assign land_room = (unread + reserved) < 4'(SLOTS - RETAINED);
+  // The room flag is registered from the counts of the next cycle, so the
+  // landing decision starts from a flop.
+  logic [3:0] reserved_next;
+  logic [3:0] unread_next;
+
+  assign unread        = write_ptr - read_ptr;
+  assign unread_next   = write_ptr_next - read_ptr_next;
+  assign reserved_next = reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       reserved  <= '0;
+      land_room <= 1'b1;
     end else begin
       write_ptr <= write_ptr_next;
       read_ptr  <= read_ptr_next;
-      reserved  <= reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
+      reserved  <= reserved_next;
+      land_room <= (unread_next + reserved_next) < 4'(SLOTS - RETAINED);
     end
   end
 
