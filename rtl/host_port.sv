@@ -52,6 +52,7 @@ module host_port
   output logic                  fetch_push,
   output logic                  invalidate,
   input  logic                  line_ready,
+  output logic                  next_none,
   output logic                  next_reuse,
   output logic                  next_back,
   output logic                  next_half,
@@ -203,26 +204,41 @@ module host_port
     .level     (desc_level)
   );
 
-  // The head of the order queue is held in a register, so the response
-  // decision starts from flops rather than from the queue's read mux.
+  // The head of the order queue is held in a register with one more entry
+  // behind it. A descriptor reaches the head only through that entry, so the
+  // response decision and the next line select start from flops rather than
+  // from the queue's read mux.
   logic       head_valid;
   logic [3:0] head_desc;
   logic       head_load_next;
+  logic       behind_valid;
+  logic [3:0] behind_desc;
+  logic       behind_load;
 
   assign head_load_next = ~head_valid | out_go;
-  assign desc_pop       = desc_not_empty & head_load_next;
+  assign behind_load    = ~behind_valid | head_load_next;
+  assign desc_pop       = desc_not_empty & behind_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (head_load_next) begin
-      head_valid <= desc_not_empty;
+      head_valid   <= 1'b0;
+      behind_valid <= 1'b0;
+    end else begin
+      if (head_load_next) begin
+        head_valid <= behind_valid;
+      end
+      if (behind_load) begin
+        behind_valid <= desc_not_empty;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (head_load_next) begin
+      head_desc <= behind_desc;
+    end
     if (desc_pop) begin
-      head_desc <= desc_head;
+      behind_desc <= desc_head;
     end
   end
 
@@ -249,7 +265,7 @@ module host_port
     if (!rst_n) begin
       order_busy <= 1'b0;
     end else begin
-      order_busy <= desc_push | desc_not_empty | head_valid;
+      order_busy <= desc_push | desc_not_empty | behind_valid | head_valid;
     end
   end
 
@@ -329,23 +345,18 @@ module host_port
   // the next cycle.
   logic [3:0] head_desc_next;
 
-  assign head_desc_next = desc_pop ? desc_head : head_desc;
+  // A write's response and a direct read carry no line, so the select is
+  // cleared for them and the line mux gives zero.
+  assign head_desc_next = head_load_next ? behind_desc : head_desc;
+  assign next_none      = (head_desc_next[3:2] == KIND_ACK) | direct_wait;
   assign next_reuse     = (head_desc_next[3:2] == KIND_REUSE);
   assign next_back      = head_desc_next[1];
   assign next_half      = head_desc_next[0];
-  assign out_consume = out_go & (head_kind == KIND_NEW);
+  assign out_consume    = out_go & (head_kind == KIND_NEW);
 
   assign rsp_in_valid = out_go | direct_pending;
 
-  always_comb begin
-    if (direct_pending) begin
-      rsp_in_data = direct_data;
-    end else if (head_kind == KIND_ACK) begin
-      rsp_in_data = '0;
-    end else begin
-      rsp_in_data = out_data;
-    end
-  end
+  assign rsp_in_data = out_data | (direct_data & {HALF_W{direct_pending}});
 
   out_stage #(.WIDTH(HALF_W)) u_response (
     .clk       (clk),
@@ -359,6 +370,6 @@ module host_port
     .idle      (rsp_idle)
   );
 
-  assign busy = req_valid | fifo_valid | desc_not_empty | head_valid | ~rsp_idle | direct_wait | direct_pending;
+  assign busy = req_valid | fifo_valid | desc_not_empty | behind_valid | head_valid | ~rsp_idle | direct_wait | direct_pending;
 
 endmodule

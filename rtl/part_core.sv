@@ -86,6 +86,7 @@ module part_core
   logic                  fetch_push;
   logic                  invalidate;
   logic                  line_ready;
+  logic                  next_none;
   logic                  next_reuse;
   logic                  next_back;
   logic                  next_half;
@@ -141,9 +142,10 @@ module part_core
     .fetch_push      (fetch_push),
     .invalidate      (invalidate),
     .line_ready      (line_ready),
-    .next_reuse       (next_reuse),
-    .next_back        (next_back),
-    .next_half        (next_half),
+    .next_none       (next_none),
+    .next_reuse      (next_reuse),
+    .next_back       (next_back),
+    .next_half       (next_half),
     .out_data        (out_data),
     .out_consume     (out_consume),
     .op_space        (op_space),
@@ -540,9 +542,10 @@ module part_core
     .land_last    (land_last),
     .land_line    (land_line),
     .line_ready   (line_ready),
-    .next_reuse    (next_reuse),
-    .next_back     (next_back),
-    .next_half     (next_half),
+    .next_none    (next_none),
+    .next_reuse   (next_reuse),
+    .next_back    (next_back),
+    .next_half    (next_half),
     .out_data     (out_data),
     .out_consume  (out_consume),
     .busy         (buffer_busy)

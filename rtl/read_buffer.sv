@@ -140,47 +140,53 @@ module read_buffer
   // RESPONSE SIDE
   // One-hot selects of the next line and the two kept lines move with the
   // read pointer, so the data mux needs no pointer arithmetic. The select of
-  // the line answered is registered from the next cycle's response head.
-  logic [SLOTS-1:0]  select_next;
-  logic [SLOTS-1:0]  select_last;
-  logic [SLOTS-1:0]  select_older;
-  logic [SLOTS-1:0]  step_next;
-  logic [SLOTS-1:0]  step_last;
-  logic [SLOTS-1:0]  step_older;
-  logic [SLOTS-1:0]  select;
-  logic              select_half;
-  logic [LINE_W-1:0] out_line;
+  // the half answered is registered from the next cycle's response head, one
+  // bit for each half of each line.
+  logic [SLOTS-1:0]    select_next;
+  logic [SLOTS-1:0]    select_last;
+  logic [SLOTS-1:0]    select_older;
+  logic [SLOTS-1:0]    step_next;
+  logic [SLOTS-1:0]    step_last;
+  logic [SLOTS-1:0]    step_older;
+  logic [SLOTS-1:0]    step_line;
+  logic [2*SLOTS-1:0]  select;
 
   assign step_next  = out_consume ? {select_next[SLOTS-2:0], select_next[SLOTS-1]} : select_next;
   assign step_last  = out_consume ? select_next : select_last;
   assign step_older = out_consume ? select_last : select_older;
+
+  always_comb begin
+    if (!next_reuse) begin
+      step_line = step_next;
+    end else if (next_back) begin
+      step_line = step_older;
+    end else begin
+      step_line = step_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_next  <= 8'b0000_0001;
       select_last  <= 8'b1000_0000;
       select_older <= 8'b0100_0000;
-      select       <= 8'b0000_0001;
-      select_half  <= 1'b0;
+      select       <= '0;
     end else begin
       select_next  <= step_next;
       select_last  <= step_last;
       select_older <= step_older;
-      select_half  <= next_half;
-      if (!next_reuse) begin
-        select <= step_next;
-      end else if (next_back) begin
-        select <= step_older;
-      end else begin
-        select <= step_last;
+      for (int k = 0; k < SLOTS; k++) begin
+        select[2*k]     <= step_line[k] & ~next_half & ~next_none;
+        select[2*k + 1] <= step_line[k] & next_half & ~next_none;
       end
     end
   end
 
   always_comb begin
-    out_line = '0;
+    out_data = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      out_line = out_line | (ring[k] & {LINE_W{select[k]}});
+      out_data = out_data | (ring[k][HALF_W-1:0] & {HALF_W{select[2*k]}});
+      out_data = out_data | (ring[k][LINE_W-1:HALF_W] & {HALF_W{select[2*k + 1]}});
     end
   end
 
@@ -196,8 +202,6 @@ module read_buffer
       line_ready <= (write_ptr_next != read_ptr_next);
     end
   end
-
-  assign out_data   = select_half ? out_line[LINE_W-1:HALF_W] : out_line[HALF_W-1:0];
 
   assign busy = (unread != '0) | (reserved != '0);
 
