@@ -58,21 +58,54 @@ module read_return
   localparam int         RAW       = 16;
 
   // BEAT ROUTING
-  logic       route_not_empty;
-  logic       route_pointer;
-  logic [5:0] route_level;
+  // The route of the next beat is held in a flop, read a cycle ahead from the
+  // queue with a push into the head slot taken directly, so the raw store's
+  // write enables do not wait for the queue's read mux.
+  localparam int ROUTES = 32;
 
-  reg_fifo #(.WIDTH(1), .DEPTH(32), .PTR_W(5)) u_route (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (beat_push),
-    .push_data (beat_pointer),
-    .has_space (beat_space),
-    .pop       (lc_rd_valid & lc_rd_last),
-    .not_empty (route_not_empty),
-    .head      (route_pointer),
-    .level     (route_level)
-  );
+  logic [ROUTES-1:0] route_bits;
+  logic [5:0]        route_write;
+  logic [5:0]        route_read;
+  logic [5:0]        route_read_next;
+  logic [5:0]        route_level_next;
+  logic              route_pop;
+  logic              route_not_empty;
+  logic              route_pointer;
+
+  assign route_pop        = lc_rd_valid & lc_rd_last;
+  assign route_read_next  = route_read + {5'b0, route_pop};
+  assign route_level_next = route_write + {5'b0, beat_push} - route_read_next;
+  assign route_not_empty  = (route_write != route_read);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_write <= '0;
+      route_read  <= '0;
+      beat_space  <= 1'b0;
+    end else begin
+      if (beat_push) begin
+        route_write <= route_write + 1'b1;
+      end
+      route_read <= route_read_next;
+      beat_space <= (route_level_next < 6'(ROUTES));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ROUTES; k++) begin
+      if (beat_push && route_write[4:0] == k[4:0]) begin
+        route_bits[k] <= beat_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push && route_write[4:0] == route_read_next[4:0]) begin
+      route_pointer <= beat_pointer;
+    end else begin
+      route_pointer <= route_bits[route_read_next[4:0]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
