@@ -276,56 +276,32 @@ module read_return
   assign fall_line   = {dec_payload, dec_payload};
   assign fall_halves = fall_last ? 2'b10 : 2'b01;
 
-  // OUTPUT REGISTER
-  // Decoded and raw lines leave through one register, so the decoder's last
-  // adder and the choice between the two sources end here, ahead of the
-  // enables of the landing ring and the merge entries. A raw line never meets
-  // a decoded one, because it waits for the decoder to empty.
-  logic              out_valid;
-  logic              out_merge;
-  logic [1:0]        out_halves;
-  logic              out_last;
-  logic [LINE_W-1:0] out_line;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= dec_out_valid | fall_valid;
+  always_comb begin
+    land_valid   = 1'b0;
+    land_halves  = 2'b11;
+    land_last    = 1'b1;
+    land_line    = dec_out_line;
+    merge_valid  = 1'b0;
+    merge_halves = 2'b11;
+    merge_last   = 1'b1;
+    merge_line   = dec_out_line;
+    if (dec_out_valid) begin
+      land_valid  = ~dec_out_user;
+      merge_valid = dec_out_user;
+    end else if (fall_valid) begin
+      land_valid   = ~fall_merge;
+      land_halves  = fall_halves;
+      land_last    = fall_last;
+      land_line    = fall_line;
+      merge_valid  = fall_merge;
+      merge_halves = fall_halves;
+      merge_last   = fall_last;
+      merge_line   = fall_line;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (fall_valid) begin
-      out_merge  <= fall_merge;
-      out_halves <= fall_halves;
-      out_last   <= fall_last;
-    end else begin
-      out_merge  <= dec_out_user;
-      out_halves <= 2'b11;
-      out_last   <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fall_valid) begin
-      out_line <= fall_line;
-    end else begin
-      out_line <= dec_out_line;
-    end
-  end
-
-  assign land_valid   = out_valid & ~out_merge;
-  assign land_halves  = out_halves;
-  assign land_last    = out_last;
-  assign land_line    = out_line;
-  assign merge_valid  = out_valid & out_merge;
-  assign merge_halves = out_halves;
-  assign merge_last   = out_last;
-  assign merge_line   = out_line;
 
   assign ev_line_read = land_valid & land_last;
 
-  assign busy = route_not_empty | line_not_empty | (raw_held != '0) | (in_decoder != '0) | pointer_valid | fall_valid | out_valid;
+  assign busy = route_not_empty | line_not_empty | (raw_held != '0) | (in_decoder != '0) | pointer_valid | fall_valid;
 
 endmodule
