@@ -12,7 +12,7 @@ module write_merge
   input  logic                   req_half,
   input  logic [HALF_W-1:0]      req_data,
   input  logic [63:0]            req_bytes,        // byte enables placed in the line
-  input  logic                   head_load,        // request register loads this cycle
+  input  logic                   head_load,        // a request slot takes the head this cycle
   input  logic [LINE_IDX_W-1:0]  head_line,
   input  logic                   head_slot,        // request slot that loads
   input  logic                   head_same,        // head line equals the request's
