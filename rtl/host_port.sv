@@ -29,6 +29,10 @@ module host_port
   output logic [63:0]           req_bytes,
   output logic                  head_load,
   output logic [LINE_IDX_W-1:0] head_line,
+  output logic                  head_slot,      // slot that the head loads
+  output logic                  head_same,      // head line equals the request's
+  output logic                  req_slot,       // slot of the request
+  output logic                  slots_same,     // the waiting slot holds the request's line
   output logic                  write_enable,
   output logic                  force_flush,
   input  logic                  write_accept,
@@ -48,9 +52,10 @@ module host_port
   output logic                  fetch_push,
   output logic                  invalidate,
   input  logic                  line_ready,
-  output logic                  out_reuse,
-  output logic                  out_back,
-  output logic                  out_half,
+  output logic                  next_none,
+  output logic                  next_reuse,
+  output logic                  next_back,
+  output logic                  next_half,
   input  logic [HALF_W-1:0]     out_data,
   output logic                  out_consume,
 
@@ -93,18 +98,45 @@ module host_port
     .out_pop     (fifo_pop)
   );
 
-  // REQUEST REGISTER
-  logic accept;
-  logic req_free;
+  // REQUEST SLOTS
+  // Requests wait in two slots that load in turn. A slot loads on its own
+  // registered flag, so the accept decision only moves the slot pointers and
+  // never reaches the enables of the 324-bit request.
+  logic                  accept;
+  logic [1:0]            slot_valid;
+  logic                  slot_fill;
+  logic                  slot_write [2];
+  logic [LINE_IDX_W-1:0] slot_line  [2];
+  logic                  slot_half  [2];
+  logic [HALF_W-1:0]     slot_data  [2];
+  logic [MASK_W-1:0]     slot_mask  [2];
+  logic [MASK_W-1:0]     req_mask;
 
-  assign req_free = ~req_valid | accept;
-  assign fifo_pop = req_free & fifo_valid;
+  assign fifo_pop  = fifo_valid & ~slot_valid[slot_fill];
+  assign head_load = fifo_pop;
+  assign head_slot = slot_fill;
+
+  // The 256-bit data mux has its own copy of the slot pointer, so the
+  // control fields see a small fanout. The copy is held inverted to keep
+  // synthesis from merging the two flops.
+  logic data_slot_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-    end else if (req_free) begin
-      req_valid <= fifo_valid;
+      slot_valid  <= '0;
+      slot_fill   <= 1'b0;
+      req_slot    <= 1'b0;
+      data_slot_n <= 1'b1;
+    end else begin
+      if (fifo_pop) begin
+        slot_valid[slot_fill] <= 1'b1;
+        slot_fill             <= ~slot_fill;
+      end
+      if (accept) begin
+        slot_valid[req_slot] <= 1'b0;
+        req_slot             <= ~req_slot;
+        data_slot_n          <= req_slot;
+      end
     end
   end
 
@@ -114,15 +146,35 @@ module host_port
   logic [MASK_W-1:0]     head_mask;
 
   assign {head_write, head_line, head_half, head_data, head_mask} = fifo_data;
-  assign head_load = fifo_pop;
+
+  // An empty slot follows the queue head, so its load needs no decision.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!slot_valid[s]) begin
+        slot_write[s] <= head_write;
+        slot_line[s]  <= head_line;
+        slot_half[s]  <= head_half;
+        slot_data[s]  <= head_data;
+        slot_mask[s]  <= head_mask;
+      end
+    end
+  end
+
+  assign req_valid = slot_valid[req_slot];
+  assign req_write = slot_write[req_slot];
+  assign req_line  = slot_line[req_slot];
+  assign req_half  = slot_half[req_slot];
+  assign req_data  = data_slot_n ? slot_data[0] : slot_data[1];
+  assign req_mask  = slot_mask[req_slot];
+  assign req_bytes = req_half ? {req_mask, 32'b0} : {32'b0, req_mask};
+
+  // A slot that loads while the other waits is compared with it here, so the
+  // line compares behind the request start from flops.
+  assign head_same = (head_line == req_line);
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      req_write <= head_write;
-      req_line  <= head_line;
-      req_half  <= head_half;
-      req_data  <= head_data;
-      req_bytes <= head_half ? {head_mask, 32'b0} : {32'b0, head_mask};
+      slots_same <= head_same;
     end
   end
 
@@ -152,26 +204,41 @@ module host_port
     .level     (desc_level)
   );
 
-  // The head of the order queue is held in a register, so the response
-  // decision starts from flops rather than from the queue's read mux.
+  // The head of the order queue is held in a register with one more entry
+  // behind it. A descriptor reaches the head only through that entry, so the
+  // response decision and the next line select start from flops rather than
+  // from the queue's read mux.
   logic       head_valid;
   logic [3:0] head_desc;
   logic       head_load_next;
+  logic       behind_valid;
+  logic [3:0] behind_desc;
+  logic       behind_load;
 
   assign head_load_next = ~head_valid | out_go;
-  assign desc_pop       = desc_not_empty & head_load_next;
+  assign behind_load    = ~behind_valid | head_load_next;
+  assign desc_pop       = desc_not_empty & behind_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (head_load_next) begin
-      head_valid <= desc_not_empty;
+      head_valid   <= 1'b0;
+      behind_valid <= 1'b0;
+    end else begin
+      if (head_load_next) begin
+        head_valid <= behind_valid;
+      end
+      if (behind_load) begin
+        behind_valid <= desc_not_empty;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (head_load_next) begin
+      head_desc <= behind_desc;
+    end
     if (desc_pop) begin
-      head_desc <= desc_head;
+      behind_desc <= desc_head;
     end
   end
 
@@ -184,8 +251,6 @@ module host_port
   assign write_enable = req_valid & req_write & desc_space;
   assign read_go      = req_valid & ~req_write;
 
-  // A read that the open entry covers is answered from it once every earlier
-  // response has left, because later writes may change the entry.
   // A read that the open entry covers is answered from it once every earlier
   // response has left, because later writes may change the entry. The data
   // follows two cycles later.
@@ -200,7 +265,7 @@ module host_port
     if (!rst_n) begin
       order_busy <= 1'b0;
     end else begin
-      order_busy <= desc_push | desc_not_empty | head_valid;
+      order_busy <= desc_push | desc_not_empty | behind_valid | head_valid;
     end
   end
 
@@ -323,22 +388,22 @@ module host_port
   assign head_ok   = head_valid & ((head_kind != KIND_NEW) | line_ready);
   assign out_go    = rsp_free & head_ok & ~direct_pending;
 
-  assign out_reuse   = (head_kind == KIND_REUSE);
-  assign out_back    = head_desc[1];
-  assign out_half    = head_desc[0];
-  assign out_consume = out_go & (head_kind == KIND_NEW);
+  // The read buffer registers its line select, so it is given the head of
+  // the next cycle.
+  logic [3:0] head_desc_next;
+
+  // A write's response and a direct read carry no line, so the select is
+  // cleared for them and the line mux gives zero.
+  assign head_desc_next = head_load_next ? behind_desc : head_desc;
+  assign next_none      = (head_desc_next[3:2] == KIND_ACK) | direct_wait;
+  assign next_reuse     = (head_desc_next[3:2] == KIND_REUSE);
+  assign next_back      = head_desc_next[1];
+  assign next_half      = head_desc_next[0];
+  assign out_consume    = out_go & (head_kind == KIND_NEW);
 
   assign rsp_in_valid = out_go | direct_pending;
 
-  always_comb begin
-    if (direct_pending) begin
-      rsp_in_data = direct_data;
-    end else if (head_kind == KIND_ACK) begin
-      rsp_in_data = '0;
-    end else begin
-      rsp_in_data = out_data;
-    end
-  end
+  assign rsp_in_data = out_data | (direct_data & {HALF_W{direct_pending}});
 
   out_stage #(.WIDTH(HALF_W)) u_response (
     .clk       (clk),
@@ -352,6 +417,6 @@ module host_port
     .idle      (rsp_idle)
   );
 
-  assign busy = req_valid | fifo_valid | desc_not_empty | head_valid | ~rsp_idle | direct_wait | direct_pending;
+  assign busy = req_valid | fifo_valid | desc_not_empty | behind_valid | head_valid | ~rsp_idle | direct_wait | direct_pending;
 
 endmodule

@@ -67,6 +67,10 @@ module part_core
   logic [63:0]           req_bytes;
   logic                  head_load;
   logic [LINE_IDX_W-1:0] head_line;
+  logic                  head_slot;
+  logic                  head_same;
+  logic                  req_slot;
+  logic                  slots_same;
   logic                  write_enable;
   logic                  force_flush;
   logic                  write_accept;
@@ -82,9 +86,10 @@ module part_core
   logic                  fetch_push;
   logic                  invalidate;
   logic                  line_ready;
-  logic                  out_reuse;
-  logic                  out_back;
-  logic                  out_half;
+  logic                  next_none;
+  logic                  next_reuse;
+  logic                  next_back;
+  logic                  next_half;
   logic [HALF_W-1:0]     out_data;
   logic                  out_consume;
   logic                  op_space;
@@ -118,6 +123,10 @@ module part_core
     .req_bytes       (req_bytes),
     .head_load       (head_load),
     .head_line       (head_line),
+    .head_slot       (head_slot),
+    .head_same       (head_same),
+    .req_slot        (req_slot),
+    .slots_same      (slots_same),
     .write_enable    (write_enable),
     .force_flush     (force_flush),
     .write_accept    (write_accept),
@@ -133,9 +142,10 @@ module part_core
     .fetch_push      (fetch_push),
     .invalidate      (invalidate),
     .line_ready      (line_ready),
-    .out_reuse       (out_reuse),
-    .out_back        (out_back),
-    .out_half        (out_half),
+    .next_none       (next_none),
+    .next_reuse      (next_reuse),
+    .next_back       (next_back),
+    .next_half       (next_half),
     .out_data        (out_data),
     .out_consume     (out_consume),
     .op_space        (op_space),
@@ -185,6 +195,10 @@ module part_core
     .req_bytes       (req_bytes),
     .head_load       (head_load),
     .head_line       (head_line),
+    .head_slot       (head_slot),
+    .head_same       (head_same),
+    .req_slot        (req_slot),
+    .slots_same      (slots_same),
     .write_enable    (write_enable),
     .write_accept    (write_accept),
     .hit             (merge_hit),
@@ -517,6 +531,12 @@ module part_core
     .clk          (clk),
     .rst_n        (rst_n),
     .req_line     (req_line),
+    .head_load    (head_load),
+    .head_slot    (head_slot),
+    .head_line    (head_line),
+    .head_same    (head_same),
+    .req_slot     (req_slot),
+    .slots_same   (slots_same),
     .hit_recent   (hit_recent),
     .hit_older    (hit_older),
     .fetch_push   (fetch_push),
@@ -528,9 +548,10 @@ module part_core
     .land_last    (land_last),
     .land_line    (land_line),
     .line_ready   (line_ready),
-    .out_reuse    (out_reuse),
-    .out_back     (out_back),
-    .out_half     (out_half),
+    .next_none    (next_none),
+    .next_reuse   (next_reuse),
+    .next_back    (next_back),
+    .next_half    (next_half),
     .out_data     (out_data),
     .out_consume  (out_consume),
     .busy         (buffer_busy)

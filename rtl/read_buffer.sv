@@ -7,6 +7,12 @@ module read_buffer
 
   // FETCH TRACKING
   input  logic [LINE_IDX_W-1:0] req_line,
+  input  logic                  head_load,
+  input  logic                  head_slot,
+  input  logic [LINE_IDX_W-1:0] head_line,
+  input  logic                  head_same,
+  input  logic                  req_slot,
+  input  logic                  slots_same,
   output logic                  hit_recent,     // line of the last fetch
   output logic                  hit_older,      // line of the fetch before it
   input  logic                  fetch_push,
@@ -22,9 +28,10 @@ module read_buffer
 
   // RESPONSE SIDE
   output logic                  line_ready,
-  input  logic                  out_reuse,
-  input  logic                  out_back,       // 0 last line, 1 the one before
-  input  logic                  out_half,
+  input  logic                  next_none,      // no line answered
+  input  logic                  next_reuse,
+  input  logic                  next_back,      // 0 last line, 1 the one before
+  input  logic                  next_half,
   output logic [HALF_W-1:0]     out_data,
   input  logic                  out_consume,
 
@@ -37,6 +44,8 @@ module read_buffer
   logic [LINE_W-1:0]     ring [SLOTS];
   logic [3:0]            write_ptr;
   logic [3:0]            read_ptr;
+  logic [3:0]            write_ptr_next;
+  logic [3:0]            read_ptr_next;
   logic [3:0]            reserved;
   logic [3:0]            unread;
   logic [LINE_IDX_W-1:0] recent_line;
@@ -45,8 +54,31 @@ module read_buffer
   logic                  older_valid;
 
   // FETCH TRACKING
-  assign hit_recent = recent_valid & (recent_line == req_line);
-  assign hit_older  = older_valid & (older_line == req_line);
+  // Each request slot keeps its compare with the two fetched lines, made as
+  // the slot loads and moved along by later fetches, so the hits come from
+  // flops.
+  logic [1:0] slot_recent;
+  logic [1:0] slot_older;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (head_load && head_slot == s[0]) begin
+        if (fetch_push) begin
+          slot_recent[s] <= head_same;
+          slot_older[s]  <= (recent_line == head_line);
+        end else begin
+          slot_recent[s] <= (recent_line == head_line);
+          slot_older[s]  <= (older_line == head_line);
+        end
+      end else if (fetch_push) begin
+        slot_recent[s] <= slots_same;
+        slot_older[s]  <= slot_recent[s];
+      end
+    end
+  end
+
+  assign hit_recent = recent_valid & slot_recent[req_slot];
+  assign hit_older  = older_valid & slot_older[req_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,22 +105,26 @@ module read_buffer
   end
 
   // LANDING
-  assign unread    = write_ptr - read_ptr;
-  assign land_room = (unread + reserved) < 4'(SLOTS - RETAINED);
+  // The room flag is registered from the counts of the next cycle, so the
+  // landing decision starts from a flop.
+  logic [3:0] reserved_next;
+  logic [3:0] unread_next;
+
+  assign unread        = write_ptr - read_ptr;
+  assign unread_next   = write_ptr_next - read_ptr_next;
+  assign reserved_next = reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       reserved  <= '0;
+      land_room <= 1'b1;
     end else begin
-      if (land_valid & land_last) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      if (out_consume) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      reserved <= reserved + {3'b0, land_reserve} - {3'b0, land_valid & land_last};
+      write_ptr <= write_ptr_next;
+      read_ptr  <= read_ptr_next;
+      reserved  <= reserved_next;
+      land_room <= (unread_next + reserved_next) < 4'(SLOTS - RETAINED);
     end
   end
 
@@ -103,44 +139,69 @@ module read_buffer
 
   // RESPONSE SIDE
   // One-hot selects of the next line and the two kept lines move with the
-  // read pointer, so the data mux needs no pointer arithmetic.
-  logic [SLOTS-1:0]  select_next;
-  logic [SLOTS-1:0]  select_last;
-  logic [SLOTS-1:0]  select_older;
-  logic [SLOTS-1:0]  select;
-  logic [LINE_W-1:0] out_line;
+  // read pointer, so the data mux needs no pointer arithmetic. The select of
+  // the half answered is registered from the next cycle's response head, one
+  // bit for each half of each line.
+  logic [SLOTS-1:0]    select_next;
+  logic [SLOTS-1:0]    select_last;
+  logic [SLOTS-1:0]    select_older;
+  logic [SLOTS-1:0]    step_next;
+  logic [SLOTS-1:0]    step_last;
+  logic [SLOTS-1:0]    step_older;
+  logic [SLOTS-1:0]    step_line;
+  logic [2*SLOTS-1:0]  select;
+
+  assign step_next  = out_consume ? {select_next[SLOTS-2:0], select_next[SLOTS-1]} : select_next;
+  assign step_last  = out_consume ? select_next : select_last;
+  assign step_older = out_consume ? select_last : select_older;
+
+  always_comb begin
+    if (!next_reuse) begin
+      step_line = step_next;
+    end else if (next_back) begin
+      step_line = step_older;
+    end else begin
+      step_line = step_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_next  <= 8'b0000_0001;
       select_last  <= 8'b1000_0000;
       select_older <= 8'b0100_0000;
-    end else if (out_consume) begin
-      select_next  <= {select_next[SLOTS-2:0], select_next[SLOTS-1]};
-      select_last  <= select_next;
-      select_older <= select_last;
-    end
-  end
-
-  always_comb begin
-    if (!out_reuse) begin
-      select = select_next;
-    end else if (out_back) begin
-      select = select_older;
+      select       <= '0;
     end else begin
-      select = select_last;
+      select_next  <= step_next;
+      select_last  <= step_last;
+      select_older <= step_older;
+      for (int k = 0; k < SLOTS; k++) begin
+        select[2*k]     <= step_line[k] & ~next_half & ~next_none;
+        select[2*k + 1] <= step_line[k] & next_half & ~next_none;
+      end
     end
   end
 
   always_comb begin
-    out_line = '0;
+    out_data = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      out_line = out_line | (ring[k] & {LINE_W{select[k]}});
+      out_data = out_data | (ring[k][HALF_W-1:0] & {HALF_W{select[2*k]}});
+      out_data = out_data | (ring[k][LINE_W-1:HALF_W] & {HALF_W{select[2*k + 1]}});
     end
   end
 
-  assign line_ready = (unread != '0);
-  assign out_data   = out_half ? out_line[LINE_W-1:HALF_W] : out_line[HALF_W-1:0];
+  // The ready flag is registered from the pointers of the next cycle, so the
+  // response decision starts from a flop.
+  assign write_ptr_next = write_ptr + {3'b0, land_valid & land_last};
+  assign read_ptr_next  = read_ptr + {3'b0, out_consume};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_ready <= 1'b0;
+    end else begin
+      line_ready <= (write_ptr_next != read_ptr_next);
+    end
+  end
 
   assign busy = (unread != '0) | (reserved != '0);
 
