@@ -2,8 +2,10 @@ Partition: first pass to routing
 ================================
 
 This run took the partition from the RTL of commit 1463297 through
-synthesis, placement, the clock tree, global and detailed routing at 8
-threads. The RTL changed after it (boundary registers, the write-pass
+synthesis, placement, the clock tree and global routing at 8 threads.
+Detailed routing was started twice and killed both times by the kernel for
+want of memory, so the partition has no routed database, no GDS and no
+sign-off run yet. The RTL changed after it (boundary registers, the write-pass
 throughput fixes and the reset rule of the channel port's spare register),
 so the layout is the partition as it stood at the start of the run, and the
 next full run starts from the merged RTL.
@@ -69,8 +71,34 @@ Because a shared hook changed, the stage stamps of the floorplan and later
 no longer matched, and the clock tree, route and finish were run as ORFS
 targets directly from the placed database instead of through ``make``.
 
+Detailed routing out of memory
+------------------------------
+
+Detailed routing at 8 threads grew to 20 GB at 10% of its first iteration
+and was killed (signal 9) at 33 GB while helper jobs shared the machine. The
+second attempt, with the other jobs made the first choice of the
+out-of-memory killer, reached 47 GB at half of the first iteration, with
+17,444 violations, and was killed at 48.9 GB::
+
+    Completing 20% with 0 violations.
+        elapsed time = 00:05:06, memory = 35330.04 (MB).
+    Completing 30% with 17444 violations.
+        elapsed time = 00:08:22, memory = 43424.00 (MB).
+    Completing 50% with 17444 violations.
+        elapsed time = 00:14:40, memory = 46856.96 (MB).
+    Command terminated by signal 9
+
+The router's memory grows with its thread count (maintainers' answer in the
+OpenROAD-flow-scripts issue "Failed at detailed routing stage
+5_2_TritonRoute.log"), and the partition is about seven times the size that
+the statement of work plans. The next attempt routes at 4 threads with the
+machine otherwise idle, from the merged RTL, whose partition is no smaller
+(205,856 cells at synthesis).
+
 What was not done
 -----------------
+
+- Detailed routing, fill, GDS and the partition's sign-off run.
 
 - No hold repair at any stage, for the reason above.
 - Timing after global route was not reported, since the metric reports are
