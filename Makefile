@@ -60,9 +60,12 @@ cts: place
 	  $(SCRIPTS) $(wildcard flow/$(LEVEL)/tree.tcl flow/$(LEVEL)/trunk.tcl) flow/$(LEVEL)/clock.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
+# The detailed router's memory grows with its threads: at 8 it passed 48 GB
+# on the partition.
+ROUTE_CORES ?= 4
 route: cts
 	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/route.tcl) -- \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) do-route
 
 finish: route
 	$(STAGE) $(STAMPS)/finish.stamp $(STAMPS)/route.stamp FINISH $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/final.tcl) -- \
