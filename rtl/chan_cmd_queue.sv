@@ -129,9 +129,15 @@ module chan_cmd_queue
     end
   end
 
+  // One constant slice per word: Yosys 0.69 writes the variable-offset form
+  // as a part-select with a negative start, which Verilator takes from bit 0.
   always_ff @(posedge clk) begin
     if (meta_absorb) begin
-      writeback_data[64*writeback_words +: 64] <= head_data;
+      for (int word = 0; word < 3; word++) begin
+        if (writeback_words == 2'(word)) begin
+          writeback_data[64*word +: 64] <= head_data;
+        end
+      end
     end
   end
 

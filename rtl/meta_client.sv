@@ -426,8 +426,9 @@ module meta_client
       if (rsp_vec[k] & reading[k]) begin
         fields[k] <= rsp_fields;
       end else if (change & seq_vec[k]) begin
-        // One constant slice per field: Yosys dropped the variable-offset
-        // write into an array element, and only field 0 kept its tag.
+        // One constant slice per field: Yosys 0.69 writes the variable-offset
+        // form as a part-select with a negative start, which Verilator takes
+        // from bit 0.
         for (int field = 0; field < 4; field++) begin
           if (update_field == 2'(field)) begin
             fields[k][2*field +: 2] <= update_tag;
