@@ -810,7 +810,7 @@ module hearne_cmp_tb;
       ACT_RING_CHECKS: begin
         ring_write(12, 0, 32'h5A5A0001);
         check_register(0, CLEAR_SECTORS, clear_sectors, 32'hFFFFFFFF, "clear_sectors");
-        check_register(0, TOP_STATUS, 32'h4, 32'h4, "clear_done");
+        check_register(0, TOP_STATUS, 32'h4, 32'h6, "clear_done with no free list overflow");
         for (int p = 0; p < CHANNELS; p++) begin
           check_register(1 + p, IDLE_THRESHOLD, 32'd16, 32'hFFFFFFFF, "idle_threshold");
           check_register(1 + p, RATE_SEL, 32'd0, 32'hFFFFFFFF, "rate_sel");
@@ -924,6 +924,8 @@ module hearne_cmp_tb;
     compare_dram();
     for (int p = 0; p < CHANNELS; p++) begin
       check_register(1 + p, LINES_WRITTEN, 32'd320, 32'hFFFFFFFF, "lines_written after 320 full-line writes");
+      check_register(1 + p, LINES_READ, 32'd400, 32'hFFFFFFFF, "lines_read after 80 reads of zero lines and 320 of whole lines");
+      check_register(1 + p, FALLBACK_MOVES, 32'd0, 32'hFFFFFFFF, "fallback_moves after writes that all fit a slot");
     end
   endtask
 
@@ -1163,6 +1165,45 @@ module hearne_cmp_tb;
     cycles(60);
   endtask
 
+  // A channel reset empties the channel side's read queue, so the read command that follows it as number n
+  // takes entry n - 1. hrst_n follows that command at once, and the slow PHY returns the beats of it and of
+  // the reads just before it after hrst_n is released, when the channel side must still discard them. Reads
+  // after hrst_n then show whether a stale beat was kept.
+  task automatic trial_host_late(int reads);
+    int      previous;
+    realtime limit;
+    latency = 40;
+    eager[0] = 1;
+    ch_rst_n[0] = 0;
+    #20.0;
+    previous = slot_reads[0] + fallback_reads[0] + meta_reads[0];
+    ch_rst_n[0] = 1;
+    limit = $realtime + 5000.0;
+    while (slot_reads[0] + fallback_reads[0] + meta_reads[0] < previous + reads && $realtime < limit) begin
+      @(posedge fast_clk);
+    end
+    if (slot_reads[0] + fallback_reads[0] + meta_reads[0] < previous + reads) begin
+      fail($sformatf("fewer than %0d read commands in channel 0 after its reset to place hrst_n against", reads));
+      show_status();
+      finish_run();
+    end
+    #0.27;
+    reset_host();
+    eager[0] = 0;
+    latency = 6;
+
+    // reads after hrst_n, which stale beats would answer
+    previous = slot_reads[0] + fallback_reads[0] + meta_reads[0];
+    limit = $realtime + 5000.0;
+    while (slot_reads[0] + fallback_reads[0] + meta_reads[0] < previous + 2 && $realtime < limit) begin
+      @(posedge hclk);
+    end
+    if (slot_reads[0] + fallback_reads[0] + meta_reads[0] < previous + 2) begin
+      fail("no read command in channel 0 after the hrst_n that followed its reset");
+    end
+    cycles(100);
+  endtask
+
   task automatic trial_host_quiet();
     looping = 0;
     wait_idle(5000.0, "before the quiet hrst_n");
@@ -1292,6 +1333,9 @@ module hearne_cmp_tb;
     for (int delay = 0; delay < 3; delay++) begin
       trial_host_write(delay + 1, delay);
     end
+    trial_host_late(1);
+    trial_host_late(9);
+    trial_host_late(16);
     trial_host_quiet();
 
     // ring_rst_n alone
