@@ -99,3 +99,33 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - --
      - cmp_partition_clock_tree.rst
+   * - r1, commit 1463297
+     - ``cmp_partition``
+     - global route; detailed route killed for memory
+     - -444.8 placed, -66.7 after the tree's setup repair (full)
+     - -1,197,476 placed, -71,751 after repair (endpoints)
+     - not repaired (hold repair stopped: no progress after 11,800 buffers)
+     - 0 at global route
+     - not routed
+     - 183,695 core cells placed
+     - cmp_partition_route.rst
+   * - tree settings, on r1's placement
+     - ``cmp_partition``
+     - clock tree only, no repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - hclk insertion 623.7 ps, skew 119.6 ps; channel insertion 549 ps
+     - cmp_partition_clock_tree_budgets.rst
+   * - top on the tree's views
+     - ``hearne_cmp`` on views of the partition's first tree
+     - clock tree, repair, global route (overflow)
+     - -1,804 (full), estimate
+     - --
+     - -24.1 (fast), after 7,775 hold buffers
+     - 134,347 edges on M6
+     - not routed
+     - --
+     - hearne_cmp_route.rst
