@@ -136,3 +136,11 @@ Every counterexample above is a directed case. Cycles are those of the lookup la
 #. Merge in an entry's write cycle (``KEEP_MERGED_ENTRY``). Sector 0 is resident. Channel 0 writes 0 into its field of sector 0 word 0 (cycle 4 at ``t``), and then writes 1 to the same field at each offset ``k`` from 1 to 4, so that one run has the merge in the cycle in which the entry is written to the SRAM. Expected: a later read by channel 0 returns 1, also after sector 0 has been evicted by a read of sector 512 and filled again.
 #. Fill behind a writeback at the home channel (``HOME_IN_ORDER``). Channel 1 writes 1 into its field of sector 0 word 0, so sector 0 is dirty. Channel 0's ``chan_cmd_ready`` is held low while channel 0 reads sector 512 word 0, until the writeback of sector 0 and the fill of sector 512 are both queued. Channel 0 then reads sector 0 word 0, which fills sector 0 again. Expected: channel 0's PHY sees the metadata commands in the order write sector 0, read sector 512, read sector 0, and channel 1 then reads 1 from sector 0 word 0.
 #. Channel reset between the beats of a fill (``SKIP_RESENT_BEATS``, with design review R6). A fill of sector 512 is outstanding at channel 0. Assert ``ch0_rst_n`` for its minimum time after the first read beat of the fill has returned and before the second. Expected: the bank receives exactly four ``mfill_rsp`` words for the fill, in order and equal to the sector in DRAM, the request that missed is answered with those fields, and the fill's read is issued a second time at the PHY.
+
+Since the models
+----------------
+
+The bank RTL has moved past the models in two ways, and the models were not run again after either change:
+
+- ``HAZARD_ENTRIES`` is 4, where the pipeline model has two entries, because the full-rate workload reached only 2.070 cycles per block with two.
+- A request now waits behind the tag check only for a request to the same word, not to the same set, because the set block let the bank take one lookup every second cycle when three channels streamed through one sector. The models replay the request behind a miss instead of holding requests to the set. The bench's R5 cases pass on the RTL, and the workload run fails with 64 errors when the block is removed altogether, so the bench holds the rule, but the model check of R5 applies to the earlier rule only.

@@ -4,30 +4,36 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed, the partition has a first clock tree, nothing is routed yet, and the partition is eight times its planned size. The bench figures below come from commit 8730a50 (`signoff run --only bench`); the flow figures come from the runs named in `runs/README.rst`.
+The design is **not signed off**. Both levels are placed; the partition has a clock tree and a global route without overflow, but its detailed routing ran out of memory, and the top's global route overflows on M6. No level has a GDS or a full sign-off run yet. The partition is about eight times its planned size. The bench figures come from commit e1460ed and later merges up to the landing (`signoff run --only lock,design,bench` and `--only coverage`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| full-rate throughput, cycles per 64-byte block | 2.0 | 2.598 (missed: write pass) | bench `+test=workload` |
-| reduced-rate throughput | 3.0 | 3.418 (missed: write pass) | bench `+test=reduced` |
-| random tag-changing writes | about 3 | 4.36 | bench `+test=random` |
-| metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction, not observable at the ports | bank unit test, crossbar and bank pipeline |
+| full-rate throughput, cycles per 64-byte block | 2.0 | 2.000 | bench `+test=workload` |
+| reduced-rate throughput | 3.0 | 2.996 | bench `+test=reduced` |
+| random tag-changing writes | about 3 (stated limit) | 4.105 | bench `+test=random` |
+| metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction | bank unit test, crossbar and bank pipeline |
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
-| partition cells | 26,000 planned, 78,000 allowed by sign-off | 206,593 placed (33,294 flops) | runs: first placement of the partition |
-| top cells (own logic) | 17,000 planned, 51,000 allowed | 45,638 synthesized, 58,887 placed | runs: top placement on the partition's views |
-| `HAZARD_ENTRIES` | 2 to 8 | 2 (38,077, 45,607 and 61,134 top cells at 2, 4 and 8) | trial synthesis |
-| setup at SS, every mode | met | partition after the clock tree and setup repair: -76.5 ps (full); top on the partition's views: -2,118 ps (full), estimate | runs table: base, clock tree; base, second top |
-| hold at FF | met | partition: -64.3 ps before hold repair, which did not finish | runs table: base, clock tree |
-| skew, insertion delay, clock slew | 80/100 ps, 600/420 ps | not measured by the project's own scripts yet | -- |
-| SLVT share | 25% per level | not measured after repair | -- |
-| idle power | 15% of full-rate load | not measured: no routed netlist | -- |
-| static IR drop | 1.0% partition, 2.0% top | not measured | -- |
+| line and branch coverage | 90% | 99.4% of lines, 98.0% of branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 | see `signoff/pending` (`hearne_cmp:mutants`) | `signoff run --only mutants` |
+| partition cells | 26,000 planned, 78,000 allowed | 205,856 synthesized (merged RTL); 192,406 in the routed run's netlist | `make synth`; runs: the partition's first pass to routing |
+| top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
+| `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
+| placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement (netlist of 1463297), -66.7 ps after the tree's setup repair; top -1,804 ps after its tree, estimate | runs: r1, top on the tree's views |
+| hold at FF | met | partition not repaired (repair did not converge on the present tree); top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, top on the tree's views |
+| hclk skew in a partition | 80 ps | 119.6 ps (tree only, placement parasitics) | `scripts/measure/clock_skew.tcl` |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 623.7 ps against its 320 ps share, channel 549 ps; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
+| clock-pin slew | SDC limit 100 ps | 341 ps on the free hclk branch of the partition | `scripts/measure/clock_slew.tcl` |
+| SLVT share | 25% per level | 0.77% of the partition's cells after its first tree | `scripts/measure/slvt_share.tcl` |
+| idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
+| scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains, 10 of 10 top chains (partitions as shift cones), placed databases | `tests/scan/run` |
+| four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
+| static IR drop | 1.0% partition, 2.0% top | not run: nothing routed | -- |
 | DRC, LVS, antennas | clean | not run: nothing routed | -- |
 
-What is open, with its figure, is listed in `signoff/pending`. The run table and the record of each run are in `runs/`.
+Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
 ## Repository
 
@@ -55,17 +61,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the encoding unit test, the testbench and mutants through `signoff run --only lock,design,bench,mutants` at the top and `--only lock,design,bench` at the partition, the partition through global placement with its constraint, macro and supply checks and the plan check, early sign-off on the placed partition and on the synthesized top, and prints a pass and fail count. It takes about an hour on 8 threads, because the partition is large and the mutant check builds the design again; that is well over the 20 minutes that CI aims at.
+It runs two lanes side by side. The first runs the encoding unit test, the testbench and mutants through `signoff run --only lock,design,bench,mutants` at the top, `--only lock,design,bench` at the partition, and the four-state reset check. The second takes the partition through global placement with its constraint, macro and supply checks and the plan check, runs early sign-off on the placed partition, writes its views and runs early sign-off on the synthesized top. It prints a pass and fail count, and takes about 45 minutes on 8 threads (well over the 20 minutes that CI aims at), because the partition is large and the mutant check builds the design again.
 
-Other targets: `make synth`, `make place` and `make cts` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make abstract` (partition views, one session a corner), `make picture`, `make model` (Murphi, outside CI), and `make signoff` (every level to GDS and the sign-off command; hours). Make `build/` a link to a folder outside the checkout before a long run.
+Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. Routing runs at 4 threads (`ROUTE_CORES`), since the router's memory grows with its threads.
 
 ## Open items and known weaknesses
 
-- The partition synthesizes to about 206,000 cells against 26,000 planned (33,000 flops). The bulk is storage for throughput: the write-merge entries, the raw read store and the decoded-line ring in the host core, and the read FIFO and write-beat store of the channel sequencer. The die follows the measured size (1,431 x 351.6 um against the plan's 572 x 146 um).
-- Throughput misses both goals in the write pass (2.598 and 3.418 cycles per block). Reads meet 2.0 and 3.0.
-- The mutant check cannot start: on the RTL as Yosys reads it, `+test=directed` reads two lines as zero that Verilator returns correctly. One cause of this kind (a variable-offset write into an array element in `meta_client`) was found and fixed; the second is not found yet. Gate-level simulation has not been run and may show the same difference.
-- In reduced mode the top's early check finds the channel ports of the partition's views clocked by `ch_fast_clk`, because the views are written in the full mode.
-- The CI placement check skips scan `SI` endpoints in the functional modes and leaves the shift mode's unconstrained endpoints to sign-off's early check, because OpenSTA passes no clock through a root gate held open by its test enable. The eight `SI` endpoints fed from `scan_in` have no clock in the functional modes.
-- One script, `scripts/check_plan.tcl`, holds a placed database to the floorplan and scan targets, in CI and through `make check-floorplan`.
-- The four-state reset check (`tests/reset_x/run`, Icarus) passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics. It is not yet in CI.
-- Not run yet: routing, the full `signoff run` at either level, gate-level simulation, coverage, flat timing, the scan shift simulation, skew, insertion delay, SLVT share, idle power and IR drop scripts, and a four-state reset check on the RTL as written.
+- The partition synthesizes to 205,856 cells against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um).
+- Detailed routing of the partition was killed twice by the kernel for memory (48.9 GB at half the first iteration, 8 threads). The next run routes at 4 threads on an otherwise idle machine.
+- Hold is not repaired in the partition: on the present tree the free branch of hclk arrives up to 200 ps after the gated one, and hold repair added 11,800 buffers without moving the worst check. The tree must be balanced first.
+- The top's global route overflows M6 (134,347 edges) where each partition's east-edge pins met the centre column in 32 um of height. The pins are now spread over three quarters of the height; this is not yet tried.
+- The layout of the partition comes from commit 1463297. The RTL changed after it (boundary registers, throughput fixes, the channel spare's reset rule, timing fixes on the host core's response and read paths), so the next full run starts from the merged RTL.
+- The top's chip `scan_out` pins miss their 5 ns in shift, because every chain ends in a falling-edge lockup latch; the top's stitching must end each chain on a rising-edge flop (`signoff/pending`).
+- The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
+- The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
+- The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
+- Not run yet: detailed routing, GDS and the full `signoff run` at either level, gate-level simulation, flat timing on extracted parasitics, IR drop, and the own measurements on routed databases. RTL freeze is not declared.
