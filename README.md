@@ -23,9 +23,9 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement (netlist of 1463297), -66.7 ps after the tree's setup repair; top -1,804 ps after its tree, estimate | runs: r1, top on the tree's views |
 | hold at FF | met | partition not repaired (repair did not converge on the present tree); top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, top on the tree's views |
-| hclk skew in a partition | 80 ps | 119.6 ps (tree only, placement parasitics) | `scripts/measure/clock_skew.tcl` |
-| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 623.7 ps against its 320 ps share, channel 549 ps; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
-| clock-pin slew | SDC limit 100 ps | 341 ps on the free hclk branch of the partition | `scripts/measure/clock_slew.tcl` |
+| hclk skew in a partition | 80 ps | 147.2 ps on the tree of run r1; 119.6 ps with the tree settings now in the flow (tree only); placement parasitics | `scripts/measure/clock_skew.tcl` |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 672.6 ps against its 320 ps share, channel 585.8 ps (r1); 623.7 and 549 ps with the new tree settings; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
+| clock-pin slew | SDC limit 100 ps | 386.1 ps on the free hclk branch of the partition (r1), 74 pins over; 341 ps with the new tree settings | `scripts/measure/clock_slew.tcl` |
 | SLVT share | 25% per level | 0.77% of the partition's cells after its first tree | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains, 10 of 10 top chains (partitions as shift cones), placed databases | `tests/scan/run` |
