@@ -129,3 +129,13 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - --
      - hearne_cmp_route.rst
+   * - timing runs 0 to 6
+     - ``cmp_partition``, RTL timing fixes judged at placement
+     - placed
+     - -585.4 (run 0) to -386.6 (run 6, full and reduced); -401.2 (shift)
+     - -1,425 ns to -604 ns (full)
+     - --
+     - --
+     - --
+     - 190,441 to 193,081 cells
+     - cmp_partition_placed_timing.rst
