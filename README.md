@@ -21,7 +21,7 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | partition cells | 26,000 planned, 78,000 allowed | 205,856 synthesized (merged RTL); 192,406 in the routed run's netlist | `make synth`; runs: the partition's first pass to routing |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
-| placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement (netlist of 1463297), -66.7 ps after the tree's setup repair; top -1,804 ps after its tree, estimate | runs: r1, top on the tree's views |
+| placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement in run r1 (RTL of 1463297) and -66.7 ps after the tree's setup repair; -386.6 ps (full, reduced) and -401.2 ps (shift) at placement after the RTL timing fixes (timing run 6, before the throughput fixes were merged); top -1,804 ps after its tree, estimate | runs: r1, timing runs, top on the tree's views |
 | hold at FF | met | partition not repaired (repair did not converge on the present tree); top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, top on the tree's views |
 | hclk skew in a partition | 80 ps | 147.2 ps on the tree of run r1; 119.6 ps with the tree settings now in the flow (tree only); placement parasitics | `scripts/measure/clock_skew.tcl` |
 | insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 672.6 ps against its 320 ps share, channel 585.8 ps (r1); 623.7 and 549 ps with the new tree settings; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
