@@ -103,3 +103,18 @@ Second review
      - A two-beat write had its first beat at the PHY when ``hrst_n`` alone cleared the crossing FIFO holding the second. The PHY took the next write's first beat as the end of the old burst, shifting every later write by 16 bytes. After ``ch_rst_n`` alone, old read beats could return to reissued reads.
      - A write command is issued on the channel port only when all its beats are in channel-side registers that ``hrst_n`` does not clear. ``ch_rst_n`` resets the PHY's port logic too, which the integration notes require.
      - ``resets`` (``hrst_n`` alone in each cycle of a write burst)
+   * - S6
+     - high
+     - With all eight channels streaming, the warm-up leaves them about 40 cycles apart, so about three channels run through one sector of one bank at once. The bank blocked every request whose set was in tag check, took one lookup every second cycle, and the write pass fell to 2.6 cycles per block.
+     - A request waits behind the tag check only for a request to the same word. The metadata hint waits instead of being dropped, and names the next word of a sequential stream within the sector. ``HAZARD_ENTRIES`` is 4. This changes the bank's conflict rule that the plan states, so the case is reviewed here; the Murphi models still check the earlier rule (protocol check, "Since the models").
+     - ``workload`` and ``reduced`` (both goals met), ``directed`` R5 cases, the workload run failing with the block removed
+   * - S7
+     - high
+     - A command waiting in the spare register behind the channel command port was still sent after ``hrst_n`` alone, and a read among them reached the PHY before any new host request.
+     - On ``hrst_n`` the command shown on the port completes with its beats, and the command in the spare is dropped with its write beats and its read-queue entry.
+     - ``resets`` (``hrst_n`` alone with the port stalled, seeds 1 to 9 in a private build and the bench's own seeds)
+   * - S8
+     - medium
+     - Each partition's 336 east-edge pins sat in 32 um of its height, and the top's wires to the centre column cross the partitions on M6 alone, so the top's global route overflowed M6 on 134,347 edges.
+     - The east-edge pins are spread over about three quarters of the partition's height.
+     - top global route (not yet run with the spread pins)
