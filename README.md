@@ -17,7 +17,7 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.4% of lines, 98.0% of branches | `signoff run --only coverage` |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 13 of 20 (missed) | `signoff run --only mutants` in CI |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 14 of 20 (met, at the bar) | `signoff run --only mutants` in CI |
 | partition cells | 26,000 planned, 78,000 allowed | 205,856 synthesized (merged RTL); 192,406 in the routed run's netlist | `make synth`; runs: the partition's first pass to routing |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
@@ -73,7 +73,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 - The top's global route overflows M6 (134,347 edges) where each partition's east-edge pins met the centre column in 32 um of height. The pins are now spread over three quarters of the height; this is not yet tried.
 - The layout of the partition comes from commit 1463297. The RTL changed after it (boundary registers, throughput fixes, the channel spare's reset rule, timing fixes on the host core's response and read paths), so the next full run starts from the merged RTL.
 - The top's chip `scan_out` pins miss their 5 ns in shift, because every chain ends in a falling-edge lockup latch; the top's stitching must end each chain on a rising-edge flop (`signoff/pending`).
-- Mutants in control logic: 13 of 20 caught against 14; the survivors are listed in `signoff/pending`.
+- Mutants in control logic are caught at exactly the bar (14 of 20); six survive, among them the metadata hint's word registers, the metadata client's reference counts and a ring snapshot enable, whose faults cost only time or hold a value no run reads.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
