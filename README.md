@@ -73,7 +73,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 - The top's global route overflows M6 (134,347 edges) where each partition's east-edge pins met the centre column in 32 um of height. The pins are now spread over three quarters of the height; this is not yet tried.
 - The layout of the partition comes from commit 1463297. The RTL changed after it (boundary registers, throughput fixes, the channel spare's reset rule, timing fixes on the host core's response and read paths), so the next full run starts from the merged RTL.
 - The top's chip `scan_out` pins miss their 5 ns in shift, because every chain ends in a falling-edge lockup latch; the top's stitching must end each chain on a rising-edge flop (`signoff/pending`).
-- Mutants in control logic are caught at exactly the bar (14 of 20); six survive, among them the metadata hint's word registers, the metadata client's reference counts and a ring snapshot enable, whose faults cost only time or hold a value no run reads.
+- Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput, which the bench reports but does not fail on. None has a better test yet.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
