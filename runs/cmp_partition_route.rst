@@ -75,7 +75,7 @@ Detailed routing out of memory
 ------------------------------
 
 Detailed routing at 8 threads grew to 20 GB at 10% of its first iteration
-and was killed (signal 9) at 33 GB while helper jobs shared the machine. The
+and was killed (signal 9) at 33 GB while other jobs shared the machine. The
 second attempt, with the other jobs made the first choice of the
 out-of-memory killer, reached 47 GB at half of the first iteration, with
 17,444 violations, and was killed at 48.9 GB::

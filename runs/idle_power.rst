@@ -75,9 +75,9 @@ Results
 
 Command::
 
-    POWER_PARTITION_ODB=/var/cache/hearne/snap_cts/4_cts.odb \
+    POWER_PARTITION_ODB=<copy of the partition's first 4_cts.odb> \
     POWER_TOP_ODB=build/flow/results/asap7/hearne_cmp/base/3_place.odb \
-    POWER_PARTITION_LIB=/var/cache/hearne/snap_views/cmp_partition_typical.lib \
+    POWER_PARTITION_LIB=<copy of its typical view> \
     POWER_PREBUILT=build/power/prebuilt/sim/obj scripts/power/run
 
 The script's own lines::
