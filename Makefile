@@ -50,6 +50,8 @@ place: floorplan
 	$(STAGE) $(STAMPS)/place.stamp $(STAMPS)/floorplan.stamp PLACEMENT $(CONFIG) -- \
 	  $(SCRIPTS) flow/$(LEVEL)/scan.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+	# The mode reports run again only when the stage did.
+	[ $(WORK)/logs/asap7/$(LEVEL)/$(VARIANT)/3_modes_shift.log -nt $(STAMPS)/place.stamp ] || \
 	for mode in $(MODES); do \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" SIGNOFF_MODE=$$mode RUN_LOG_NAME_STEM=3_modes_$$mode \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/report_modes.tcl REPORT_STAGE=3_place run | grep "^mode" ; \
