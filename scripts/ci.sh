@@ -12,13 +12,15 @@ mkdir -p "$out"
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  local start
+  start=$(date +%s)
+  echo "=== $name ($(date -u +%H:%M:%S))"
   if "$@" >"$out/$name.log" 2>&1; then
     echo PASS >"$out/$name.result"
-    echo "PASS $name"
+    echo "PASS $name ($(($(date +%s) - start)) s)"
   else
     echo FAIL >"$out/$name.result"
-    echo "FAIL $name (log: $out/$name.log)"
+    echo "FAIL $name ($(($(date +%s) - start)) s, log: $out/$name.log)"
     tail -20 "$out/$name.log"
   fi
   grep -h "^SIGNOFF" "$out/$name.log" | tail -1
