@@ -19,7 +19,7 @@ First review
      - high
      - All eight channels stream the same line indices in step. With line ``L`` of every channel in word ``L/4``, one bank took every lookup and update: 10 cycles per block instead of 2, and a lookup granted 7 cycles late (14 against the bound of 9).
      - Channel ``c`` keeps line ``L`` in word ``L/4 + 4c``, so streams in step use all eight banks. ``meta_client`` sends one read per word entered and one field write per word left. Random tag-changing writes are limited to about 3 cycles per block by the single-port banks, and the specification says so.
-     - ``workload`` and ``reduced`` (streams in step, first pass changes every tag), ``random`` (its figure and worst lookup latency)
+     - ``workload`` and ``reduced`` (streams in step, first pass changes every tag), ``random`` (its figure). The lookup latency is not visible at the top's ports, so no run reports it.
    * - R2
      - high
      - A line read as two halves fetched the slot and ran the decoder twice: 4 beats per block, so 4 cycles at full rate and 6 at reduced rate.
@@ -29,7 +29,7 @@ First review
      - high
      - An idle partition's root gate closed over its port registers. A request in the first gated cycle completed a handshake that nothing captured, and a fill sent to an idle partition's ``mfill_`` port was never taken, so every channel that used that bank hung. The channel gate's enable also crossed from ``hclk`` through one flop.
      - Port registers sit on the ungated clock and wake the partition, readies come from them, FIFO occupancy counts as busy, the ring domain is never gated, and the other domain's busy bits pass two-flop synchronizers before the enable register.
-     - ``wake`` (request in the first gated cycle, fill from another channel's miss), crossings check on the gate enables
+     - ``wake`` (request in the first gated cycle, fill from another channel's miss), sign-off's ``crossings`` check on the gate enables
    * - R4
      - high
      - Half 0 of a line is written with a full mask and waits in ``write_merge``. A read of half 1 hits the entry and returns bytes that were never written. The same happens with a partial mask and a read of the same half.
@@ -39,7 +39,7 @@ First review
      - high
      - Two sectors share a direct-mapped set. A field write landed after the victim's writeback and after the new sector's fill, so the update was lost and the new sector's word was overwritten. Two fills into one set could also pair one sector's data with the other's tag.
      - Conflicts are kept by set. A miss waits until no live entry holds a word of its set, the victim is written back only after they drain, and a set under fill or writeback blocks every request to it, merges included.
-     - Murphi bank pipeline model (with the set block removed it fails), ``directed`` (update to sector 0 and read of sector 512 at every cycle offset)
+     - Murphi model ``meta_bank_pipeline`` (fails with ``SET_BLOCK`` switched off), ``directed`` (update to sector 0 and read of sector 512 at every cycle offset)
    * - R6
      - high
      - ``hrst_n`` alone reset the write pointer of a Gray FIFO while the channel side kept its read pointer, so stale commands were replayed into DRAM. ``ch_rst_n`` alone dropped a metadata fill in the channel domain, and the bank waited forever.
@@ -54,17 +54,17 @@ First review
      - medium
      - In shift mode the glitch-free mux's flops sat ahead of the scan mux on quiet PHY clocks, so every chain through a partition shifted stuck bits. A 0 shifted into the idle register stopped a domain mid-shift.
      - The mux flops join the reset synchronizers outside the chains. Each root gate's test enable is driven by ``scan_en``.
-     - scan shift simulation of every chain with the PHY clocks held low
+     - ``make scan-shift`` (every chain of both levels, PHY clocks held low)
    * - R9
      - medium
      - The top's registers were balanced to the partition pins (260 ps) while the partitions' flops sit near 580 ps. At the fast corner, paths from the crossbar into the nearest partitions missed hold by about 120 ps.
      - The top's registers and SRAM clock pins are balanced to the mean arrival at the partitions' flops.
-     - flat timing across the hierarchy, hold at the fast corner on ``meta_``, ``mfill_`` and ``free_`` paths
+     - ``make measure-flat`` (flat timing across the hierarchy), hold at the fast corner on ``meta_``, ``mfill_`` and ``free_`` paths
    * - R10
      - medium
      - With pending-update lists, a hazard entry was about 190 flops, so 8 entries in 8 banks needed about 12,000 scan flops, 74% of the column's free area.
      - An entry holds only its word address and value, into which field writes merge (about 100 flops). Trial synthesis at 2, 4 and 8 entries picks ``HAZARD_ENTRIES``.
-     - trial synthesis of ``hearne_cmp`` at 2, 4 and 8 entries, recorded in the run table
+     - trial synthesis of ``hearne_cmp`` at 2 and 4 entries (38,077 and 45,607 cells, throughput record). No synthesis at 8 entries is recorded.
 
 Second review
 -------------
@@ -82,7 +82,7 @@ Second review
      - high
      - After power-up the tag SRAMs' valid bits and the metadata sectors in DRAM are random, and nothing clears them. A first write looks up a random tag 3 about one time in four, releases the slot's random 32 bits to the free list, and a later overflow move writes 64 bytes over another line. A bench whose memories start at zero passes.
      - After every ``hrst_n`` each bank invalidates its tag entries and writes zero to its first ``clear_sectors`` metadata sectors before it takes a request, and the free list starts empty. Memory then reads as zero. Software sets ``clear_sectors`` to cover the memory it uses and reseeds the free list.
-     - ``resets`` (memory reads zero after ``hrst_n``, from a random start state), gate-level runs from random and all-ones starts
+     - ``resets`` (memory reads zero after ``hrst_n``, from a random start state), sign-off's ``gatesim`` check (random and all-ones starts)
    * - S2
      - high
      - The ``chan_`` port runs on the muxed clock, which exists only inside the partition, and the PHY was never told when it changed. A one-cycle ``cmd_valid`` at 1.5 ns could be seen on two 1.0 ns edges, so a command was taken twice. A bench whose PHY model uses the internal mux output passes.
@@ -92,12 +92,12 @@ Second review
      - high
      - The root gate opened only for busy bits, FIFO occupancy, valids and ``scan_en``. At power-up with the ``hclk`` gate closed, flops with synchronous resets got no edge during ``hrst_n``, so the ``hclk`` FIFO pointers stayed random. With the partition idle, a rate change written over the ring never ran, since a ring write woke nothing.
      - Both gates are forced open while any reset of the partition is asserted or synchronizing, and while a rate change is pending.
-     - ``resets`` (from a random start state), ``switch`` (rate change on an idle partition)
+     - ``resets`` (from a random start state), ``reduced`` (the rate change is written after power-up, before any traffic)
    * - S4
      - medium
      - Host outputs have 450 ps of output delay, and the plan clocks the port flops at 580 ps after the ``hclk`` pin, so data leaves too late if delays count from the pin edge. Input hold shows the same gap.
      - No design change. Port budgets count from the mean clock arrival at the port registers, which is how sign-off times them and how the fabric must balance its own clock. The integration notes state that rule and the insertion delay that the fabric must match.
-     - sign-off port budgets at the top (``at_mean_arrival``), flat timing
+     - sign-off's port budgets at the top (the top's SDC sets them with ``at_mean_arrival``), ``make measure-flat``
    * - S5
      - high
      - A two-beat write had its first beat at the PHY when ``hrst_n`` alone cleared the crossing FIFO holding the second. The PHY took the next write's first beat as the end of the old burst, shifting every later write by 16 bytes. After ``ch_rst_n`` alone, old read beats could return to reissued reads.
@@ -107,12 +107,12 @@ Second review
      - high
      - With all eight channels streaming, the warm-up leaves them about 40 cycles apart, so about three channels run through one sector of one bank at once. The bank blocked every request whose set was in tag check, took one lookup every second cycle, and the write pass fell to 2.6 cycles per block.
      - A request waits behind the tag check only for a request to the same word. The metadata hint waits instead of being dropped, and names the next word of a sequential stream within the sector. ``HAZARD_ENTRIES`` is 4. This changes the bank's conflict rule that the plan states, so the case is reviewed here; the Murphi models still check the earlier rule (protocol check, "Since the models").
-     - ``workload`` and ``reduced`` (both goals met), ``directed`` R5 cases, the workload run failing with the block removed
+     - ``workload`` and ``reduced`` (both goals met), ``directed`` R5 cases, and the workload run failing with the block removed (throughput record)
    * - S7
      - high
      - A command waiting in the spare register behind the channel command port was still sent after ``hrst_n`` alone, and a read among them reached the PHY before any new host request.
      - On ``hrst_n`` the command shown on the port completes with its beats, and the command in the spare is dropped with its write beats and its read-queue entry.
-     - ``resets`` (``hrst_n`` alone with the port stalled, seeds 1 to 9 in a private build and the bench's own seeds)
+     - ``resets`` (``hrst_n`` alone at spread offsets under traffic). This run found the fault (boundary-register record).
    * - S8
      - medium
      - Each partition's 336 east-edge pins sat in 32 um of its height, and the top's wires to the centre column cross the partitions on M6 alone, so the top's global route overflowed M6 on 134,347 edges.
