@@ -139,3 +139,13 @@ partition or on the typical-only SRAM views are estimates.
      - --
      - 190,441 to 193,081 cells
      - cmp_partition_placed_timing.rst
+   * - size by unit, RTL of 36355a6
+     - ``cmp_partition``, hierarchy kept
+     - synthesized
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 29,041 (27,327 flat, 208,255 cells)
+     - cmp_partition_size.rst
