@@ -29,7 +29,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-place check-floorplan cts route finish abstract picture model signoff clean-level
+.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -104,22 +104,28 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The test command of every landing: unit test, bench, the partition through
-# global placement with its plan check, and early sign-off of both levels.
+# The test command of every landing: unit test, bench, coverage and mutants,
+# the partition through global placement with its plan check, and early
+# sign-off of both levels.
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 # The partition through global placement only, in a variant of its own, then
 # the placed database is held to its constraints, macros, supplies and
 # floorplan targets. Placement here is neither timing- nor routability-driven,
-# which takes minutes off and changes none of what is checked.
-ci-place: LEVEL = cmp_partition
-ci-place: VARIANT = ci
-ci-place: floorplan
+# which takes minutes off and changes none of what is checked. CI writes the
+# partition's views from ci-global-place while ci-place runs its checks.
+ci-global-place: LEVEL = cmp_partition
+ci-global-place: VARIANT = ci
+ci-global-place: floorplan
 	$(STAGE) $(STAMPS)/global_place.stamp $(STAMPS)/floorplan.stamp PLACEMENT $(CONFIG) -- \
 	  $(SCRIPTS) flow/$(LEVEL)/scan.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-place: LEVEL = cmp_partition
+ci-place: VARIANT = ci
+ci-place: ci-global-place
 	for mode in $(MODES); do \
 	  rm -f $(REPORTS)/ci_place_$$mode.txt ; \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" SIGNOFF_MODE=$$mode RUN_LOG_NAME_STEM=3_ci_place_$$mode \
@@ -129,6 +135,18 @@ ci-place: floorplan
 	  grep -qx PASS $(REPORTS)/ci_place_$$mode.txt || { echo "ci-place: $$mode failed"; exit 1; } ; \
 	done
 	@echo "ci-place: PASS"
+
+# The top's netlist for its early check. The partition is a black box, so the
+# top's synthesis needs nothing from the partition's flow and CI starts it at
+# once. The database step of make synth reads the partition's LEF, which does
+# not exist yet, and is left out, since the early check reads the netlist.
+ci-synth-top: LEVEL = hearne_cmp
+ci-synth-top: VARIANT = ci
+ci-synth-top: PARTITION_VARIANT = ci
+ci-synth-top:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" SYNTH_BLACKBOXES=cmp_partition \
+	  SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS= do-yosys-canonicalize do-yosys
+	@grep -E "cells|Chip area" $(REPORTS)/synth_stat.txt | tail -2
 
 # Floorplan and scan targets of a placed database (utilization, pin sides,
 # macro orientation, keep-outs, chains, routing layers).

@@ -27,40 +27,72 @@ step() {
 }
 
 # FUNCTION
-# Simulation takes a few threads and the flow the rest, so the two lanes run
-# side by side.
-function_lane() {
-  step encoding tests/unit/encoding/run
-  step bench_top signoff run signoff/hearne_cmp.toml --only lock,design,bench,mutants --out "$out/bench_top"
-  step bench_partition signoff run signoff/cmp_partition.toml --only lock,design,bench --out "$out/bench_partition"
-  step reset_x tests/reset_x/run
+# The top's sign-off call runs the bench and mutants side by side. The mutants
+# take longest, so the partition's bench, both coverage checks, the reset
+# check and the encoding test go beside them.
+top_function() {
+  step bench_top signoff run signoff/hearne_cmp.toml --only lock,design,bench,mutants -j "$threads" --out "$out/bench_top"
 }
 
-# PARTITION THROUGH GLOBAL PLACEMENT, THEN THE TOP FROM ITS NETLIST
-# The partition is a black box in the top's synthesis, and the early check
-# reads views written from the partition placed here.
-flow_lane() {
-  step place_partition make ci-place NUM_CORES="$threads"
+partition_function() {
+  step bench_partition signoff run signoff/cmp_partition.toml --only lock,design,bench -j "$threads" --out "$out/bench_partition"
+  step coverage_top signoff run signoff/hearne_cmp.toml --only coverage -j "$threads" --out "$out/coverage_top"
+  step coverage_partition signoff run signoff/cmp_partition.toml --only coverage -j "$threads" --out "$out/coverage_partition"
+  step reset_x tests/reset_x/run
+  step encoding tests/unit/encoding/run
+}
+
+# TOP SYNTHESIS
+top_synthesis() {
+  step synth_top make ci-synth-top NUM_CORES=2
+}
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+# Its checks and the partition's early run read the placed database while the
+# views are written from it. The top's early run needs those views and the
+# top's netlist.
+partition_checks() {
+  step check_partition make ci-place NUM_CORES="$threads"
   step plan_partition env PLAN_DB="$flow/cmp_partition/ci/3_3_place_gp.odb" PLAN_LEVEL=cmp_partition \
     PLAN_SETTINGS="flow/common/settings.mk flow/cmp_partition/config.mk" \
     openroad -exit -no_init -no_splash scripts/check_plan.tcl
-  step early_partition signoff run signoff/cmp_partition.toml --early "$flow/cmp_partition/ci/3_3_place_gp.odb" \
-    --out "$out/early_partition"
-  step views_partition make abstract VARIANT=ci ABSTRACT_SOURCE=3_3_place_gp NUM_CORES="$threads"
-  step synth_top make synth LEVEL=hearne_cmp VARIANT=ci PARTITION_VARIANT=ci NUM_CORES="$threads" \
-    SYNTH_BLACKBOXES=cmp_partition SLOW_BLOCK_LIBS= FAST_BLOCK_LIBS= TYPICAL_BLOCK_LIBS=
-  step early_top signoff run signoff/hearne_cmp.toml --early "$flow/hearne_cmp/ci/1_2_yosys.v" \
-    -D partition="$flow/cmp_partition/ci" --out "$out/early_top"
 }
 
-function_lane >"$out/function_lane.txt" 2>&1 &
-function_pid=$!
+top_early() {
+  step views_partition make abstract VARIANT=ci ABSTRACT_SOURCE=3_3_place_gp NUM_CORES="$threads"
+  until [ -f "$out/synth_top.result" ]; do
+    sleep 5
+  done
+  step early_top signoff run signoff/hearne_cmp.toml --early "$flow/hearne_cmp/ci/1_2_yosys.v" \
+    -D partition="$flow/cmp_partition/ci" -j "$threads" --out "$out/early_top"
+}
+
+flow_lane() {
+  step place_partition make ci-global-place NUM_CORES="$threads"
+  partition_checks >"$out/checks_branch.txt" 2>&1 &
+  local checks_pid=$!
+  step early_partition signoff run signoff/cmp_partition.toml --early "$flow/cmp_partition/ci/3_3_place_gp.odb" \
+    -j "$threads" --out "$out/early_partition" >"$out/early_branch.txt" 2>&1 &
+  local early_pid=$!
+  top_early
+  wait "$checks_pid" "$early_pid"
+  cat "$out/checks_branch.txt" "$out/early_branch.txt"
+}
+
+ci_start=$(date +%s)
+top_synthesis >"$out/synthesis_lane.txt" 2>&1 &
+synthesis_pid=$!
+top_function >"$out/top_function.txt" 2>&1 &
+top_pid=$!
+partition_function >"$out/partition_function.txt" 2>&1 &
+partition_pid=$!
 flow_lane >"$out/flow_lane.txt" 2>&1 &
 flow_pid=$!
-wait "$function_pid" "$flow_pid"
-cat "$out/function_lane.txt" "$out/flow_lane.txt"
+wait "$top_pid" "$partition_pid" "$flow_pid" "$synthesis_pid"
+cat "$out/top_function.txt" "$out/partition_function.txt" "$out/synthesis_lane.txt" "$out/flow_lane.txt"
 
-expected="encoding bench_top bench_partition reset_x place_partition plan_partition early_partition views_partition synth_top early_top"
+expected="encoding bench_top bench_partition coverage_top coverage_partition reset_x synth_top place_partition
+  check_partition plan_partition early_partition views_partition early_top"
 passed=0
 failed=0
 for name in $expected; do
@@ -70,5 +102,5 @@ for name in $expected; do
     failed=$((failed + 1))
   fi
 done
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $(($(date +%s) - ci_start)) s"
 [ "$failed" -eq 0 ]
