@@ -64,7 +64,7 @@ First review
      - medium
      - With pending-update lists, a hazard entry was about 190 flops, so 8 entries in 8 banks needed about 12,000 scan flops, 74% of the column's free area.
      - An entry holds only its word address and value, into which field writes merge (about 100 flops). Trial synthesis at 2, 4 and 8 entries picks ``HAZARD_ENTRIES``.
-     - trial synthesis of ``hearne_cmp`` at 2 and 4 entries (38,077 and 45,607 cells, throughput record). No synthesis at 8 entries is recorded.
+     - trial synthesis of ``hearne_cmp`` at 2 and 4 entries (38,077 and 45,607 cells, runs: Throughput). No synthesis at 8 entries is recorded.
 
 Second review
 -------------
@@ -107,12 +107,12 @@ Second review
      - high
      - With all eight channels streaming, the warm-up leaves them about 40 cycles apart, so about three channels run through one sector of one bank at once. The bank blocked every request whose set was in tag check, took one lookup every second cycle, and the write pass fell to 2.6 cycles per block.
      - A request waits behind the tag check only for a request to the same word. The metadata hint waits instead of being dropped, and names the next word of a sequential stream within the sector. ``HAZARD_ENTRIES`` is 4. This changes the bank's conflict rule that the plan states, so the case is reviewed here; the Murphi models still check the earlier rule (protocol check, "Since the models").
-     - ``workload`` and ``reduced`` (both goals met), ``directed`` R5 cases, and the workload run failing with the block removed (throughput record)
+     - ``workload`` and ``reduced`` (both goals met), ``directed`` R5 cases, and the workload run failing with the block removed (runs: Throughput)
    * - S7
      - high
      - A command waiting in the spare register behind the channel command port was still sent after ``hrst_n`` alone, and a read among them reached the PHY before any new host request.
      - On ``hrst_n`` the command shown on the port completes with its beats, and the command in the spare is dropped with its write beats and its read-queue entry.
-     - ``resets`` (``hrst_n`` alone at spread offsets under traffic). This run found the fault (boundary-register record).
+     - ``resets`` (``hrst_n`` alone at spread offsets under traffic). This run found the fault (runs: Partition, registers at every port).
    * - S8
      - medium
      - Each partition's 336 east-edge pins sat in 32 um of its height, and the top's wires to the centre column cross the partitions on M6 alone, so the top's global route overflowed M6 on 134,347 edges.

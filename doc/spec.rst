@@ -35,7 +35,7 @@ Levels
      - 26,000 each
      - one hardened block, ``u_part4`` to ``u_part7`` placed mirrored (MY)
 
-The sizing parameter is ``HAZARD_ENTRIES`` in the package ``cmp_pkg``. It is a localparam, so no instance overrides a parameter. The measured cell counts and the chosen value are recorded in the run table.
+The sizing parameter is ``HAZARD_ENTRIES`` in the package ``cmp_pkg``. It is a localparam, so no instance overrides a parameter. The measured cell counts at 2 and 4 entries and the reason for the chosen value are in the run record on throughput (runs: Throughput).
 
 Data flow
 ---------
@@ -160,29 +160,29 @@ A reset of one domain resets both sides of each of its crossing FIFOs and holds 
 Floorplan
 ---------
 
-The die is about 4:1. The partitions stand in one row, each spanning north to south, with the center column between ``u_part3`` and ``u_part4``.
+The die is about 4:1. The partitions stand in one row, each spanning north to south, with the center column between ``u_part3`` and ``u_part4``. The sizes below are those of the flow settings. The plan's first cut (a 572 x 146 um die of 50 x 140 um partitions) was resized from the first synthesis, as derived under Outline.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - size (um)
-     - note
+     - set in
    * - die
-     - 572 x 146
-     - first cut, resized from the first synthesis
+     - 1,431.408 x 351.648
+     - ``flow/hearne_cmp/config.mk``, from the partition's LEF
    * - partition
-     - 50 x 140
-     - 54% placement utilization at the start
+     - 153.792 x 345.6, core 152.28 x 343.44
+     - ``flow/cmp_partition/config.mk``
    * - center column
-     - 100 x 140
-     - 17 SRAMs, crossbar, banks, free list
+     - 100.224 x 345.6
+     - ``flow/hearne_cmp/setup.tcl``
    * - channels between blocks
-     - 10
-     - repeaters and taps; at most 12 um
-   * - west strip, north and south strips
-     - 10, 3
-     - pin access
+     - 10.08 (at most 12)
+     - ``flow/hearne_cmp/setup.tcl``
+   * - west and east strips, north and south strips
+     - 10.08, 3.024
+     - ``flow/hearne_cmp/setup.tcl``
 
 Each partition has its host port at the north edge, the merge buffer, encoders and decoder in the middle, and ``chan_seq`` with the channel clock domain at the south edge, so that the channel clock tree stays short. The ``meta_``, ``mfill_``, ``free_``, ring and scan pins are on the east edge at mid height, so the mirrored copies face the center column.
 
@@ -191,6 +191,17 @@ Pins: host pins on the north edge alternating M3 and M5, channel pins on the sou
 The center column holds the data SRAMs of banks 0 to 3 in a north tier and those of banks 4 to 7 in a south tier, each tier as two back-to-back pairs (R0 and MY) with 10 um pin channels. The middle band holds the free-list SRAM at its center, the tag SRAMs in two stacks of four beside it, and the crossbar and hazard trackers. The macros have their pins on the left edge on M4, so every macro is placed R0 or MY with its pins toward a channel.
 
 Routing: the partition uses M1 to M5. The top routes on M1 to M7 in the center column and the channels, and only on M6 and M7 over the partitions. Signals between the partitions and the center run on M6 and M7 with repeaters placed in the channels.
+
+Outline
+~~~~~~~
+
+We size the partition from its measured cell area and the plan's 54% utilization at the start of placement, and the die from eight partitions in a row.
+
+- The first full synthesis of the partition gave 26,518 um2 of cells, about 29,000 um2 once every flop is swapped for its scan twin (runs: Partition, first full synthesis). At 54% that needs a core of about 53,700 um2. The plan's 50 x 140 um partition holds about 3,800 um2 at 54%.
+- The partition's width is a whole number of 1.728 um steps and its height a whole number of 8.64 um steps (32 rows of 0.27 um), so that every copy, mirrored or not, lands on the top's tracks and rows. Keeping the die near 4:1 gives 89 by 40 steps, 153.792 x 345.6 um. Inside the core margins of 0.756 and 1.08 um the core is 52,299 um2, so 29,000 um2 fill 55.4% of it. The next row step (41 steps, 354.24 um) would give 54.1%. The outline was sized at 55% from that synthesis and is one row step short of the plan's 54%.
+- The second synthesis, placed in run 3, took 28,346 um2 (54%) after placement (runs: Partition, first placements of the full netlist). On the RTL of 36355a6 the partition has 27,327 um2 at synthesis and 30,007 um2 with scan flops (runs: Partition, size by unit), 57.4% of the core, and the CI placement reads 56.25% at global placement (``scripts/check_plan.tcl``, which accepts 50 to 60% before the tree). At 54% this netlist would need about 55,600 um2 of core, 6% more than the outline has. The outline has not been resized for it.
+- The die is 10.08 + 8 x 153.792 + 8 x 10.08 + 100.224 + 10.08 + 0.048 = 1,431.408 um wide: the west strip, eight partitions, eight channels, the center column and the east strip (``flow/hearne_cmp/config.mk``). The last 0.048 um keeps the east strip at 10.08 um or more after the mirrored copies move 0.024 um east onto the M5 tracks. The height is 345.6 + 2 x 3.024 = 351.648 um, so the die is 4.07:1.
+- The center column is 100.224 um wide and as tall as a partition (``flow/hearne_cmp/macros.tcl``). Its data SRAMs (16.72 x 42.0 um) stand in a north and a south tier of four, each tier two back-to-back pairs with (100.224 - 4 x 16.72) / 3 = 11.1 um between the pairs and half that at the column's edges. The free-list SRAM (8.36 x 42.0 um) is at the center, with a stack of four tag SRAMs (14.63 x 6.0 um, 2 um apart) 10.08 um to each side, and the tiers stand 10.08 um above and below it. The 17 macros span 146.16 um of the column's height and cover 6,671 um2 of its 34,637 um2. That leaves 27,966 um2 for the top's own cells, which take 7,158 um2 at synthesis on 36355a6 (53,930 cells, ``make ci-synth-top``) and about 7,830 um2 with scan flops, 28% of the free area before repair.
 
 Power
 -----

@@ -184,7 +184,7 @@ What was tried
 --------------
 
 Two single reductions were tried on the bench's workload and reduced runs
-(throughput record, Storage). Both lose throughput against the goals of 2.0
+(runs: Throughput, section Storage). Both lose throughput against the goals of 2.0
 and 3.0 cycles per block, so neither was committed.
 
 .. list-table::
@@ -219,7 +219,7 @@ Figures before and after
      - 209,553
      - 26,518
      - 33,318
-   * - 5f524bc, throughput record
+   * - 5f524bc (runs: Throughput)
      - 205,856
      - 26,966
      - 36,085 flop lines
