@@ -16,7 +16,7 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction | bank unit test, crossbar and bank pipeline |
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
-| line and branch coverage | 90% | 99.4% of lines, 98.0% of branches | `signoff run --only coverage` |
+| line and branch coverage | 90% | 99.5% of lines, 98.3% of branches at the top; 99.5% and 98.4% at the partition | `signoff run --only coverage` in CI |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 14 of 20 (met, at the bar) | `signoff run --only mutants` in CI |
 | partition cells | 26,000 planned, 78,000 allowed | 205,856 synthesized (merged RTL); 192,406 in the routed run's netlist | `make synth`; runs: the partition's first pass to routing |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
@@ -61,7 +61,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs two lanes side by side. The first runs the encoding unit test, the testbench and mutants through `signoff run --only lock,design,bench,mutants` at the top, `--only lock,design,bench` at the partition, and the four-state reset check. The second takes the partition through global placement with its constraint, macro and supply checks and the plan check, runs early sign-off on the placed partition, writes its views and runs early sign-off on the synthesized top. It prints a pass and fail count, and takes about 45 minutes on 8 threads (well over the 20 minutes that CI aims at), because the partition is large and the mutant check builds the design again.
+It runs four lanes side by side on 8 threads (`NUM_CORES`). The first runs the testbench and mutants at the top (`signoff run --only lock,design,bench,mutants`). The second runs `--only lock,design,bench` at the partition, `--only coverage` at both levels, the four-state reset check and the encoding unit test. The third synthesizes the top with the partition as a black box. The fourth takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. A clean run took 24.7 minutes with two lanes. With four lanes the partition's placement, views and the top's early sign-off set the time, 19.4 minutes on a loaded machine, measured with the mutant check left out because the machine lacked the memory for it. The mutant check runs two proof steps at once, which had grown past 28 GB together when they were stopped, and the largest process of the two-lane run reached 36 GB, so CI needs most of the machine's 48 GB to itself.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. Routing runs at 4 threads (`ROUTE_CORES`), since the router's memory grows with its threads.
 
