@@ -60,7 +60,7 @@ partition_checks() {
 
 top_early() {
   step views_partition make abstract VARIANT=ci ABSTRACT_SOURCE=3_3_place_gp NUM_CORES="$threads"
-  until [ -f "$out/synth_top.result" ]; do
+  while [ ! -f "$out/synth_top.result" ] && kill -0 "$synthesis_pid" 2>/dev/null; do
     sleep 5
   done
   step early_top signoff run signoff/hearne_cmp.toml --early "$flow/hearne_cmp/ci/1_2_yosys.v" \
