@@ -54,5 +54,14 @@ if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
 }
 
+# FREE HCLK BRANCH
+# The branch is balanced on arrivals through the built tree, so the
+# constraints with the tree are read here already.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] free_branch.tcl]
+
 source [file join [file dirname [info script]] .. common sdc.tcl]
 source [file join [file dirname [info script]] .. common repair.tcl]
