@@ -61,7 +61,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source [file join [file dirname [info script]] free_branch.tcl]
+source [file join [file dirname [info script]] tree.tcl]
 
 source [file join [file dirname [info script]] .. common sdc.tcl]
 source [file join [file dirname [info script]] .. common repair.tcl]
