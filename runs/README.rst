@@ -119,6 +119,16 @@ partition or on the typical-only SRAM views are estimates.
      - --
      - hclk insertion 623.7 ps, skew 119.6 ps; channel insertion 549 ps
      - cmp_partition_clock_tree_budgets.rst
+   * - free hclk branch balanced, on the merged RTL's placement
+     - ``cmp_partition``
+     - clock tree, setup repair, hold repair stopped
+     - -44.7 (full, after setup repair)
+     - -6,226 (full, endpoints)
+     - -73.3 before, -37.2 when the hold pass stalled (+1.7% area)
+     - not routed
+     - not routed
+     - hclk skew 79.9 ps, insertion 551.3 ps; channel insertion 483.5 ps
+     - cmp_partition_clock_tree_balance.rst
    * - top on the tree's views
      - ``hearne_cmp`` on views of the partition's first tree
      - clock tree, repair, global route (overflow)

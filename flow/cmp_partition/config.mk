@@ -42,10 +42,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
 
-# Hold repair waits for a tree whose free branch matches the gated one. On
-# the present tree the free branch's registers are clocked up to 200 ps after
-# the gated ones, and the hold pass added 11,800 buffers without moving the
-# worst check (-70 ps) or the total (-4.6 ns), so it is left out here and at
-# global route, and the misses stay listed until the tree is rebuilt.
+# Hold repair stays off here and at global route. With the free hclk branch
+# balanced (tree.tcl), the hold pass takes the misses from -73 ps and -33 ns
+# to -37 ps and -7.0 ns in about 1,700 iterations, but then stalls at an input
+# pin register (u_free_response.taken_data[19]) and keeps adding buffers
+# without gain, and the pass has no buffer cap that ends it cleanly.
 export TREE_REPAIR_HOLD         = 0
 export SKIP_INCREMENTAL_REPAIR  = 1

@@ -90,7 +90,7 @@ proc free_branch_insert {pins cell name {location ""}} {
     -location $location -buffer_name $name -net_name $name
   set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
   if {![string match ${name}* [$buffer getName]]} {
-    error "tree.tcl: insert_buffer left [[lindex $pins 0] getName] on [$buffer getName]"
+    error "free hclk branch: insert_buffer left [[lindex $pins 0] getName] on [$buffer getName]"
   }
   [free_branch_output $buffer] setSigType CLOCK
   return $buffer
@@ -182,7 +182,7 @@ proc free_branch_build {} {
   set scan_mux [$block findInst u_clock_ctrl.u_hclk_scan_mux.u_mux]
   set gate [$block findInst u_clock_ctrl.u_hclk_gate.u_icg]
   if {$scan_mux eq "NULL" || $gate eq "NULL"} {
-    error "tree.tcl: no hclk scan mux or root gate"
+    error "free hclk branch: no hclk scan mux or root gate"
   }
   set top [free_branch_output $scan_mux]
 
@@ -194,7 +194,7 @@ proc free_branch_build {} {
     lappend gate_path $net
     set driver [[$net getFirstOutput] getInst]
     if {![free_branch_is_buffer $driver]} {
-      error "tree.tcl: [[$driver getMaster] getName] between the scan mux and the root gate"
+      error "free hclk branch: [[$driver getMaster] getName] between the scan mux and the root gate"
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -207,7 +207,7 @@ proc free_branch_build {} {
   set gated_sinks [free_branch_sinks $gate_nets]
   set free_sinks [free_branch_sinks $free_nets]
   if {![llength $gated_sinks] || ![llength $free_sinks]} {
-    error "tree.tcl: [llength $gated_sinks] gated and [llength $free_sinks] free registers found"
+    error "free hclk branch: [llength $gated_sinks] gated and [llength $free_sinks] free registers found"
   }
 
   # HEAD CHAIN
@@ -227,7 +227,7 @@ proc free_branch_build {} {
     set net [free_branch_output $next]
   }
   if {![llength $chain]} {
-    error "tree.tcl: no delay buffer at the head of the free hclk branch"
+    error "free hclk branch: no delay buffer at the head of the free hclk branch"
   }
   set delay_cell [[[lindex $chain 0] getMaster] getName]
 
@@ -261,7 +261,7 @@ proc free_branch_build {} {
     }
   }
   if {![llength $upper]} {
-    error "tree.tcl: no leaf buffer on the free hclk branch"
+    error "free hclk branch: no leaf buffer on the free hclk branch"
   }
 
   foreach inst $dummy_loads {

@@ -22,10 +22,10 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement in run r1 (RTL of 1463297) and -66.7 ps after the tree's setup repair; -386.6 ps (full, reduced) and -401.2 ps (shift) at placement after the RTL timing fixes (timing run 6, before the throughput fixes were merged); top -1,804 ps after its tree, estimate | runs: r1, timing runs, top on the tree's views |
-| hold at FF | met | partition not repaired (repair did not converge on the present tree); top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, top on the tree's views |
-| hclk skew in a partition | 80 ps | 147.2 ps on the tree of run r1; 119.6 ps with the tree settings now in the flow (tree only); placement parasitics | `scripts/measure/clock_skew.tcl` |
-| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 672.6 ps against its 320 ps share, channel 585.8 ps (r1); 623.7 and 549 ps with the new tree settings; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
-| clock-pin slew | SDC limit 100 ps | 386.1 ps on the free hclk branch of the partition (r1), 74 pins over; 341 ps with the new tree settings | `scripts/measure/clock_slew.tcl` |
+| hold at FF | met | partition not repaired: on the balanced tree the hold pass goes from -73.3 to -37.2 ps and then stalls; top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, free hclk branch balanced, top on the tree's views |
+| hclk skew in a partition | 80 ps | 147.2 ps on the tree of run r1; 79.9 ps (slow) and 72.5 ps (fast) with the free branch balanced (merged RTL, tree only); placement parasitics | `scripts/measure/clock_skew.tcl` |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 672.6 ps against its 320 ps share, channel 585.8 ps (r1); 551.3 and 483.5 ps on the merged RTL's tree with the free branch balanced; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
+| clock-pin slew | SDC limit 100 ps | 386.1 ps on the free hclk branch of the partition (r1), 74 pins over; 127.4 ps on 13 pins with the free branch balanced (merged RTL, tree only) | `scripts/measure/clock_slew.tcl` |
 | SLVT share | 25% per level | 0.77% of the partition's cells after its first tree | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains, 10 of 10 top chains (partitions as shift cones), placed databases | `tests/scan/run` |
@@ -69,7 +69,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 
 - The partition synthesizes to 205,856 cells against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um).
 - Detailed routing of the partition was killed twice by the kernel for memory (48.9 GB at half the first iteration, 8 threads). The next run routes at 4 threads on an otherwise idle machine.
-- Hold is not repaired in the partition: on the present tree the free branch of hclk arrives up to 200 ps after the gated one, and hold repair added 11,800 buffers without moving the worst check. The tree must be balanced first.
+- Hold is not repaired in the partition. The free branch of hclk now meets the gated one (`flow/cmp_partition/tree.tcl`), and the hold pass then takes the worst check from -73.3 to -37.2 ps and the total from -33.0 to -7.0 ns, but it stalls there at an input pin register and keeps adding buffers, so it stays off until that endpoint is understood.
 - The top's global route overflows M6 (134,347 edges) where each partition's east-edge pins met the centre column in 32 um of height. The pins are now spread over three quarters of the height; this is not yet tried.
 - The layout of the partition comes from commit 1463297. The RTL changed after it (boundary registers, throughput fixes, the channel spare's reset rule, timing fixes on the host core's response and read paths), so the next full run starts from the merged RTL.
 - The top's chip `scan_out` pins miss their 5 ns in shift, because every chain ends in a falling-edge lockup latch; the top's stitching must end each chain on a rising-edge flop (`signoff/pending`).
