@@ -167,8 +167,9 @@ endpoints before repair were read with ``report_checks -path_delay min``:
 1,599 miss hold at zero margin, 466 of them behind an input port (worst
 -70.8 ps) and 924 between registers on ``hclk`` (worst -48.9 ps). The worst,
 ``u_free_response.taken_data[19]``, is an input pin register fed from
-``free_rsp_ptr[19]`` through the port's input buffer, and its setup slack
-before repair is +158.8 ps, so setup does not bind at that endpoint. Why the
+``free_rsp_ptr[19]`` through the port's input buffer, which has no other
+load. Its setup slack before repair is +158.8 ps, so setup does not bind at
+that endpoint. Why the
 pass stops there was not found. ``TREE_REPAIR_HOLD`` therefore stays 0: the
 uncapped pass in ``repair.tcl`` would keep adding buffers for as long as it
 runs, and ``repair_timing -max_buffer_percent`` ends with an error (RSZ-0060)
