@@ -189,6 +189,8 @@ Not run, not checked
 - The shift and reduced modes were not measured on the new tree. At the
   fast corner the flow's former tree was measured by arrivals only, and the
   clock-pin slew of either tree was not measured there.
+- A delay cell placed by ``insert_buffer -load_pins`` in front of each pin
+  register left failing was not tried.
 - The channel clock and the ``hclk`` insertion were not worked on: both
   still miss their budgets (483.5 against 420 ps, 551.3 against 320 ps).
 - Clock-pin slew still misses the SDC's 100 ps on 13 pins, 11 of them on the
