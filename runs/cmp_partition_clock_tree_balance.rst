@@ -43,8 +43,8 @@ constraints with the tree are read, rebuilds the bottom of the free branch:
 
 The script stops with an error if it finds no scan mux or root gate, no
 registers on either branch, no delay buffer at the head of the branch or no
-leaf buffer. On the placed database, which has no tree, it stopped with
-``free hclk branch: no delay buffer at the head of the free hclk branch``.
+leaf buffer. On the placed database, which has no tree, it stopped with the
+error for a missing delay buffer at the head of the branch.
 
 On the placement of the merged RTL the flow's tree stage logged::
 
