@@ -1,6 +1,8 @@
 LEVEL     ?= cmp_partition
 VARIANT   ?= base
-NUM_CORES ?= 4
+# Each stage's stamp holds its make arguments, the thread count too, so a
+# level is built with one NUM_CORES from synthesis on, or it starts again.
+NUM_CORES ?= 8
 MODE      ?= full
 
 WORK   := $(CURDIR)/build/flow
