@@ -148,7 +148,7 @@ class ChainError(Exception):
 
 
 def trace(netlist, index, partition_chains):
-    result = {"flops": 0, "latches": 0, "inversions": 0, "buffers": 0, "error": None, "members": []}
+    result = {"flops": 0, "latches": 0, "inversions": 0, "buffers": 0, "error": None, "members": [], "order": []}
     net = f"scan_in[{index}]"
     visited = set()
     try:
@@ -166,6 +166,7 @@ def trace(netlist, index, partition_chains):
             visited.add(instance)
             if kind == "flop":
                 result["members"].append(instance)
+                result["order"].append(instance)
                 result["flops"] += 1
                 result["inversions"] += 1
                 net = netlist.outputs.get((instance, "QN"))
@@ -187,6 +188,7 @@ def trace(netlist, index, partition_chains):
                 for field in ("flops", "latches", "inversions", "buffers"):
                     result[field] += inner[field]
                 result.setdefault("partitions", []).append(instance)
+                result["order"].append(instance)
                 net = netlist.outputs.get((instance, f"scan_out[{pin}]"))
             if net is None:
                 raise ChainError(f"{instance} has no output net")
@@ -201,9 +203,13 @@ def trace_all(netlist, count, partition_chains=None):
 
 
 def stitcher_report(path):
-    """Reads the stitcher's lines from a placement log."""
+    """Reads the stitcher's lines from a placement log: flops per own chain,
+    lockup latches less the tails taken out again, and the flop that each
+    partition chain leaves the top from."""
     chains = {}
     latches = None
+    removed = 0
+    ends = {}
     with open(path, errors="replace") as handle:
         for line in handle:
             match = re.match(r"^scan: chain (\d+) has (\d+) flops", line)
@@ -212,7 +218,15 @@ def stitcher_report(path):
             match = re.match(r"^scan: (\d+) flops in (\d+) chains, (\d+) lockup latches", line)
             if match:
                 latches = int(match.group(3))
-    return chains, latches
+            match = re.match(r"^scan: (\d+) tail lockup latches removed", line)
+            if match:
+                removed += int(match.group(1))
+            match = re.match(r"^scan: scan_out\[(\d+)\] leaves from (\S+)", line)
+            if match:
+                ends[int(match.group(1))] = match.group(2)
+    if latches is not None:
+        latches -= removed
+    return chains, latches, ends
 
 
 def main():
@@ -232,8 +246,8 @@ def main():
         print(f"FAIL {arguments.partition} holds {partition.module}, not {PARTITION}")
         return 1
     partition_chains = trace_all(partition, 8)
-    reported, reported_latches = stitcher_report(arguments.partition_log)
-    failures += check_level(PARTITION, partition, partition_chains, reported, reported_latches, 0)
+    reported, reported_latches, _ = stitcher_report(arguments.partition_log)
+    failures += check_level(PARTITION, partition, partition_chains, reported, reported_latches, 0, {})
     chains = partition_chains
 
     # TOP
@@ -243,8 +257,8 @@ def main():
             print(f"FAIL {arguments.top} holds {top.module}, not hearne_cmp")
             return 1
         chains = trace_all(top, 10, partition_chains)
-        reported, reported_latches = stitcher_report(arguments.top_log)
-        failures += check_level("hearne_cmp", top, chains, reported, reported_latches, 8)
+        reported, reported_latches, ends = stitcher_report(arguments.top_log)
+        failures += check_level("hearne_cmp", top, chains, reported, reported_latches, 8, ends)
 
     with open(arguments.plusargs, "w") as handle:
         handle.write(f"+chains={len(chains)}\n")
@@ -254,8 +268,9 @@ def main():
     return 1 if failures else 0
 
 
-def check_level(level, netlist, chains, reported, reported_latches, first_own):
-    """Prints the chain table of a level and compares its own chains with the
+def check_level(level, netlist, chains, reported, reported_latches, first_own, ends):
+    """Prints the chain table of a level and compares its own chains, and the
+    level's own flops on the chains through the partitions, with the
     stitcher's report. Returns the number of failures."""
     failures = 0
     print(f"{level}: chain  flops  latches  buffers  inversions  from the stitcher")
@@ -273,12 +288,23 @@ def check_level(level, netlist, chains, reported, reported_latches, first_own):
             print(f"FAIL {level} chain {index}: no flop on the chain")
             failures += 1
             continue
+        if own < 0 and index in ends:
+            note = f"ends in {ends[index]}"
         print(f"{level}: {index:5d}  {chain['flops']:5d}  {chain['latches']:7d}  {chain['buffers']:7d}  {chain['inversions']:10d}  {note}")
+        on_chains += len(chain["members"])
         if own >= 0:
-            on_chains += chain["flops"]
             latch_total += chain["latches"]
             if expected != chain["flops"]:
                 print(f"FAIL {level} chain {index}: {chain['flops']} flops traced, {expected} reported by the stitcher")
+                failures += 1
+        elif first_own > 0:
+            # A chain through the partitions leaves the top from exactly the
+            # one flop that the stitcher put beside its pin, after u_part7.
+            wanted = [ends[index]] if index in ends else []
+            tail = chain["order"][-2:]
+            if chain["members"] != wanted or tail != ["u_part7"] + wanted:
+                print(f"FAIL {level} chain {index}: the chain ends {tail}, "
+                      f"the stitcher reports u_part7 then {wanted}")
                 failures += 1
     if first_own == 0 and not reported:
         print(f"FAIL {level}: the placement log has no stitcher report")
