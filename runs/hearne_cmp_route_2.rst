@@ -111,8 +111,9 @@ the next edge of ``scan_clk``. In the device the partition's tail latch is
 on ``scan_clk`` and has half a cycle. The links between partitions show the
 same fault (``u_part3/scan_out[5]`` to ``u_part4/scan_in[5]``, -133 ps).
 The placement views give ``u_part7/scan_out[7]`` a delay of -221 ps from
-its clock edge and the tree's views +364 ps, so the negative arc of the
-first top belonged to the placement views' unbuffered clock nets.
+the falling edge of ``ring_clk`` and the tree's views +102.5 ps, so the
+negative arc of the first top belonged to the placement views' unbuffered
+clock nets.
 
 Placement
 ---------
