@@ -423,7 +423,9 @@ proc chain_next {net} {
     }
   }
   # A buffer tree may branch to functional loads only at the scan flops'
-  # outputs, so a chain net has exactly one scan hop.
+  # outputs, so a chain net has exactly one scan hop. Where a scan flop's
+  # output feeds several buffers, as at the top's chain tails, the chain
+  # goes on through the one buffer whose tree reaches a scan hop.
   set scan [lsearch -all -inline -not -index 0 $hops buffer]
   if {[llength $scan] == 1} {
     return [lindex $scan 0]
@@ -431,7 +433,49 @@ proc chain_next {net} {
   if {[llength $scan] == 0 && [llength $hops] == 1} {
     return [lindex $hops 0]
   }
+  if {[llength $scan] == 0} {
+    set onward {}
+    foreach hop $hops {
+      set iterm [[lindex $hop 1] findITerm [lindex $hop 2]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [reaches_scan [$iterm getNet] 64]} {
+        lappend onward $hop
+      }
+    }
+    if {[llength $onward] == 1} {
+      return [lindex $onward 0]
+    }
+  }
   return [list branch [llength $hops]]
+}
+
+# Whether a scan hop lies behind net through at most depth buffers.
+proc reaches_scan {net depth} {
+  if {$depth == 0} {
+    return 0
+  }
+  set hops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {([is_scan_flop $inst] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D") ||
+        ($master eq "cmp_partition" && [string match scan_in* $pin])} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [reaches_scan $out [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 set in_ports {}
