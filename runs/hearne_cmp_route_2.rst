@@ -79,6 +79,12 @@ line (1 latch traced against 3). On the placed top all ten chains shift
     PASS hearne_cmp chain 8: 4616 flops, 9232 bits out of 110307 shift cycles
     scan_shift: 10 passed, 0 failed
 
+The plan check (``make check-floorplan``) first failed on the new tails,
+since a chain net that feeds functional buffers and a repeater looked like
+a branch. It now follows the one buffer tree that reaches a scan hop, passes
+the placed top (17 of 17) and fails on a copy whose chain 8 forks into two
+such trees (``tests/cases/plan_check/break_chain_end.tcl``).
+
 .. list-table::
    :header-rows: 1
 
