@@ -117,4 +117,9 @@ Second review
      - medium
      - Each partition's 336 east-edge pins sat in 32 um of its height, and the top's wires to the centre column cross the partitions on M6 alone, so the top's global route overflowed M6 on 134,347 edges.
      - The east-edge pins are spread over about three quarters of the partition's height.
-     - top global route (not yet run with the spread pins)
+     - the top's global route on the spread pins, placed top without a tree: 9 overflowing edges in round 15 of 30, when it was stopped (runs: Top, scan chain ends and global route on the spread partition pins)
+   * - S9
+     - high
+     - The partition's view asks 255 to 264 ps of hold at ``chan_rd_data``, because the channel clock reaches its registers about 300 ps after the pin, while the top's channel inputs count from the top's own register arrivals and reach the pins within tens of picoseconds. The top's hold repair on these 1,024 inputs ran well over an hour and left -301.5 ps.
+     - None yet. The top's channel input budget must count from the clock arrival at the partitions' registers, or the partition's channel clock insertion must fall toward its 420 ps budget.
+     - the top's tree on run r2's views (runs: Top, scan chain ends and global route on the spread partition pins); no passing run yet

@@ -159,3 +159,23 @@ partition or on the typical-only SRAM views are estimates.
      - --
      - 29,041 (27,327 flat, 208,255 cells)
      - cmp_partition_size.rst
+   * - r2, commit 36355a6
+     - ``cmp_partition``
+     - DRT_STAGE
+     - -263.7 placed, -44.4 after the tree's setup repair (full); +389.9 placed (shift)
+     - -1,166,943 placed, -10,822 after repair (full, endpoints)
+     - not repaired
+     - 0 at global route
+     - DRT_COUNT
+     - 200,758 core cells placed, 29,971 um2 (57%)
+     - cmp_partition_r2.rst
+   * - top on the spread pins
+     - ``hearne_cmp`` on views of run r2's placement and tree
+     - placed; tree and global route stopped for memory
+     - -327.4 (full, 4_cts views), -6,007.5 (shift), estimate
+     - -216,355 (full)
+     - -63.9 placed; -301.5 when the tree's hold repair was stopped
+     - 9 edges after round 15 of 30 (no tree)
+     - not routed
+     - 66,480 cells
+     - hearne_cmp_route_2.rst

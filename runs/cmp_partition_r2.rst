@@ -77,5 +77,23 @@ Detailed routing
 
 The router's memory does not follow its thread count. At 4 threads it held
 20.2 GB at 10% of the first iteration, as at 8 threads in run r1, and
-46 GB at 30%, where it levelled off with 23,429 violations. A 40 GB swap
-file was added to the machine before it reached the limit.
+45 to 47 GB from 30% on. A 40 GB swap file was added to the machine before
+it reached the limit, and later another 16 GB; the router then ran with up
+to 28 GB swapped out and slowed from about 6.5 to 10 minutes for each tenth
+of the iteration::
+
+    Completing 10% with 0 violations.       elapsed time = 00:04:59, memory = 20203.54 (MB).
+    Completing 30% with 23429 violations.   elapsed time = 00:14:45, memory = 44838.00 (MB).
+    Completing 100% with 84943 violations.
+    [INFO DRT-0199]   Number of violations = 110810.
+    [INFO DRT-0267] cpu time = 04:33:35, elapsed time = 01:15:08, memory = 45879.22 (MB), peak = 47714.39 (MB)
+
+The second iteration went at the same pace (20% in 16 minutes), so the
+route would not have ended inside the working day. It was stopped, and
+detailed routing was started again from the global route at 8 threads with
+``DETAILED_ROUTE_END_ITERATION = 1``, so that the partition gets a routed
+database, a GDS and a sign-off run with its violations, and the misses are
+known. That setting was given to the ORFS targets on the command line and
+is not in the flow, so the flow still routes to the end.
+
+DRT_RESULT

@@ -18,17 +18,17 @@ The design is **not signed off**. Both levels are placed; the partition has a cl
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.5% of lines, 98.3% of branches at the top; 99.5% and 98.4% at the partition | `signoff run --only coverage` in CI |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 14 of 20 (met, at the bar) | `signoff run --only mutants` in CI |
-| partition cells | 26,000 planned, 78,000 allowed | 205,856 synthesized (merged RTL); 192,406 in the routed run's netlist | `make synth`; runs: the partition's first pass to routing |
-| top cells (own logic) | 17,000 planned, 51,000 allowed | 45,607 at trial synthesis with 4 hazard entries | trial synthesis |
+| partition cells | 26,000 planned, 78,000 allowed | 208,255 synthesized, 200,758 placed (run r2, RTL of 36355a6) | `make synth`; runs: Partition, second pass |
+| top cells (own logic) | 17,000 planned, 51,000 allowed | 53,955 synthesized, 66,480 placed (RTL of 36355a6, 4 hazard entries) | runs: Top, scan chain ends and global route on the spread partition pins |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
-| placed setup at SS | within 50 ps of the period | partition -444.8 ps at placement in run r1 (RTL of 1463297) and -66.7 ps after the tree's setup repair; -386.6 ps (full, reduced) and -401.2 ps (shift) at placement after the RTL timing fixes (timing run 6, before the throughput fixes were merged); top -1,804 ps after its tree, estimate | runs: r1, timing runs, top on the tree's views |
-| hold at FF | met | partition not repaired: on the balanced tree the hold pass goes from -73.3 to -37.2 ps and then stalls; top -24.1 ps after 7,775 hold buffers, estimate | runs: r1, free hclk branch balanced, top on the tree's views |
-| hclk skew in a partition | 80 ps | 147.2 ps on the tree of run r1; 79.9 ps (slow) and 72.5 ps (fast) with the free branch balanced (merged RTL, tree only); placement parasitics | `scripts/measure/clock_skew.tcl` |
-| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 672.6 ps against its 320 ps share, channel 585.8 ps (r1); 551.3 and 483.5 ps on the merged RTL's tree with the free branch balanced; top to the latest partition flop 1,225 ps, estimate | `scripts/measure/insertion.tcl`; runs: top route |
-| clock-pin slew | SDC limit 100 ps | 386.1 ps on the free hclk branch of the partition (r1), 74 pins over; 127.4 ps on 13 pins with the free branch balanced (merged RTL, tree only) | `scripts/measure/clock_slew.tcl` |
+| placed setup at SS | within 50 ps of the period | partition run r2 (RTL of 36355a6): -263.7 ps at placement (full, reduced), +389.9 ps (shift), -44.4 ps after the tree's setup repair; top -327.4 ps at placement on r2's tree views (full, reduced), -6,007.5 ps (shift, the partition views' scan arcs), estimate | runs: r2, top on the spread pins |
+| hold at FF | met | partition not repaired in r2; on the balanced tree (tree only, r2's placement) the hold pass goes from -73.3 to -37.2 ps and then stalls; top -63.9 ps placed, -301.5 ps when its tree's hold repair was stopped, on the partitions' channel inputs, estimate | runs: r2, free hclk branch balanced, top on the spread pins |
+| hclk skew in a partition | 80 ps | 132.5 ps on run r2's tree; 79.9 ps (slow) and 72.5 ps (fast) with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, not in r2's layout); placement parasitics | `scripts/measure/clock_skew.tcl` |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 592.5 ps against its 320 ps share, channel 483.5 ps (r2's tree); 551.3 and 483.5 ps with the free branch balanced; top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: top on the spread pins |
+| clock-pin slew | SDC limit 100 ps | 406.7 ps on the free hclk branch of r2's tree, 91 pins over; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
 | SLVT share | 25% per level | 0.77% of the partition's cells after its first tree | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
-| scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains, 10 of 10 top chains (partitions as shift cones), placed databases | `tests/scan/run` |
+| scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
 | static IR drop | 1.0% partition, 2.0% top | not run: nothing routed | -- |
 | DRC, LVS, antennas | clean | not run: nothing routed | -- |
@@ -67,12 +67,12 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 
 ## Open items and known weaknesses
 
-- The partition synthesizes to 205,856 cells against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um).
-- Detailed routing of the partition was killed twice by the kernel for memory (48.9 GB at half the first iteration, 8 threads). The next run routes at 4 threads on an otherwise idle machine.
+- The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
+- DRT_ITEM
 - Hold is not repaired in the partition. The free branch of hclk now meets the gated one (`flow/cmp_partition/tree.tcl`), and the hold pass then takes the worst check from -73.3 to -37.2 ps and the total from -33.0 to -7.0 ns, but it stalls there at an input pin register and keeps adding buffers, so it stays off until that endpoint is understood.
-- The top's global route overflows M6 (134,347 edges) where each partition's east-edge pins met the centre column in 32 um of height. The pins are now spread over three quarters of the height; this is not yet tried.
-- The layout of the partition comes from commit 1463297. The RTL changed after it (boundary registers, throughput fixes, the channel spare's reset rule, timing fixes on the host core's response and read paths), so the next full run starts from the merged RTL.
-- The top's chip `scan_out` pins miss their 5 ns in shift, because every chain ends in a falling-edge lockup latch; the top's stitching must end each chain on a rising-edge flop (`signoff/pending`).
+- With the partition's east-edge pins spread over three quarters of the height, the top's global route (placed top, no tree) came down to 9 overflowing edges in round 15 of 30, against 134,347 before, and was stopped there for memory. The top is not yet routed past that.
+- The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
+- The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. The top's hold repair on the channel inputs does not converge: the partition's view asks 255 to 264 ps of hold at `chan_rd_data`, since its channel clock reaches the registers about 300 ps after the pin, and the top's budget does not count that latency yet.
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput, which the bench reports but does not fail on. None has a better test yet.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
