@@ -27,19 +27,15 @@ step() {
 }
 
 # FUNCTION
-# The top's sign-off call runs the bench and mutants side by side. The mutants
-# take longest, so the partition's bench, both coverage checks, the reset
-# check and the encoding test go beside them.
-top_function() {
-  step bench_top signoff run signoff/hearne_cmp.toml --only lock,design,bench,mutants -j "$threads" --out "$out/bench_top"
-}
-
-partition_function() {
+# The mutants' proof steps took up to 36 GB in one process, so the function
+# checks run one after another, beside the flow alone. Coverage goes last.
+function_lane() {
+  step bench_top signoff run signoff/hearne_cmp.toml --only lock,design,bench,mutants --out "$out/bench_top"
   step bench_partition signoff run signoff/cmp_partition.toml --only lock,design,bench -j "$threads" --out "$out/bench_partition"
-  step coverage_top signoff run signoff/hearne_cmp.toml --only coverage -j "$threads" --out "$out/coverage_top"
-  step coverage_partition signoff run signoff/cmp_partition.toml --only coverage -j "$threads" --out "$out/coverage_partition"
   step reset_x tests/reset_x/run
   step encoding tests/unit/encoding/run
+  step coverage_top signoff run signoff/hearne_cmp.toml --only coverage -j "$threads" --out "$out/coverage_top"
+  step coverage_partition signoff run signoff/cmp_partition.toml --only coverage -j "$threads" --out "$out/coverage_partition"
 }
 
 # TOP SYNTHESIS
@@ -82,14 +78,12 @@ flow_lane() {
 ci_start=$(date +%s)
 top_synthesis >"$out/synthesis_lane.txt" 2>&1 &
 synthesis_pid=$!
-top_function >"$out/top_function.txt" 2>&1 &
-top_pid=$!
-partition_function >"$out/partition_function.txt" 2>&1 &
-partition_pid=$!
+function_lane >"$out/function_lane.txt" 2>&1 &
+function_pid=$!
 flow_lane >"$out/flow_lane.txt" 2>&1 &
 flow_pid=$!
-wait "$top_pid" "$partition_pid" "$flow_pid" "$synthesis_pid"
-cat "$out/top_function.txt" "$out/partition_function.txt" "$out/synthesis_lane.txt" "$out/flow_lane.txt"
+wait "$function_pid" "$flow_pid" "$synthesis_pid"
+cat "$out/function_lane.txt" "$out/synthesis_lane.txt" "$out/flow_lane.txt"
 
 expected="encoding bench_top bench_partition coverage_top coverage_partition reset_x synth_top place_partition
   check_partition plan_partition early_partition views_partition early_top"
