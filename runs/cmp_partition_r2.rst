@@ -96,4 +96,19 @@ database, a GDS and a sign-off run with its violations, and the misses are
 known. That setting was given to the ORFS targets on the command line and
 is not in the flow, so the flow still routes to the end.
 
-DRT_RESULT
+The second iteration at 8 threads had brought the count from 110,810 to
+44,893 at 80% of its pass (61 minutes in) when the working day ended, so
+run r2 has no routed database, fill, GDS or sign-off run. Its global route
+(``5_1_grt.odb``) is kept in the build folder, and the next route starts
+from it.
+
+What failed or was not run
+--------------------------
+
+- Detailed routing to the end, fill, GDS and ``signoff run`` on the
+  partition.
+- Hold repair (no stage repairs hold in this flow yet).
+- Timing after global route: the metric reports are skipped
+  (``SKIP_REPORT_METRICS = 1``), and no own session read it.
+- The own measurements beyond skew, insertion and clock slew on
+  ``4_cts.odb``.
