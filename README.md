@@ -13,7 +13,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | full-rate throughput, cycles per 64-byte block | 2.0 | 2.000 | bench `+test=workload` |
 | reduced-rate throughput | 3.0 | 2.996 | bench `+test=reduced` |
 | random tag-changing writes | about 3 (stated limit) | 4.105 | bench `+test=random` |
-| metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction | bank unit test, crossbar and bank pipeline |
+| metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction of the crossbar and bank pipeline; not measured, since the lookup is not visible at the top's ports and no bank unit test exists | -- |
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.5% of lines, 98.3% of branches at the top; 99.5% and 98.4% at the partition | `signoff run --only coverage` in CI |
