@@ -161,12 +161,12 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_size.rst
    * - r2, commit 36355a6
      - ``cmp_partition``
-     - global route; detailed route stopped in its second iteration
+     - detailed route, two iterations only; no fill or GDS
      - -263.7 placed, -44.4 after the tree's setup repair (full); +389.9 placed (shift)
      - -1,166,943 placed, -10,822 after repair (full, endpoints)
      - not repaired
      - 0 at global route
-     - 110,810 after the first iteration, 44,893 at 80% of the second
+     - 110,810 after the first iteration, 27,885 after the second
      - 200,758 core cells placed, 29,971 um2 (57%)
      - cmp_partition_r2.rst
    * - top on the spread pins

@@ -96,17 +96,23 @@ database, a GDS and a sign-off run with its violations, and the misses are
 known. That setting was given to the ORFS targets on the command line and
 is not in the flow, so the flow still routes to the end.
 
-The second iteration at 8 threads had brought the count from 110,810 to
-44,893 at 80% of its pass (61 minutes in) when the working day ended, so
-run r2 has no routed database, fill, GDS or sign-off run. Its global route
-(``5_1_grt.odb``) is kept in the build folder, and the next route starts
-from it.
+The restarted route took 43 minutes for the first iteration (110,810
+violations again) and 78 for the second, 2 hours in all with pin access::
+
+    Completing 100% with 26261 violations.
+    [INFO DRT-0199]   Number of violations = 27885.
+    [INFO DRT-0267] cpu time = 11:40:12, elapsed time = 02:00:30, memory = 36374.22 (MB), peak = 47668.02 (MB)
+
+The peak is the resident part only; up to 32 GB more stood in swap. The
+routed database (``5_2_route.odb``) is kept in the build folder. Fill, GDS
+and the sign-off run were not reached within the working day, and the
+violations were not read by kind.
 
 What failed or was not run
 --------------------------
 
 - Detailed routing to the end, fill, GDS and ``signoff run`` on the
-  partition.
+  partition, and a picture of the wires (``make picture`` draws cells only).
 - Hold repair (no stage repairs hold in this flow yet).
 - Timing after global route: the metric reports are skipped
   (``SKIP_REPORT_METRICS = 1``), and no own session read it.

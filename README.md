@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
 
-The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) is placed, has a clock tree and a global route without overflow, and its detailed route was stopped at the end of the working day in its second iteration, with 44,893 violations left (110,810 after the first); its hold is not repaired. The top is placed on r2's views with its scan chain ends fixed, and its global route on the spread partition pins was down to 9 overflowing edges when it was stopped; it has no tree, route or GDS yet. No full sign-off run has been made at either level. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from commit e1460ed and later merges up to the landing (`signoff run --only lock,design,bench` and `--only coverage`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) is placed, has a clock tree and a global route without overflow, and was routed in detail for two iterations only, which leaves 27,885 violations (110,810 after the first); it has no fill, GDS or sign-off run yet, and its hold is not repaired. The top is placed on r2's views with its scan chain ends fixed, and its global route on the spread partition pins was down to 9 overflowing edges when it was stopped; it has no tree, route or GDS yet. No full sign-off run has been made at either level. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from commit e1460ed and later merges up to the landing (`signoff run --only lock,design,bench` and `--only coverage`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 ## Open items and known weaknesses
 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
-- Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and with 56 GB of swap added to the machine it peaked near 75 GB in all. Its first iteration took 43 minutes at 8 threads (75 at 4) and left 110,810 violations. Run r2's route was started again at 8 threads with `DETAILED_ROUTE_END_ITERATION=1` (on the command line, not in the flow) to end after two iterations, and was stopped at 80% of the second with 44,893 violations, so the partition still has no routed database or GDS. The swap file is part of the machine, not of the repository.
+- Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and with 56 GB of swap added to the machine it peaked near 75 GB in all. Its first iteration took 43 minutes at 8 threads (75 at 4) and left 110,810 violations. Run r2's route was started again at 8 threads with `DETAILED_ROUTE_END_ITERATION=1` (on the command line, not in the flow) to end after two iterations, and ended there with 27,885 violations after 2 hours (`5_2_route.odb`); fill and GDS were not reached before the end of the working day. The swap file is part of the machine, not of the repository.
 - Hold is not repaired in the partition. The free branch of hclk now meets the gated one (`flow/cmp_partition/tree.tcl`), and the hold pass then takes the worst check from -73.3 to -37.2 ps and the total from -33.0 to -7.0 ns, but it stalls there at an input pin register and keeps adding buffers, so it stays off until that endpoint is understood.
 - With the partition's east-edge pins spread over three quarters of the height, the top's global route (placed top, no tree) came down to 9 overflowing edges in round 15 of 30, against 134,347 before, and was stopped there for memory. The top is not yet routed past that.
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
