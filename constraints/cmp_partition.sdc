@@ -172,8 +172,14 @@ if {$functional} {
   set_output_delay -min 0 {*}$outside $side_out
 
   # CHANNEL PORT
-  # 35% in and 40% out of the channel period, less 30 ps for the top.
-  set outside [at_mean_arrival $channel_clock]
+  # 35% in and 40% out of the channel period, less 30 ps for the top, counted
+  # from the channel clock's edge at its pin. The top holds no channel
+  # register and adds no insertion to the channel clocks, so its budgets for
+  # these ports count from the edge at its own pins, and the partition's count
+  # from the same edge (design review S9). Counted from the mean arrival at
+  # the partition's registers instead, the view asked 255 to 264 ps of hold at
+  # the top's pins.
+  set outside [list -clock [expr {$sdc_mode eq "reduced" ? "ch_slow" : "ch_fast"}]]
   if {$sdc_mode eq "full"} {
     set chan_input 380
     set chan_output 430

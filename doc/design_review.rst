@@ -120,6 +120,6 @@ Second review
      - the top's global route on the spread pins, placed top without a tree: 9 overflowing edges in round 15 of 30, when it was stopped (runs: Top, scan chain ends and global route on the spread partition pins)
    * - S9
      - high
-     - The partition's view asks 255 to 264 ps of hold at ``chan_rd_data``, because the channel clock reaches its registers about 300 ps after the pin, while the top's channel inputs count from the top's own register arrivals and reach the pins within tens of picoseconds. The top's hold repair on these 1,024 inputs ran well over an hour and left -301.5 ps.
-     - None yet. The top's channel input budget must count from the clock arrival at the partitions' registers, or the partition's channel clock insertion must fall toward its 420 ps budget.
-     - the top's tree on run r2's views (runs: Top, scan chain ends and global route on the spread partition pins); no passing run yet
+     - The top holds no channel register and adds no insertion to the channel clocks, so its channel port budgets count from the clock edge at its pins, while the partition's counted from the mean arrival at its own registers, some 300 ps (fast) to 500 ps (slow) later. Each level met its own budget and the two did not join: the partition's view asked 255 to 264 ps of hold at ``chan_rd_data``, and the top's hold repair on these 1,024 inputs ran over an hour and left -301.5 ps in a 3 um strip. Timed from the pin, the same partition misses hold on its 131 channel inputs by up to 351 ps (fast) and setup on its 171 channel outputs by up to 176 ps (slow).
+     - Both levels count the channel ports from the clock edge at the pin: the partition's SDC and its port entries (pin timing) say so, and the top's tree leaves the channel inputs to the partition. The partition mends the inputs' hold inside, where there is room, and its outputs need the channel clock within its 420 ps insertion budget or the output registers on an early branch of the tree. Not yet built: run r2 was laid out on the old budgets.
+     - the partition's 4_cts database of run r2 under both budgets (runs: Channel port budgets); a partition laid out on the new budgets, then the top's hold and setup on its views, not run yet

@@ -1,5 +1,8 @@
 include = "signoff/cmp_partition.limits.toml"
 design = "designs/cmp_partition.json"
+# The partition has about 200,000 cells, some seven times its planned size,
+# so every tool gets four times its usual time.
+patience = 4
 
 [vars]
 stage = "6_final"                # an earlier database, with -D stage=3_place, while the flow is young
@@ -37,12 +40,14 @@ name = "chan*"
 modes = ["full"]
 input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.430]
+against = "pin"                  # the top adds no channel clock insertion (design review S9)
 
 [[timing.port]]
 name = "chan*"
 modes = ["reduced"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.630]
+against = "pin"                  # the top adds no channel clock insertion (design review S9)
 
 [[timing.port]]
 name = ["meta*", "mfill*", "free*"]

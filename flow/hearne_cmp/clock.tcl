@@ -90,6 +90,39 @@ estimate_parasitics -placement
 # their TNS after 25 minutes. Hold is repaired in full, at both corners.
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
+
+# CHANNEL INPUTS
+# The partition's view asks 255 to 264 ps of hold at its channel inputs,
+# since its channel clock reaches the registers about 300 ps after the pin,
+# while the top has no channel register and times these ports from the clock
+# edge at the pin (design review S9). The 3 um south strip has no room for
+# about 300 ps of delay on 1,024 inputs, and a repair run of over an hour left
+# -301.5 ps, so the hold of these nets is the partition's to meet, and the
+# top's repair leaves them alone. Sign-off still times them.
+set channel_nets {}
+foreach inst [$block getInsts] {
+  if {![string match u_part? [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
+    if {[string match {chan_cmd_*} [[$iterm getMTerm] getName]] || [string match {chan_wr_*} [[$iterm getMTerm] getName]] \
+      || [string match {chan_rd_*} [[$iterm getMTerm] getName]]} {
+      lappend channel_nets $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^chan[0-7]_(cmd|wr|rd)_} [$bterm getName]]} continue
+  lappend channel_nets [$bterm getNet]
+}
+set channel_nets [lsort -unique $channel_nets]
+foreach net $channel_nets {
+  $net setDoNotTouch 1
+}
+puts "clock: hold repair leaves [llength $channel_nets] channel input nets alone"
 repair_timing_helper -hold
+foreach net $channel_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose

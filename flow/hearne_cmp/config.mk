@@ -72,3 +72,6 @@ export SKIP_LAST_GASP       = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hearne_cmp/final.tcl
+# The partition's own layout goes into the top's GDS; the SRAM models have
+# none, and the platform lets their cells stay empty (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/6_final.gds
