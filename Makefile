@@ -31,7 +31,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture model signoff clean-level
+.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture picture-routed model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -219,6 +219,13 @@ picture:
 	  openroad -exit -no_splash flow/common/picture.tcl
 	klayout -zz -r flow/common/picture.py -rd boxes=build/$(LEVEL)/$(PICTURE_NAME).boxes \
 	  -rd out=runs/$(LEVEL)_$(PICTURE_NAME).png \
+	  -rd width=$(word 1,$(PICTURE_SIZE)) -rd height=$(word 2,$(PICTURE_SIZE))
+
+# The wires of the final GDS, which make picture leaves out.
+picture-routed:
+	klayout -zz -r flow/common/picture_gds.py \
+	  -rd gds=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/6_final.gds \
+	  -rd out=runs/$(LEVEL)_routed.png \
 	  -rd width=$(word 1,$(PICTURE_SIZE)) -rd height=$(word 2,$(PICTURE_SIZE))
 
 # MODELS

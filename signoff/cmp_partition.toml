@@ -169,6 +169,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
 
 [[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]"]
+reason = "a request addresses a 32-byte half line, so address bits 4 to 0 are ignored and taken as 0 (Hearne-CMP interface, Host link)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches end each chain segment that leaves a clock tree"
