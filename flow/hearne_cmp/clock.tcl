@@ -96,33 +96,16 @@ repair_timing_helper -setup -repair_tns 0 -skip_last_gasp
 # since its channel clock reaches the registers about 300 ps after the pin,
 # while the top has no channel register and times these ports from the clock
 # edge at the pin (design review S9). The 3 um south strip has no room for
-# about 300 ps of delay on 1,024 inputs, and a repair run of over an hour left
-# -301.5 ps, so the hold of these nets is the partition's to meet, and the
-# top's repair leaves them alone. Sign-off still times them.
-set channel_nets {}
-foreach inst [$block getInsts] {
-  if {![string match u_part? [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
-    if {[string match {chan_cmd_*} [[$iterm getMTerm] getName]] || [string match {chan_wr_*} [[$iterm getMTerm] getName]] \
-      || [string match {chan_rd_*} [[$iterm getMTerm] getName]]} {
-      lappend channel_nets $net
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^chan[0-7]_(cmd|wr|rd)_} [$bterm getName]]} continue
-  lappend channel_nets [$bterm getNet]
-}
-set channel_nets [lsort -unique $channel_nets]
-foreach net $channel_nets {
-  $net setDoNotTouch 1
-}
-puts "clock: hold repair leaves [llength $channel_nets] channel input nets alone"
+# about 300 ps of delay on 1,024 inputs: a repair run of over an hour left
+# -301.5 ps, and with the nets marked do-not-touch the repair kept choosing
+# these endpoints and added 7,000 buffers without changing the total. Their
+# hold is the partition's to meet, so the repair here skips them, by a
+# hold-only false path that lives in this session and is unset after it. The
+# committed SDC has no such exception, and sign-off times these pins.
+set channel_pins [get_pins -filter "direction == input" {u_part*/chan_cmd_* u_part*/chan_wr_* u_part*/chan_rd_*}]
+puts "clock: hold repair skips [llength $channel_pins] channel input pins of the partitions"
+set_false_path -hold -to $channel_pins
 repair_timing_helper -hold
-foreach net $channel_nets {
-  $net setDoNotTouch 0
-}
+unset_path_exceptions -hold -to $channel_pins
 detailed_placement
 check_placement -verbose

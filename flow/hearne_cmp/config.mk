@@ -69,6 +69,11 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hearne_cmp/route.tcl
 export TNS_END_PERCENT      = 0
 export SKIP_LAST_GASP       = 1
+# The repair after global routing is left out while the partition's channel
+# inputs still ask for hold that the top cannot give in its 3 um strip
+# (design review S9): its hold pass would spend itself on them, as the tree
+# step's did before that step skipped them.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hearne_cmp/final.tcl
