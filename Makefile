@@ -169,8 +169,9 @@ MEASURE_ENV = MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).o
   MEASURE_PARTITION=$(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)
 SIGNOFF_OUT = build/signoff
 # Sign-off's extracted parasitics of the corner once it has run, else the
-# placement estimate.
-MEASURE_SPEF = MEASURE_SPEF=$$(spef=$(SIGNOFF_OUT)/$(LEVEL)/parasitics/$$corner.spef; \
+# placement estimate. Sign-off names its corners SS and FF.
+SIGNOFF_CORNER = $$([ $$corner = slow ] && echo SS || echo FF)
+MEASURE_SPEF = MEASURE_SPEF=$$(spef=$(SIGNOFF_OUT)/$(LEVEL)/parasitics/$(SIGNOFF_CORNER).spef; \
   [ -f $$spef ] && echo $$spef || echo none)
 measure:
 	status=0; \
@@ -189,8 +190,8 @@ measure:
 measure-flat:
 	status=0; for mode in $(MODES); do for corner in slow fast; do \
 	  FLAT_TOP=$(SIGNOFF_OUT)/hearne_cmp/layout/final.v FLAT_PARTITION=$(SIGNOFF_OUT)/cmp_partition/layout/final.v \
-	  FLAT_SPEF_TOP=$(SIGNOFF_OUT)/hearne_cmp/parasitics/$$corner.spef \
-	  FLAT_SPEF_PARTITION=$(SIGNOFF_OUT)/cmp_partition/parasitics/$$corner.spef \
+	  FLAT_SPEF_TOP=$(SIGNOFF_OUT)/hearne_cmp/parasitics/$(SIGNOFF_CORNER).spef \
+	  FLAT_SPEF_PARTITION=$(SIGNOFF_OUT)/cmp_partition/parasitics/$(SIGNOFF_CORNER).spef \
 	  SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner sta -no_splash -exit -threads 3 scripts/measure/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 

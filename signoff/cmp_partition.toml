@@ -133,11 +133,6 @@ reason = "handshake of the glitch-free mux: each side's request is formed from t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_ctrl.u_clock_mux.fast_on*", "u_clock_ctrl.u_clock_mux.slow_on*"]
-reason = "mux enables, read back by the channel sequencer to see the switch done"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_core.busy*", "u_chan_seq.u_cmd_queue.busy*", "u_chan_seq.u_phy_side.busy*"]
 reason = "busy bits of the other domain, synchronized ahead of the idle register of each root gate"
 
