@@ -53,6 +53,7 @@ ACT_RING_CHECKS = 4
 ACT_GATES_CLOSED = 5
 ACT_THRESHOLD = 6
 ACT_HOLD_RESPONSES = 7
+ACT_HOLD_CHANNEL = 8
 
 
 # LINE CONTENTS
@@ -94,6 +95,20 @@ def line_with_tag(rng, tag):
     if tag == encoding.TAG_PLANE:
         return bit_plane_line(rng)
     return raw_line(rng)
+
+
+def carry_lines(channel):
+    """Base-delta lines whose 64-bit words carry or borrow across bits 30, 31 and 32 of their low half, in
+    word 4, which the second half of the decoder adds in its first lane."""
+    lines = []
+    for number, boundary in enumerate((1 << 30, 1 << 31, 3 << 30, 1 << 32)):
+        for sign, step, variant in ((1, 0x10, 1), (-1, 0x1000, 2)):
+            high = 0x5A5A0000 + 0x101 * channel + 2 * number + (sign < 0)
+            base = ((high << 32) + boundary - sign * (4 * step - step // 2)) & MASK64
+            value = model.encoding.join([(base + sign * step * i) & MASK64 for i in range(8)], 64)
+            assert encoding.fit(value) == encoding.TAG_BASE and encoding.base_delta_variant(value) == variant
+            lines.append(value)
+    return lines
 
 
 def half(value, index):
@@ -402,6 +417,30 @@ def directed(rng):
             run.write_line(channel, line, line_with_tag(rng, tag))
             run.read_line(channel, line)
             flush(run, channel, quiet)
+            run.read_line(channel, line)
+
+    # carries across the halves of 64-bit base-delta words, read back from DRAM
+    for channel in range(model.CHANNELS):
+        lines = [700 + 8 * channel + k for k in range(8)]
+        for line, value in zip(lines, carry_lines(channel)):
+            run.write_line(channel, line, value)
+        flush(run, channel, quiet)
+        for line in lines:
+            run.read_line(channel, line)
+
+    # fallback moves queued behind PHYs that hold their readies low for 400 cycles, which fills the
+    # channel-side write buffer; the metadata of the lines is fetched beforehand
+    held = random.Random(800)
+    for channel in range(model.CHANNELS):
+        for line in range(800 + 8 * channel, 805 + 8 * channel):
+            run.read_half(channel, line, 0)
+    run.sync(ACT_HOLD_CHANNEL)
+    for channel in range(model.CHANNELS):
+        lines = [800 + 8 * channel + k for k in range(5)]
+        for line in lines:
+            run.write_line(channel, line, raw_line(held))
+        flush(run, channel, quiet)
+        for line in lines:
             run.read_line(channel, line)
     run.sync()
 

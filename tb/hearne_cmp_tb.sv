@@ -13,6 +13,7 @@ module hearne_cmp_tb;
   localparam int ACT_GATES_CLOSED = 5;
   localparam int ACT_THRESHOLD = 6;
   localparam int ACT_HOLD_RESPONSES = 7;
+  localparam int ACT_HOLD_CHANNEL = 8;
 
   // TOP NODE REGISTERS
   localparam int FREE_PUSH = 0;
@@ -849,6 +850,19 @@ module hearne_cmp_tb;
           begin
             cycles(400);
             ready_percent = 100;
+          end
+        join_none
+      end
+      // The moves that follow take 48 pointers more than the run has pushed.
+      ACT_HOLD_CHANNEL: begin
+        push_pointers(48);
+        ring_wait();
+        fork
+          begin
+            automatic int previous = stall_percent;
+            stall_percent = 100;
+            cycles(400);
+            stall_percent = previous;
           end
         join_none
       end
