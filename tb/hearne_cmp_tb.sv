@@ -1008,6 +1008,36 @@ module hearne_cmp_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     check_gates(1, 0, CHANNELS - 1, "root gates after the idle window");
     compare_dram();
+    run_test_mode();
+  endtask
+
+  // TEST MODE
+  // scan_mode is static, so it is set once, at an instant when every clock that it replaces is low, and
+  // the run ends in test mode. Every domain then runs on scan_clk with its reset synchronizers bypassed.
+  // The channel port would need a PHY on scan_clk, so no command may cross it here.
+  task automatic run_test_mode();
+    @(negedge scan_clk);
+    while (hclk || fast_clk || ring_clk) begin
+      #0.05;
+    end
+    scan_mode = 1;
+    repeat (40) @(posedge scan_clk);
+    check_gates(1, 0, CHANNELS - 1, "root gates in test mode with no traffic");
+
+    // a channel reset alone takes rate_sel back to 0
+    set_rate(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      @(negedge scan_clk);
+      reset_channel(c);
+    end
+    repeat (20) @(posedge scan_clk);
+    for (int p = 0; p < CHANNELS; p++) begin
+      check_register(1 + p, RATE_SEL, 32'h0, 32'h1, "rate_sel after a channel reset in test mode");
+      check_register(1 + p, PART_STATUS, 32'h0, 32'h3, "status after a channel reset in test mode");
+      if (chan_rate[p] || on_slow[p]) begin
+        fail($sformatf("channel %0d left full rate after its reset in test mode", p));
+      end
+    end
   endtask
 
   // LIVE RATE SWITCHES
