@@ -926,6 +926,7 @@ module hearne_cmp_tb;
     logic [31:0] value;
     real write_rate;
     real read_rate;
+    real limit;
     real start_ns;
     real end_ns;
     power_up(4);
@@ -944,6 +945,10 @@ module hearne_cmp_tb;
       if (window_end_ns[c][1] > end_ns) end_ns = window_end_ns[c][1];
     end
     $display("worst channel: %0.3f cycles per block writing, %0.3f reading", write_rate, read_rate);
+    limit = reduced ? 3.0 : 2.0;
+    if (write_rate > limit || read_rate > limit) begin
+      fail($sformatf("a streaming channel took more than %0.1f cycles per block", limit));
+    end
     $display("FIGURE %0s_rate_cycles_per_block %0.3f", reduced ? "reduced" : "full", write_rate > read_rate ? write_rate : read_rate);
     $display("FIGURE load_start_ns %0.1f", start_ns);
     $display("FIGURE load_end_ns %0.1f", end_ns);
