@@ -160,3 +160,175 @@ logic, exactly at the bar. Its six control survivors are the host port's
 order-busy flag, two faults in the metadata hint's word registers, the
 metadata client's write-ready condition, a ring counter snapshot enable and
 the channel's rate-change state.
+
+Survivors of the partition's check on the frozen RTL
+----------------------------------------------------
+
+The partition's own mutant check draws in ``u_part0`` and simulates the same
+top-level bench. On the RTL of 36355a6 (signoff 1.6d,
+``signoff run signoff/cmp_partition.toml``) it caught 25 of 30 mutants over
+all modules, one short of the bar, and 16 of 20 in control logic. The numbers
+below are those of that draw, not of the top's.
+
+We did not run the mutant check again, since it takes over an hour and 36 GB
+in one process. Each survivor was applied by hand to a copy of the RTL under
+``build/``, in ``u_part0`` alone (the modules on its path copied under new
+names), and the bench was built on that copy with the sign-off's Verilator
+options. The run that should catch it was then run on the copy and on the
+unchanged RTL, where it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - behaviour it breaks
+     - new check
+     - result on the copy
+   * - 9
+     - in lane 0 of the decoder's base-delta adders, the group propagate of
+       bits 31 and 30 ignores bit 30 (``enc_adder``)
+     - the carry out of the low half of a 64-bit word, which the decoder adds
+       to the high half, is 1 when the low half carries into bit 30 but not
+       out of bit 31 (base ``0x...BFFFFFxx`` plus a positive delta)
+     - the directed run writes, in every channel, eight base-delta lines of
+       64-bit words that carry or borrow across bits 30, 31 and 32 of the low
+       half in word 4, and reads them back from DRAM
+     - ``+test=directed`` fails: ``host 0: read 269 ... line 704 half 1: got
+       ...5a5a0005c0000008 expected ...5a5a0004c0000008``
+   * - 24
+     - the test-mode bypass of ``ring_rst_n`` into the channel domain is
+       inverted
+     - in test mode the channel domain sees the ring reset while
+       ``ring_rst_n`` is 1, so its root gate never closes
+     - the idle run ends in test mode (``scan_mode`` 1, every domain on
+       ``scan_clk``), where both root gates of every partition must close
+       with no traffic
+     - ``+test=idle`` fails: ``root gates in test mode with no traffic: hop 1
+       register 1 reads 00000004, expected 0000000c``
+   * - 93
+     - the test-mode bypass of ``ch_rst_n`` into the ring domain is lost
+     - in test mode the ring side never sees a channel reset, so ``rate_sel``
+       keeps a reduced rate and the port changes rate again after the reset
+     - in test mode the run moves every port to reduced rate, resets each
+       channel alone, and reads ``rate_sel`` 0 and status 0
+     - ``+test=idle`` fails: ``rate_sel after a channel reset in test mode:
+       hop 1 register 0 reads 00000001, expected 00000000``
+   * - 98
+     - the release pointer of the write-beat pairs in ``chan_cmd_queue``
+       moves in every cycle that retires no write
+     - the room check counts pairs still held by queued writes as free, so a
+       new write overwrites their beats once more than 12 pairs are asked for
+     - the directed run queues five fallback moves per channel (three pairs
+       each) while every PHY holds ``cmd_ready`` and ``wr_ready`` low for
+       400 cycles, then reads the lines back and compares DRAM
+     - ``+test=directed`` fails: ``host 0: read 295 ... line 800 half 0: got
+       f6b0d6c5... expected c6c51e4a...`` and ``phy 0: fallback block
+       00001041 of line 800 holds ...``
+
+The hold takes 48 pointers more than the run had pushed, so the pause pushes
+them first. The metadata of the held lines is read before the hold, because a
+fill would wait for the held PHYs and no move would queue.
+
+Two survivors change no output:
+
+- 15 holds bit 1 of the done FIFO's read pointer at 0 on its way to the write
+  side. That copy feeds only the FIFO's ``write_ready``, which falls only when
+  the computed fill is 16. The lost bit moves the decoded pointer by 1 or 3,
+  so the fill reaches 16 only with 13 or more tokens waiting. The command
+  queue has at most 12 writes outstanding, each with one token, and a freed
+  entry needs several channel cycles to complete another write, longer than
+  the pointer's synchronizer.
+- 28 drops ``rate_changing`` from ``rate_pending``. Both uses of
+  ``rate_pending`` are ORed with the channel sequencer's busy flag, which is
+  registered from the same two terms and is 1 whenever ``rate_changing`` is.
+  The channel gate is open in every such cycle, so that flag is never stale,
+  and the two hclk copies pass synchronizers of equal length.
+
+Three are left, since they change only timing that the interface does not
+bound:
+
+- 10 sends a hint for every request of a word, not only the first. The
+  redundant hints hit in ``meta_client``, and the one that replaces the
+  lookahead of the second step in a sector leaves that word's read to its
+  operation. The workload keeps 2.000 cycles per block and the random run
+  goes from 4.105 to 4.035.
+- 105 marks every stream as sequential after its first request, so a second
+  request to a word also hints the next one. The workload keeps 2.000 and the
+  random figure rises to 4.223, which no limit covers, since the stated limit
+  of about 3 is already missed.
+- 94 lets the slow side of the clock mux turn on before the fast side is
+  off. Each enable changes on the falling edge of its own clock, and at the
+  stated rates the fast side is off at most 0.25 ns after the slow side is
+  on, inside the slow clock's low phase. The mux output is the same clock,
+  and the switch only ends up to 2.5 ns earlier. The mux's pulse assertion
+  does not fire on the copy in the switch run either.
+
+We also made the workload and reduced runs fail above 2 and 3 cycles per
+block, the interface's throughput. A copy whose host port sends no hint fails
+it at 2.121, but none of the three survivors moves the workload's figure.
+
+The bench's channel clocks keep a fixed phase against each other (three fast
+periods equal two slow ones, 2.994 ns), so the 200 switches of the switch run
+start from only three phase offsets between the two clocks. Mutant 94 would
+need drifting clocks and a view of the mux output to be seen at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - check on 36355a6
+     - caught on the hand-made copies since
+   * - all modules
+     - 25 of 30 (83.3%, bar 26)
+     - 27 of 30 (9 and 24 added), 15 and 28 equivalent, 10 left
+   * - control logic
+     - 16 of 20 (bar 14)
+     - 18 of 20 (93 and 98 added), 94 and 105 left
+
+The right-hand column is what the check should find with the same draw. It
+has not been run, and a proof that 15 or 28 is equivalent would replace them
+with new draws.
+
+The bench stays within its time. ``signoff run signoff/cmp_partition.toml
+--only lock,design,bench`` passes, with these simulation times (wall clock,
+one thread each, on a loaded machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``+test=workload``
+     - 1.13
+     - 0.92
+   * - ``+test=reduced``
+     - 1.29
+     - 1.01
+   * - ``+test=random``
+     - 3.46
+     - 2.61
+   * - ``+test=directed``
+     - 2.34
+     - 2.86
+   * - ``+test=wake``
+     - 1.83
+     - 1.80
+   * - ``+test=resets``
+     - 9.80
+     - 8.84
+   * - ``+test=switch``
+     - 6.80
+     - 6.45
+   * - ``+test=idle``
+     - 0.20
+     - 0.38
+   * - all (``rtl_simulation_s``)
+     - 26.8
+     - 24.8
+
+The directed run grew by 65 requests per channel and the idle run by its
+test-mode part, about 9 us of simulated time. The other runs only moved with
+the machine's load. Not run: the mutant check, coverage and gate-level
+simulation.
