@@ -224,7 +224,8 @@ unchanged RTL, where it passes.
        400 cycles, then reads the lines back and compares DRAM
      - ``+test=directed`` fails: ``host 0: read 295 ... line 800 half 0: got
        f6b0d6c5... expected c6c51e4a...`` and ``phy 0: fallback block
-       00001041 of line 800 holds ...``
+       00001041 of line 800 holds ...``; the workload and reduced runs fail
+       the throughput check below at 2.516 and 3.410 cycles per block
 
 The hold takes 48 pointers more than the run had pushed, so the pause pushes
 them first. The metadata of the held lines is read before the hold, because a
@@ -266,7 +267,8 @@ bound:
 
 We also made the workload and reduced runs fail above 2 and 3 cycles per
 block, the interface's throughput. A copy whose host port sends no hint fails
-it at 2.121, but none of the three survivors moves the workload's figure.
+it at 2.121 and mutant 98 at 2.516, but none of the three survivors above
+moves the workload's figure.
 
 The bench's channel clocks keep a fixed phase against each other (three fast
 periods equal two slow ones, 2.994 ns), so the 200 switches of the switch run
@@ -286,7 +288,9 @@ need drifting clocks and a view of the mux output to be seen at all.
      - 16 of 20 (bar 14)
      - 18 of 20 (93 and 98 added), 94 and 105 left
 
-The right-hand column is what the check should find with the same draw. It
+With the final bench, the copies of 9, 24, 93 and 98 fail as listed, and
+those of 10, 15, 28, 94 and 105 pass all eight runs. The right-hand column is
+what the check should find with the same draw. It
 has not been run, and a proof that 15 or 28 is equivalent would replace them
 with new draws.
 
