@@ -13,6 +13,7 @@ module hearne_cmp_tb;
   localparam int ACT_GATES_CLOSED = 5;
   localparam int ACT_THRESHOLD = 6;
   localparam int ACT_HOLD_RESPONSES = 7;
+  localparam int ACT_HOLD_CHANNEL = 8;
 
   // TOP NODE REGISTERS
   localparam int FREE_PUSH = 0;
@@ -852,6 +853,19 @@ module hearne_cmp_tb;
           end
         join_none
       end
+      // The moves that follow take 48 pointers more than the run has pushed.
+      ACT_HOLD_CHANNEL: begin
+        push_pointers(48);
+        ring_wait();
+        fork
+          begin
+            automatic int previous = stall_percent;
+            stall_percent = 100;
+            cycles(400);
+            stall_percent = previous;
+          end
+        join_none
+      end
       default: ;
     endcase
   endtask
@@ -912,6 +926,7 @@ module hearne_cmp_tb;
     logic [31:0] value;
     real write_rate;
     real read_rate;
+    real limit;
     real start_ns;
     real end_ns;
     power_up(4);
@@ -930,6 +945,10 @@ module hearne_cmp_tb;
       if (window_end_ns[c][1] > end_ns) end_ns = window_end_ns[c][1];
     end
     $display("worst channel: %0.3f cycles per block writing, %0.3f reading", write_rate, read_rate);
+    limit = reduced ? 3.0 : 2.0;
+    if (write_rate > limit || read_rate > limit) begin
+      fail($sformatf("a streaming channel took more than %0.1f cycles per block", limit));
+    end
     $display("FIGURE %0s_rate_cycles_per_block %0.3f", reduced ? "reduced" : "full", write_rate > read_rate ? write_rate : read_rate);
     $display("FIGURE load_start_ns %0.1f", start_ns);
     $display("FIGURE load_end_ns %0.1f", end_ns);
@@ -994,6 +1013,36 @@ module hearne_cmp_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     check_gates(1, 0, CHANNELS - 1, "root gates after the idle window");
     compare_dram();
+    run_test_mode();
+  endtask
+
+  // TEST MODE
+  // scan_mode is static, so it is set once, at an instant when every clock that it replaces is low, and
+  // the run ends in test mode. Every domain then runs on scan_clk with its reset synchronizers bypassed.
+  // The channel port would need a PHY on scan_clk, so no command may cross it here.
+  task automatic run_test_mode();
+    @(negedge scan_clk);
+    while (hclk || fast_clk || ring_clk) begin
+      #0.05;
+    end
+    scan_mode = 1;
+    repeat (40) @(posedge scan_clk);
+    check_gates(1, 0, CHANNELS - 1, "root gates in test mode with no traffic");
+
+    // a channel reset alone takes rate_sel back to 0
+    set_rate(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      @(negedge scan_clk);
+      reset_channel(c);
+    end
+    repeat (20) @(posedge scan_clk);
+    for (int p = 0; p < CHANNELS; p++) begin
+      check_register(1 + p, RATE_SEL, 32'h0, 32'h1, "rate_sel after a channel reset in test mode");
+      check_register(1 + p, PART_STATUS, 32'h0, 32'h3, "status after a channel reset in test mode");
+      if (chan_rate[p] || on_slow[p]) begin
+        fail($sformatf("channel %0d left full rate after its reset in test mode", p));
+      end
+    end
   endtask
 
   // LIVE RATE SWITCHES
