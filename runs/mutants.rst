@@ -1,5 +1,5 @@
-Mutants on the top level
-========================
+Mutants
+=======
 
 The sign-off mutant check simulates the top-level testbench on the RTL as
 Yosys reads it, written back as Verilog and built with Verilator. Every run

@@ -78,7 +78,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. The top's hold repair on the channel inputs does not converge: the partition's view asks 255 to 264 ps of hold at `chan_rd_data`, since its channel clock reaches the registers about 300 ps after the pin, and the top's budget does not count that latency yet.
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput. None has a better test yet. The workload and reduced runs now fail above 2 and 3 cycles per block, but the two hint faults of the partition's draw leave those figures at 2.000 and 2.996.
-- The partition's mutant check on the RTL of 36355a6 caught 25 of 30 over all modules, one short of the bar, and 16 of 20 in control logic. New directed and test-mode checks catch four of its survivors on hand-made copies of the RTL, two are equivalent in function, and three change only timing that the interface does not bound (runs: Mutants on the top level, Survivors of the partition's check on the frozen RTL). The check itself has not been run again.
+- The partition's mutant check on the RTL of 36355a6 caught 25 of 30 over all modules, one short of the bar, and 16 of 20 in control logic. New directed and test-mode checks catch four of its survivors on hand-made copies of the RTL, two are equivalent in function, and three change only timing that the interface does not bound (runs: Mutants, Survivors of the partition's check on the frozen RTL). The check itself has not been run again.
 - The bench's two channel clocks keep a fixed phase against each other (three fast periods equal two slow ones), so the live clock switches start from only three phase offsets between them.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
