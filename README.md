@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
 
-The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) is placed, has a clock tree and a global route without overflow, and was routed in detail for two iterations only, which leaves 27,885 violations (110,810 after the first); it has no fill, GDS or sign-off run yet, and its hold is not repaired. The top is placed on r2's views with its scan chain ends fixed, and its global route on the spread partition pins was down to 9 overflowing edges when it was stopped; it has no tree, route or GDS yet. No full sign-off run has been made at either level. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from commit e1460ed and later merges up to the landing (`signoff run --only lock,design,bench` and `--only coverage`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) has had its first whole `signoff run`, on the database of only two iterations of detailed routing (27,885 router violations): the function and logic checks pass (bench, coverage, equivalence, gate-level simulation, structure), while DRC, LVS (1,595 shorts), slack, electrical and mutants fail (runs: Partition, first sign-off run). Its route to the end was started again and stopped so that the sign-off run could have the memory. The channel ports are now timed from the clock edge at the pin at both levels (design review S9), which this layout was not built for. The top on r2's views has its tree, with hold repaired except on the channel inputs, but its global route ends with 361 overflowing edges along the north strip, so it has no detailed route, GDS or sign-off run. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
