@@ -169,6 +169,16 @@ partition or on the typical-only SRAM views are estimates.
      - 110,810 after the first iteration, 27,885 after the second
      - 200,758 core cells placed, 29,971 um2 (57%)
      - cmp_partition_r2.rst
+   * - hold repair trials, channel ports from the pin
+     - ``cmp_partition`` on the balanced tree of r2's placement
+     - clock tree and repair trials in sessions, not through the stage
+     - -49.8 after setup repair (full); -843.6 after the last hold trial
+     - -20,837 after setup repair (full, endpoints)
+     - -336.2 before; -8.3 after repeated hold passes (both corners in one session)
+     - not routed
+     - not routed
+     - 21,131 hold buffers in the last trial
+     - cmp_partition_hold_repair.rst
    * - top on the spread pins
      - ``hearne_cmp`` on views of run r2's placement and tree
      - placed; tree and global route stopped for memory

@@ -42,10 +42,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
 
-# Hold repair stays off here and at global route. With the free hclk branch
-# balanced (tree.tcl), the hold pass takes the misses from -73 ps and -33 ns
-# to -37 ps and -7.0 ns in about 1,700 iterations, but then stalls at an input
-# pin register (u_free_response.taken_data[19]) and keeps adding buffers
-# without gain, and the pass has no buffer cap that ends it cleanly.
+# Hold repair stays off here and at global route. The channel inputs, timed
+# from the pin, need 300 to 350 ps of hold at the fast corner, and the hold
+# pass builds their delay lines from stacked BUFx2 at one spot. Once legalized
+# the chains spread out, and setup on the same inputs falls to -844 ps at the
+# slow corner. The pass also counts every endpoint it visits against
+# -max_passes (10,000 by default), so with some 14,500 endpoints under the
+# 15 ps margin it ends after one sweep (RSZ-0064).
 export TREE_REPAIR_HOLD         = 0
 export SKIP_INCREMENTAL_REPAIR  = 1
