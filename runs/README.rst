@@ -172,12 +172,12 @@ partition or on the typical-only SRAM views are estimates.
    * - hold repair trials, channel ports from the pin
      - ``cmp_partition`` on the balanced tree of r2's placement
      - clock tree and repair trials in sessions, not through the stage
-     - -49.8 after setup repair (full); -843.6 after the last hold trial
+     - -49.8 after setup repair (full); -843.6 and -233.5 after the last two hold trials
      - -20,837 after setup repair (full, endpoints)
-     - -336.2 before; -8.3 after repeated hold passes (both corners in one session)
+     - -336.2 before; -8.3 and -52.1 after the last two hold trials (both corners in one session)
      - not routed
      - not routed
-     - 21,131 hold buffers in the last trial
+     - 20,770 to 21,131 hold and line buffers in the last two trials
      - cmp_partition_hold_repair.rst
    * - top on the spread pins
      - ``hearne_cmp`` on views of run r2's placement and tree

@@ -7,10 +7,11 @@ channel inputs then miss hold by up to 336 ps at the fast corner and 477 ps
 at the slow one, because the channel clock reaches their registers that long
 after the pin, and the 171 channel outputs miss setup, because their
 registers launch as late. We tried to make the hold repair after the tree
-converge on this tree, and to clock the channel output registers early. The
-hold repair does not converge yet, and ``TREE_REPAIR_HOLD`` stays 0 with the
-reasons below in ``flow/cmp_partition/config.mk``. The early branch was not
-kept in the flow.
+converge on this tree, with the flow's repair, with delay cells and with
+delay lines laid ahead of the repair, and to clock the channel output
+registers early. None of it converged with setup intact, so
+``TREE_REPAIR_HOLD`` stays 0 with the reasons in
+``flow/cmp_partition/config.mk``, and ``clock.tcl`` is unchanged.
 
 Run
 ---
@@ -66,7 +67,8 @@ the first sweep. That register is an input pin register behind
 fast corner because the port's budget counts from the mean arrival
 (``_343309_/CLK``, 246.9 ps) while the register sits on the free branch at
 302.8 ps. Its setup slack is +158.8 ps, no net on its path is dont-touch, and
-the pass buffers it in every sweep. It ends at -7.8 ps in trial D.
+the pass buffers it in every sweep. It is not among the five worst at the
+end of trial D.
 
 Channel inputs
 --------------
@@ -79,9 +81,11 @@ window:
 
 - With the delay cells allowed, the pass picks ``HB4xp67_ASAP7_75t_R``, which
   falls in 113 to 155 ps at the slow corner against 35 to 42 ps at the fast
-  one, three times the tree's own ratio. Setup on ``chan_rd_data`` fell to
-  -195.2 ps before hold was met (trial B). With only the LVT delay cells
-  allowed, the pass picks ``BUFx2_ASAP7_75t_R`` anyway, by delay per area.
+  one, a ratio of about three against 1.6 for the tree. Setup on ``chan_rd_data`` fell to
+  -195.2 ps before hold was met (trial B). The LVT delay cell does little
+  better in place (83 to 100 ps a cell at the slow corner, trial E), and
+  with only the LVT delay cells allowed the pass picks ``BUFx2_ASAP7_75t_R``
+  anyway, by delay per area.
 - The pass places every buffer of a chain at the midpoint of its driver and
   load, so the 131 chains, some 35 buffers each, stand stacked near the south
   edge. Before legalization setup read -51.1 ps. Detailed placement then
@@ -91,18 +95,38 @@ window:
       chan_rd_data[58] -> 35 x BUFx2_R -> rd_push_data[58]/D
       2166.49 data arrival time, 1322.88 required, slack -843.61 (slow corner)
 
+We then laid the lines ahead of the repair, in the session. For each of the
+128 inputs whose input buffer drives a single register (the
+``chan_rd_data`` bits), the script read that register's hold slack at the
+fast corner and inserted one LVT BUFx2 for every 14 ps (trial F) or 12 ps
+(trial G) of the miss and the 15 ps margin, evenly spaced from the input
+buffer to the register by ``insert_buffer -load_pins``. LVT BUFx2 slows from
+the fast to the slow corner about as the tree does. Before legalization the
+lines kept setup where it was, and ``rd_push_data[58]`` kept +206.4 ps of
+setup after it, with 26 cells giving 688 ps at the slow corner. But the
+south edge is full, legalization moves the cells of some lines further than
+others, and the spread of the lines' delays is wider than the window:
+
+- In trial F the repair topped up the short lines with stacked buffers, and
+  setup on five of them fell to -209.3 ps (``rd_push_data[34]``).
+- In trial G the lines' nets were dont-touch during the repair, so nothing
+  topped them up. After legalization some lines missed hold
+  (``rd_push_data[5]``, -52.1 ps at the fast corner) and others setup
+  (``rd_push_data[27]``, -233.5 ps at the slow corner).
+
 Note also that a session with both corners loaded takes the channel clock's
 source latency up to the mux output from the other corner: 132.6 ps at the
 fast corner, which is the slow corner's figure, and 63.4 ps at the slow
 corner, which is the fast one's. The flow therefore sees the channel inputs'
 window about 120 ps narrower than a session with one corner loaded, as
-sign-off runs it.
+sign-off runs it, and the lines are longer than sign-off needs.
 
 Trials
 ------
 
 Each trial starts from the saved tree after the flow's setup repair, or from
-the trial named. Slack in ps, both corners in one session.
+the trial named. Slack in ps, both corners in one session, after detailed
+placement.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +143,7 @@ the trial named. Slack in ps, both corners in one session.
      - -476.8
      - --
      - --
-   * - setup repair only (the flow as committed)
+   * - setup repair only (the flow before this change)
      - -49.8
      - -336.2 (-109,720)
      - -476.8
@@ -143,18 +167,36 @@ the trial named. Slack in ps, both corners in one session.
      - -355.3
      - 17,802 BUFx2_R
      - 549 s
-   * - D: C, then calls while the worst hold gains, then legalized
+   * - D: C, then calls while the worst hold gains
      - -843.6
      - -8.3 (-33)
      - +4.7
      - 21,131 BUFx2_R
      - 98 s
+   * - E: lines of HB4xp67_L at 30 ps a cell, no repair
+     - -381.1
+     - -312.5 (-67,668)
+     - -429.7
+     - 1,534 HB4xp67_L
+     - 15 s
+   * - F: lines of BUFx2_L at 14 ps a cell, then one call and calls while the worst hold gains
+     - -209.3
+     - -8.1 (-27)
+     - +4.9
+     - 3,208 BUFx2_L, 17,718 BUFx2_R
+     - 816 s
+   * - G: lines of BUFx2_L at 12 ps a cell, dont-touch during the repair, one call and calls while the worst hold gains
+     - -233.5
+     - -52.1 (-1,561)
+     - -7.4
+     - 3,730 BUFx2_L, 17,040 BUFx2_R
+     - 905 s
 
 Trial A has the early branch below (its setup repair ran after the branch);
 trials C and D start from the branch placed on the setup-repaired tree. In
 trial D before legalization, three calls read -13.1, -8.1 and -8.1 ps at the
-fast corner. The hold misses that trial D leaves are all on ``hclk`` input
-pin registers:
+fast corner. The five worst hold misses that trial D leaves (of -33 ps in
+all) are on ``hclk`` input pin registers:
 
 .. list-table::
    :header-rows: 1
@@ -269,24 +311,29 @@ tree builder put on ``ch_fast_clk`` and the two on the free channel net add
 What follows
 ------------
 
-- The channel inputs need their delay lines placed as lines, not stacked:
-  for example, a chain of delay cells per input by ``insert_buffer``, spaced
-  along the input's path and sized with one corner loaded at a time, ahead of
-  the hold repair, which then mends the rest. Not tried.
-- Apart from the channel inputs, the repeated hold calls of trial D bring
-  every endpoint to within 8.3 ps at the fast corner.
+- The channel inputs' lines have to be measured after legalization: lay
+  them, legalize, time them, top up or trim the short and long ones, and
+  legalize again, before the hold repair, with their nets dont-touch during
+  it. A script of that kind was drafted but not run.
+- A session with one corner loaded at a time, as sign-off runs it, gives the
+  channel inputs about 120 ps more room. The lines could be sized so.
+- Apart from the channel inputs, repeating the hold call while its worst
+  slack gains brings every endpoint to within 8.3 ps at the fast corner. The
+  rest are ``hclk`` input pin registers, whose input delay counts from a
+  reference register 56 ps earlier at the fast corner than the free branch
+  that clocks them.
 - The channel outputs need the 134 ps ahead of the root gate, or a setup
   repair that works on every channel output.
 
 Not run, not checked
 --------------------
 
-- The flow's tree stage was run through ``tree.tcl`` only. No trial ran as
-  ``clock.tcl`` inside the stage, and no ``4_cts.odb`` came from these
-  changes.
+- No trial ran inside the flow's tree stage: the stage was run through
+  ``tree.tcl`` only, and the trials in sessions on its saved database.
 - Every figure comes from a session with both corners loaded and placement
   parasitics. Nothing was routed or extracted, no one-corner session and no
   sign-off run was made, and the reduced and shift modes were not read.
 - The clock-pin slew, skew and insertion scripts were not run on the trials.
-- Trials C and D start from a tree whose setup was repaired before the early
-  branch was placed, which is not the flow's order.
+- Trials C to G start from a tree whose setup was repaired once already, and
+  trials C and D have the early branch placed after that repair, which is
+  not the flow's order.
