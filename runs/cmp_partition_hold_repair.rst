@@ -113,6 +113,12 @@ others, and the spread of the lines' delays is wider than the window:
   topped them up. After legalization some lines missed hold
   (``rd_push_data[5]``, -52.1 ps at the fast corner) and others setup
   (``rd_push_data[27]``, -233.5 ps at the slow corner).
+- In trial H the lines were legalized first, timed, topped up where short
+  and legalized again, three times, with no hold repair. Once laid and
+  legalized, 72 of the 128 lines were short (worst -52.9 ps of hold) and 18
+  already too long (worst -113.0 ps of setup). After the top-ups every line
+  met hold with 15 ps to spare, and 38 missed setup, by up to 294.3 ps. The
+  window is narrower than the spread of the lines' delays on this placement.
 
 Note also that a session with both corners loaded takes the channel clock's
 source latency up to the mux output from the other corner: 132.6 ps at the
@@ -191,11 +197,18 @@ placement.
      - -7.4
      - 3,730 BUFx2_L, 17,040 BUFx2_R
      - 905 s
+   * - H: lines of BUFx2_L, legalized, topped up and legalized again three times, no repair
+     - -294.3
+     - -312.5 (-67,655)
+     - -427.6
+     - 4,029 BUFx2_L
+     - 207 s
 
 Trial A has the early branch below (its setup repair ran after the branch);
 trials C and D start from the branch placed on the setup-repaired tree. In
 trial D before legalization, three calls read -13.1, -8.1 and -8.1 ps at the
-fast corner. The five worst hold misses that trial D leaves (of -33 ps in
+fast corner. Trials E and H run no hold repair, so their worst hold lies on
+the inputs that fan out. The five worst hold misses that trial D leaves (of -33 ps in
 all) are on ``hclk`` input pin registers:
 
 .. list-table::
@@ -311,12 +324,12 @@ tree builder put on ``ch_fast_clk`` and the two on the free channel net add
 What follows
 ------------
 
-- The channel inputs' lines have to be measured after legalization: lay
-  them, legalize, time them, top up or trim the short and long ones, and
-  legalize again, before the hold repair, with their nets dont-touch during
-  it. A script of that kind was drafted but not run.
-- A session with one corner loaded at a time, as sign-off runs it, gives the
-  channel inputs about 120 ps more room. The lines could be sized so.
+- Buffer lines do not fit the channel inputs' window on this placement as
+  the flow times it (trial H). A session with one corner loaded at a time, as
+  sign-off runs it, gives the window about 120 ps more, and the lines could
+  be sized in such sessions. A shorter channel clock shrinks the need
+  itself: 134 ps of it at the slow corner lies in the four BUFx24 ahead of
+  the root gate (Channel outputs, below).
 - Apart from the channel inputs, repeating the hold call while its worst
   slack gains brings every endpoint to within 8.3 ps at the fast corner. The
   rest are ``hclk`` input pin registers, whose input delay counts from a
@@ -334,6 +347,6 @@ Not run, not checked
   parasitics. Nothing was routed or extracted, no one-corner session and no
   sign-off run was made, and the reduced and shift modes were not read.
 - The clock-pin slew, skew and insertion scripts were not run on the trials.
-- Trials C to G start from a tree whose setup was repaired once already, and
+- Trials C to H start from a tree whose setup was repaired once already, and
   trials C and D have the early branch placed after that repair, which is
   not the flow's order.

@@ -73,7 +73,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and with 56 GB of swap added to the machine it peaked near 75 GB in all. Its first iteration took 43 minutes at 8 threads (75 at 4) and left 110,810 violations. Run r2's route was started again at 8 threads with `DETAILED_ROUTE_END_ITERATION=1` (on the command line, not in the flow) to end after two iterations, and ended there with 27,885 violations after 2 hours (`5_2_route.odb`); fill and GDS were not reached before the end of the working day. The swap file is part of the machine, not of the repository.
-- Hold is not repaired in the partition. With the channel ports timed from the pin, the 131 channel inputs need 300 to 350 ps of hold at the fast corner. The hold pass builds their delay lines from buffers stacked at one spot, which legalization spreads until setup on the same inputs misses by 844 ps, and with the delay cells allowed it picks an RVT cell whose falling delay at the slow corner is three times its fast one. Lines of LVT BUFx2 laid ahead of the repair came out too short or too long once legalized (-52.1 ps of hold, -233.5 ps of setup). Its earlier stall was the end of its first sweep: `repair_timing` counts each endpoint against `-max_passes` (10,000), and some 14,500 endpoints lie under the 15 ps margin (runs: Partition, hold repair after the tree). The channel outputs miss setup by about 45 ps after the tree's repair, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
+- Hold is not repaired in the partition. With the channel ports timed from the pin, the 131 channel inputs need 300 to 350 ps of hold at the fast corner. The hold pass builds their delay lines from buffers stacked at one spot, which legalization spreads until setup on the same inputs misses by 844 ps, and with the delay cells allowed it picks an RVT cell whose falling delay at the slow corner is three times its fast one. Lines of LVT BUFx2 laid ahead of the repair came out too short or too long once legalized, and topped up after legalization they met hold on all 128 data inputs but missed setup on 38, by up to 294.3 ps. Its earlier stall was the end of its first sweep: `repair_timing` counts each endpoint against `-max_passes` (10,000), and some 14,500 endpoints lie under the 15 ps margin (runs: Partition, hold repair after the tree). The channel outputs miss setup by about 45 ps after the tree's repair, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
 - With the partition's east-edge pins spread over three quarters of the height, the top's global route (placed top, no tree) came down to 9 overflowing edges in round 15 of 30, against 134,347 before, and was stopped there for memory. The top is not yet routed past that.
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. The top's hold repair on the channel inputs does not converge: the partition's view asks 255 to 264 ps of hold at `chan_rd_data`, since its channel clock reaches the registers about 300 ps after the pin, and the top's budget does not count that latency yet.
