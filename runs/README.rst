@@ -161,7 +161,7 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_size.rst
    * - r2, commit 36355a6
      - ``cmp_partition``
-     - detailed route, two iterations only; no fill or GDS
+     - detailed route, two iterations only; fill, final netlist and GDS from that route
      - -263.7 placed, -44.4 after the tree's setup repair (full); +389.9 placed (shift)
      - -1,166,943 placed, -10,822 after repair (full, endpoints)
      - not repaired
@@ -189,3 +189,33 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 66,480 cells
      - hearne_cmp_route_2.rst
+   * - channel port budgets
+     - ``cmp_partition``, r2's tree (``4_cts``)
+     - timing sessions only
+     - -175.9 on the channel outputs, timed from the pin
+     - --
+     - -351.5 on the channel inputs, timed from the pin (-33.2 from the registers' mean)
+     - --
+     - --
+     - --
+     - channel_port_budgets.rst
+   * - r2, first sign-off run
+     - ``cmp_partition``, r2's two-iteration route
+     - ``signoff run`` of every check on the routed database
+     - -1,816 (SS, full), -159 on outputs
+     - -1,251,000 at SS (full, 9,793 endpoints)
+     - -448 at SS, -266 at FF (the channel inputs)
+     - --
+     - 7 rules in 112 of 560 windows, 1,595 LVS shorts
+     - 210,705 cells, 30,727 um2 (58.8%)
+     - cmp_partition_signoff_1.rst
+   * - top with its tree
+     - ``hearne_cmp`` on views of run r2's tree
+     - tree and repair; global route failed
+     - -334.9 after the tree's setup repair (full, 4_cts views), estimate
+     - -541,357 (full, endpoints)
+     - -8.8 with the channel inputs left out of the repair; about -437 on them
+     - 361 edges after round 30 of 30 (GRT-0116)
+     - not routed
+     - 66,480 cells placed, 11,778 hold buffers added
+     - hearne_cmp_route_3.rst

@@ -33,6 +33,14 @@ further by swap traffic of about 150 MB/s each way, which fell once the
 kernel's compressed swap cache was switched on (a machine setting, not part
 of the repository).
 
+The routed partition, whole and a 3 um square at its centre, from
+``make picture-routed`` on this GDS (M1 grey, M2 blue, M3 green, M4 orange,
+M5 magenta):
+
+.. image:: cmp_partition_routed.png
+
+.. image:: cmp_partition_routed_detail.png
+
 Run
 ---
 
@@ -91,6 +99,10 @@ stopped after its first checks.
      - fail
      - 7,413
      - below
+   * - rtl
+     - fail
+     - 9,759
+     - 9,973 of 30,371 registers' next states not matched to the RTL (below)
 
 DRC, in the 112 of 560 windows that the deck ran on::
 
@@ -146,6 +158,19 @@ synchronizers) matched no crossing: the SDC times that path within one
 clock family, so the check does not count it as a crossing. The entry was
 removed from the configuration after this run; the synchronizers stay.
 
+RTL against the final netlist
+-----------------------------
+
+The check pairs the final netlist's registers with the RTL's by name and
+compares their next states. 6,897 registers of the RTL have no partner
+(``u_core.u_write_merge.data[7][510]`` and others of the register arrays)
+and 6,814 of the netlist's have only generated names (``_343276_`` and
+others), so the next states of 9,973 registers, among them the channel
+queue's ``beat_slot`` entries that read those arrays, could not be shown
+equal. The proof of the final netlist against the synthesized one
+(``equiv``) passed, so the loss is in synthesis, which writes some array
+registers without their RTL names. Not yet mended.
+
 Own measurements
 ----------------
 
@@ -162,26 +187,40 @@ parasitics, mode ``full``:
    * - hclk skew in the partition
      - 80 ps
      - 113.7
-     - see below
+     - 83.8
    * - insertion, hclk (partition share)
      - 320 ps
      - 535.1
-     - --
+     - 347.9 (reported only)
    * - insertion, channel clock
      - 420 ps
      - 450.0 (``ch_fast``), 449.1 (``ch_slow``)
-     - --
+     - 266.4 (reported only)
    * - clock-pin slew
      - 100 ps
-     - 194.4 on 76 pins (free hclk branch leaves)
-     - see below
+     - 194.4 on 76 pins
+     - 199.3 on 73 pins
+   * - SLVT share
+     - 25%
+     - 0.51% of 204,339 cells
+     - --
+   * - utilization
+     - 54% at the start of placement
+     - 58.8% (30,727 um2 of 52,299 um2, fill left out)
+     - --
+
+The slew misses are on the leaf buffers of the free hclk branch
+(``clkbuf_leaf_*_hclk_free_regs``) as the flow's tree built them in run r2,
+which came before ``tree.tcl``. The channel clock comes within 30 ps of its
+insertion budget on the extracted layout (483.5 ps with placement
+parasitics).
 
 What failed or was not run
 --------------------------
 
 - The layout is the second iteration of detailed routing, with 27,885
   router violations; no route to the end was made.
-- The checks after ``slack`` (clocks, sdc, constrained, exceptions, power,
-  ir, routing, rtl, levels, goals, faults, record) had not reported when
-  this record was written.
+- The checks after ``rtl`` (clocks, sdc, constrained, exceptions, power,
+  ir, routing, levels, goals, faults, record) had not reported when this
+  record was written.
 - Skew, insertion and slew were measured in mode ``full`` only.

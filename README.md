@@ -17,21 +17,22 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.5% of lines, 98.3% of branches at the top; 99.5% and 98.4% at the partition | `signoff run --only coverage` in CI |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30, 14 of 20 (met, at the bar) | `signoff run --only mutants` in CI |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 14 of 20 (met, at the bar, in CI); partition 25 of 30 and 16 of 20 on the RTL of 36355a6 (fails the first bar), before new checks that catch four of its survivors on hand-made copies | `signoff run --only mutants` in CI; the partition's first sign-off run; runs: Mutants |
 | partition cells | 26,000 planned, 78,000 allowed | 208,255 synthesized, 200,758 placed (run r2, RTL of 36355a6) | `make synth`; runs: Partition, second pass |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 53,955 synthesized, 66,480 placed (RTL of 36355a6, 4 hazard entries) | runs: Top, scan chain ends and global route on the spread partition pins |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | partition run r2 (RTL of 36355a6): -263.7 ps at placement (full, reduced), +389.9 ps (shift), -44.4 ps after the tree's setup repair; top -327.4 ps at placement on r2's tree views (full, reduced), -6,007.5 ps (shift, the partition views' scan arcs), estimate | runs: r2, top on the spread pins |
-| hold at FF | met | partition not repaired in r2; on the balanced tree with the channel ports timed from the pin (r2's placement, both corners in one session) -336.2 ps before repair, -8.3 ps after repeated hold passes, but setup on the channel inputs then falls to -843.6 ps (-52.1 and -233.5 ps with delay lines laid first), so the flow does not repair hold yet; top -63.9 ps placed, -301.5 ps when its tree's hold repair was stopped, on the partitions' channel inputs, estimate | runs: r2, free hclk branch balanced, hold repair after the tree, top on the spread pins |
-| hclk skew in a partition | 80 ps | 132.5 ps on run r2's tree; 79.9 ps (slow) and 72.5 ps (fast) with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, not in r2's layout); placement parasitics | `scripts/measure/clock_skew.tcl` |
-| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 592.5 ps against its 320 ps share, channel 483.5 ps (r2's tree); 551.3 and 483.5 ps with the free branch balanced; top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: top on the spread pins |
-| clock-pin slew | SDC limit 100 ps | 406.7 ps on the free hclk branch of r2's tree, 91 pins over; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
-| SLVT share | 25% per level | 0.77% of the partition's cells after its first tree | `scripts/measure/slvt_share.tcl` |
+| routed timing, partition | met in every mode at SS, TT and FF | setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins, on r2's two-iteration route with 27,885 router violations | the partition's first sign-off run |
+| hold at FF | met | partition not repaired in r2; on the balanced tree with the channel ports timed from the pin (r2's placement, both corners in one session) -336.2 ps before repair, -8.3 ps after repeated hold passes, but setup on the channel inputs then falls to -843.6 ps (-52.1 and -233.5 ps with delay lines laid first), so the flow does not repair hold yet; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, about -437 ps on those pins, estimate on r2's tree views; the partition's first sign-off run reads -266 ps at FF on its channel inputs | runs: r2, free hclk branch balanced, hold repair after the tree, top with its tree, first sign-off run |
+| hclk skew in a partition | 80 ps | 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins |
+| clock-pin slew | SDC limit 100 ps | 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
+| SLVT share | 25% per level | 0.51% of the partition's 204,339 cells on r2's route | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
-| static IR drop | 1.0% partition, 2.0% top | not run: nothing routed | -- |
-| DRC, LVS, antennas | clean | not run: nothing routed | -- |
+| static IR drop | 1.0% partition, 2.0% top | not reported: the partition's sign-off run had not reached its power and drop checks at the landing; the top is not routed | -- |
+| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, antennas not judged (the kit has no antenna rules); top not routed | the partition's first sign-off run |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
@@ -63,7 +64,7 @@ The test command, which CI runs:
 
 It runs three lanes side by side on 8 threads (`NUM_CORES`). The first runs the function checks one after another: the testbench and mutants at the top (`signoff run --only lock,design,bench,mutants`), `--only lock,design,bench` at the partition, the four-state reset check, the encoding unit test and `--only coverage` at both levels. The second synthesizes the top with the partition as a black box. The third takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. The mutants' proof steps reached 36 GB in one process, so they run beside the flow lane only, as in the last clean run with two lanes (24.7 minutes, 10 of 10 steps). On a clean clone of the landing with the mutants left out of the top's call (the machine was routing the partition at the time, with most of its memory), the three lanes passed 13 of 13 steps in 1,316 seconds, the flow lane setting the time. With the mutants, which took 715 seconds in the two-lane run against 137 for the bench alone here, the function lane comes to about 24 minutes by these step times.
 
-Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. Routing runs at 4 threads (`ROUTE_CORES`), since the router's memory grows with its threads.
+Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. Routing runs at 4 threads (`ROUTE_CORES`), since the router's memory grows with its threads.
 
 ## RTL freeze
 
@@ -72,15 +73,17 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 ## Open items and known weaknesses
 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
-- Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and with 56 GB of swap added to the machine it peaked near 75 GB in all. Its first iteration took 43 minutes at 8 threads (75 at 4) and left 110,810 violations. Run r2's route was started again at 8 threads with `DETAILED_ROUTE_END_ITERATION=1` (on the command line, not in the flow) to end after two iterations, and ended there with 27,885 violations after 2 hours (`5_2_route.odb`); fill and GDS were not reached before the end of the working day. The swap file is part of the machine, not of the repository.
+- Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and needs up to 75 GB with swap. Run r2's route has two iterations only (27,885 violations). A route to the end was started again from r2's global route and stopped after 1 h 40 min in its second iteration, because the first whole sign-off run could not share the memory with it and the route would not have ended in the time left. The next partition run should route alone, first. Swap files and the kernel's compressed swap cache are machine settings, not part of the repository.
 - Hold is not repaired in the partition. With the channel ports timed from the pin, the 131 channel inputs need 300 to 350 ps of hold at the fast corner. The hold pass builds their delay lines from buffers stacked at one spot, which legalization spreads until setup on the same inputs misses by 844 ps, and with the delay cells allowed it picks an RVT cell whose falling delay at the slow corner is three times its fast one. Lines of LVT BUFx2 laid ahead of the repair came out too short or too long once legalized, and topped up after legalization they met hold on all 128 data inputs but missed setup on 38, by up to 294.3 ps. Its earlier stall was the end of its first sweep: `repair_timing` counts each endpoint against `-max_passes` (10,000), and some 14,500 endpoints lie under the 15 ps margin (runs: Partition, hold repair after the tree). The channel outputs miss setup by about 45 ps after the tree's repair, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
-- With the partition's east-edge pins spread over three quarters of the height, the top's global route (placed top, no tree) came down to 9 overflowing edges in round 15 of 30, against 134,347 before, and was stopped there for memory. The top is not yet routed past that.
+- The top's global route with its tree ends with 361 overflowing edges (GRT-0116), most along the north strip over `u_part3`, where the hclk trunk's 42 delay stages and 1,515 of the tree's 11,778 hold buffers sit; without a tree it had come down to 9 edges in round 15. The top is not routed in detail and has no GDS. The north strip needs room for the hold buffers, or the buffers must stay off it (runs: Top, tree with the channel inputs left to the partition).
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
-- The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. The top's hold repair on the channel inputs does not converge: the partition's view asks 255 to 264 ps of hold at `chan_rd_data`, since its channel clock reaches the registers about 300 ps after the pin, and the top's budget does not count that latency yet.
+- The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput. None has a better test yet. The workload and reduced runs now fail above 2 and 3 cycles per block, but the two hint faults of the partition's draw leave those figures at 2.000 and 2.996.
 - The partition's mutant check on the RTL of 36355a6 caught 25 of 30 over all modules, one short of the bar, and 16 of 20 in control logic. New directed and test-mode checks catch four of its survivors on hand-made copies of the RTL, two are equivalent in function, and three change only timing that the interface does not bound (runs: Mutants, Survivors of the partition's check on the frozen RTL). The check itself has not been run again.
 - The bench's two channel clocks keep a fixed phase against each other (three fast periods equal two slow ones), so the live clock switches start from only three phase offsets between them.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- Not run yet: a detailed route to the end, GDS and the full `signoff run` at either level, gate-level simulation, flat timing on extracted parasitics, IR drop, and the own measurements on routed databases.
+- Not run yet: a detailed route to the end, a GDS from `make signoff` on a clean checkout, and a whole `signoff run` at the top; the partition's first run had not reached its power, drop, routing, clock and constraint checks by the landing (runs: Partition, first sign-off run). Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
+- The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
+- Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
