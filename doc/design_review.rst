@@ -122,4 +122,4 @@ Second review
      - high
      - The top holds no channel register and adds no insertion to the channel clocks, so its channel port budgets count from the clock edge at its pins, while the partition's counted from the mean arrival at its own registers, some 300 ps (fast) to 500 ps (slow) later. Each level met its own budget and the two did not join: the partition's view asked 255 to 264 ps of hold at ``chan_rd_data``, and the top's hold repair on these 1,024 inputs ran over an hour and left -301.5 ps in a 3 um strip. Timed from the pin, the same partition misses hold on its 131 channel inputs by up to 351 ps (fast) and setup on its 171 channel outputs by up to 176 ps (slow).
      - Both levels count the channel ports from the clock edge at the pin: the partition's SDC and its port entries (pin timing) say so, and the top's tree leaves the channel inputs to the partition. The partition mends the inputs' hold inside, where there is room, and its outputs need the channel clock within its 420 ps insertion budget or the output registers on an early branch of the tree. Not yet built: run r2 was laid out on the old budgets.
-     - the partition's 4_cts database of run r2 under both budgets (runs: Channel port budgets); a partition laid out on the new budgets, then the top's hold and setup on its views, not run yet
+     - the partition's 4_cts database of run r2 under both budgets (runs: Channel port budgets); the top's tree with the channel inputs left out of its repair, whose other hold misses then fell to -8.8 ps (runs: Top, tree with the channel inputs left to the partition); a partition laid out on the new budgets, and the top's hold and setup on its views, not run yet

@@ -23,7 +23,7 @@ Both levels now count the channel ports from the edge at the pin: the
 partition's SDC gives ``set_input_delay`` and ``set_output_delay`` on the
 channel ports against the port clock without a reference pin, and the
 partition's sign-off configuration marks those port entries as pin timing.
-The top's tree step leaves the channel input nets out of its hold repair,
+The top's tree step leaves the channel input pins out of its hold repair,
 since their hold is now the partition's to meet.
 
 Run
