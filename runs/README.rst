@@ -201,7 +201,7 @@ partition or on the typical-only SRAM views are estimates.
      - channel_port_budgets.rst
    * - r2, first sign-off run
      - ``cmp_partition``, r2's two-iteration route
-     - ``signoff run`` of every check on the routed database
+     - ``signoff run`` of every check on the routed database, killed for memory before its verdict
      - -1,816 (SS, full), -159 on outputs
      - -1,251,000 at SS (full, 9,793 endpoints)
      - -448 at SS, -266 at FF (the channel inputs)

@@ -2,7 +2,7 @@ Partition: first sign-off run, on the two-iteration route of run r2
 ===================================================================
 
 This is the first ``signoff run`` of every check on a routed partition. It
-judged run r2 (RTL of 36355a6, flow of 10f54d8) after only two iterations of
+ran on run r2 (RTL of 36355a6, flow of 10f54d8) after only two iterations of
 detailed routing, with 27,885 router violations left (runs: Partition,
 second pass), so the layout checks were expected to fail. The run shows
 which checks pass on this design at all, how long each takes at 200,000
@@ -46,7 +46,13 @@ Run
 
 ``signoff run signoff/cmp_partition.toml -D results=.../iter1 -j 8 --record``
 (signoff 1.6d, ``patience = 4``). An earlier start beside the router was
-stopped after its first checks.
+stopped after its first checks. This run was ended after 2 h 52 min by the
+machine's out-of-memory killer, which took its main process while the CI
+check of the landing ran its mutant proofs beside it (over 14 GB each), so
+it wrote no ``report.json`` and no verdict. The checks below are those that
+had reported by then, from its printed lines; clocks, sdc, constrained,
+exceptions, power, ir, routing, levels, goals, faults and record never
+reported.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +226,7 @@ What failed or was not run
 
 - The layout is the second iteration of detailed routing, with 27,885
   router violations; no route to the end was made.
-- The checks after ``rtl`` (clocks, sdc, constrained, exceptions, power,
-  ir, routing, levels, goals, faults, record) had not reported when this
-  record was written.
+- The run has no verdict: it was killed for memory before clocks, sdc,
+  constrained, exceptions, power, ir, routing, levels, goals, faults and
+  record reported, and ``--record`` wrote nothing.
 - Skew, insertion and slew were measured in mode ``full`` only.

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
 
-The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) has had its first whole `signoff run`, on the database of only two iterations of detailed routing (27,885 router violations): the function and logic checks pass (bench, coverage, equivalence, gate-level simulation, structure), while DRC, LVS (1,595 shorts), slack, electrical and mutants fail (runs: Partition, first sign-off run). Its route to the end was started again and stopped so that the sign-off run could have the memory. The channel ports are now timed from the clock edge at the pin at both levels (design review S9), which this layout was not built for. The top on r2's views has its tree, with hold repaired except on the channel inputs, but its global route ends with 361 overflowing edges along the north strip, so it has no detailed route, GDS or sign-off run. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) has had its first `signoff run` of every check, on the database of only two iterations of detailed routing (27,885 router violations). The run was killed for memory after 2 h 52 min and gave no verdict; of the checks that reported, the function and logic checks pass (bench, coverage, equivalence, gate-level simulation, structure), while DRC, LVS (1,595 shorts), slack, electrical, rtl and mutants fail, and the power, drop, routing, clock and constraint checks never reported (runs: Partition, first sign-off run). Its route to the end was started again and stopped so that the sign-off run could have the memory. The channel ports are now timed from the clock edge at the pin at both levels (design review S9), which this layout was not built for. The top on r2's views has its tree, with hold repaired except on the channel inputs, but its global route ends with 361 overflowing edges along the north strip, so it has no detailed route, GDS or sign-off run. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
-| static IR drop | 1.0% partition, 2.0% top | not reported: the partition's sign-off run had not reached its power and drop checks at the landing; the top is not routed | -- |
+| static IR drop | 1.0% partition, 2.0% top | not reported: the partition's sign-off run was killed for memory before its power and drop checks reported; the top is not routed | -- |
 | DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, antennas not judged (the kit has no antenna rules); top not routed | the partition's first sign-off run |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
@@ -84,6 +84,6 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- Not run yet: a detailed route to the end, a GDS from `make signoff` on a clean checkout, and a whole `signoff run` at the top; the partition's first run had not reached its power, drop, routing, clock and constraint checks by the landing (runs: Partition, first sign-off run). Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
+- Not run yet: a detailed route to the end, a GDS from `make signoff` on a clean checkout, and a whole `signoff run` at the top; the partition's first run was killed for memory before its power, drop, routing, clock and constraint checks reported (runs: Partition, first sign-off run). Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
 - Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
