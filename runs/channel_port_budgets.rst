@@ -9,8 +9,8 @@ Cause
 -----
 
 The top holds no register on a channel clock, and its channel clock pins go
-straight to the partitions' pins (specification, clocking). The budget
-helper that both levels' SDCs use counts a port from the mean clock arrival
+straight to the partitions' pins (specification, Clocks and modes). The procedure
+``at_mean_arrival``, which both levels' SDCs use, counts a port from the mean clock arrival
 at the level's own registers, and leaves hardened blocks out of that mean.
 At the top the channel ports therefore count from the clock edge at the
 pin. The partition counted its channel ports from the mean arrival at its
