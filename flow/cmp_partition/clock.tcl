@@ -65,3 +65,6 @@ source [file join [file dirname [info script]] tree.tcl]
 
 source [file join [file dirname [info script]] .. common sdc.tcl]
 source [file join [file dirname [info script]] .. common repair.tcl]
+
+# CHANNEL INPUT LINES AND HOLD
+source [file join [file dirname [info script]] hold.tcl]

@@ -42,12 +42,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 export TNS_END_PERCENT = 0
 export SKIP_LAST_GASP  = 1
 
-# Hold repair stays off here and at global route. The channel inputs, timed
-# from the pin, need 300 to 350 ps of hold at the fast corner, and the hold
-# pass builds their delay lines from stacked BUFx2 at one spot. Once legalized
-# the chains spread out, and setup on the same inputs falls to -844 ps at the
-# slow corner. The pass also counts every endpoint it visits against
-# -max_passes (10,000 by default), so with some 14,500 endpoints under the
-# 15 ps margin it ends after one sweep (RSZ-0064).
+# The common repair runs setup only, and hold.tcl then repairs hold. The
+# channel inputs, timed from the pin, need about the channel clock's
+# insertion at each corner (about 300 ps fast, 480 ps slow). The flow's hold
+# pass stacks their buffers at one spot, and a session with both corners
+# loaded misjudges their window by about 110 ps, so hold.tcl lays each line
+# itself and sizes it on slack corrected to one corner a session. Hold
+# repair stays off at global route.
 export TREE_REPAIR_HOLD         = 0
 export SKIP_INCREMENTAL_REPAIR  = 1
