@@ -378,8 +378,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![string match */D [get_full_name $pin]]} continue
     set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
     if {[llength $setup] && [[lindex $setup 0] slack] < 40e-12} continue
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [$inst getLocation] x y
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     insert_buffer -load_pins $pin -buffer_cell $::line_cell -location [list [expr {$x / $units}] [expr {$y / $units}]] \
       -buffer_name hold_end_${round}_$added -net_name hold_end_${round}_$added
     incr added
