@@ -205,7 +205,11 @@ proc line_port_slacks {ports corner side} {
   set ends [find_timing_paths -from [get_ports $ports] -path_delay $side -corner $corner \
     -group_path_count 100000 -endpoint_path_count 4]
   foreach end $ends {
-    set port [get_full_name [lindex [[$end path] pins] 0]]
+    set pins [[$end path] pins]
+    set port [get_full_name [lindex $pins end]]
+    if {$port ni $ports} {
+      set port [get_full_name [lindex $pins 0]]
+    }
     set slack [expr {[$end slack] * 1e12}]
     if {![dict exists $found $port] || $slack < [dict get $found $port]} {
       dict set found $port $slack
@@ -370,17 +374,25 @@ for {set call 1} {$call <= 8} {incr call} {
 # gives up on them. Each gets one LVT BUFx2 at its D pin per round while
 # its setup has room for it.
 for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  # Path ends go stale once the netlist changes, so the pins are listed first.
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pins [[$end path] pins]
+    if {[string match chan_* [get_full_name [lindex $pins 0]]] || [string match chan_* [get_full_name [lindex $pins end]]]} continue
+    if {[string match */D [get_full_name [$end pin]]]} {
+      lappend misses [$end pin]
+    }
+  }
   set added 0
-  foreach end $ends {
-    if {[string match chan_* [get_full_name [lindex [[$end path] pins] 0]]]} continue
-    set pin [$end pin]
-    if {![string match */D [get_full_name $pin]]} continue
+  foreach pin $misses {
     set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
     if {[llength $setup] && [[lindex $setup 0] slack] < 40e-12} continue
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    insert_buffer -load_pins $pin -buffer_cell $::line_cell -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-      -buffer_name hold_end_${round}_$added -net_name hold_end_${round}_$added
+    if {[catch {insert_buffer -load_pins $pin -buffer_cell $::line_cell -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name hold_end_${round}_$added -net_name hold_end_${round}_$added} message]} {
+      puts "hold end buffers: [get_full_name $pin] left as it is ($message)"
+      continue
+    }
     incr added
   }
   puts "hold end buffers, round $round: $added"
