@@ -31,7 +31,7 @@ PARTITION_VARIANT ?= base
 BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
-.PHONY: scan-shift idle-power measure measure-flat ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture picture-routed model signoff clean-level
+.PHONY: grt-overflow scan-shift idle-power measure measure-flat ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture picture-routed model signoff clean-level
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
@@ -70,6 +70,13 @@ ROUTE_CORES ?= 4
 route: cts
 	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/route.tcl) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) do-route
+
+# A first pass of the top to GDS however dirty: the global route keeps its
+# overflow, and make route's later steps then run as ORFS targets.
+grt-overflow: LEVEL = hearne_cmp
+grt-overflow:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/hearne_cmp/global_route_overflow.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_overflow run
 
 finish: route
 	$(STAGE) $(STAMPS)/finish.stamp $(STAMPS)/route.stamp FINISH $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/final.tcl) -- \

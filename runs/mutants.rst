@@ -336,3 +336,30 @@ The directed run grew by 65 requests per channel and the idle run by its
 test-mode part, about 9 us of simulated time. The other runs only moved with
 the machine's load. Not run: the mutant check, coverage and gate-level
 simulation.
+
+The partition's check with the new checks
+-----------------------------------------
+
+The partition's second whole sign-off run (on run r2's two-iteration route,
+RTL of 36355a6, bench of 6a8c36f) drew the same mutants and caught 28 of 30
+over all modules and 18 of 20 in control logic, so the check now meets both
+bars. The directed run catches 9, the idle run's test-mode part catches 24
+and 93, and the workload run catches 98, and also 10, now that it fails above
+2 cycles per block. Two mutants were proved to change no output and were
+replaced (17, a ring address enable, and 103, a reset value of the metadata
+client's reference counts).
+
+The four survivors, as the check reports them:
+
+- 15: ``u_chan_seq.u_done_fifo.read_gray[1]`` stuck at 0 in the reset branch
+  of a Gray pointer synchronizer stage (``sync_2ff``).
+- 28: ``u_chan_seq.u_phy_side.rate_changing`` stuck at 0 in the rate-pending
+  term of the clock control.
+- 94: ``!fast_on`` stuck at 1 in the slow-request term of the glitch-free
+  mux.
+- 105: the host port's ``stream`` register loaded with 1 whenever
+  ``capture_valid`` is set.
+
+They were not analysed further in this run and have no new test yet.
+
+The pending row of the partition's mutant check was removed.

@@ -17,7 +17,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse assertion) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.5% of lines, 98.3% of branches at the top; 99.5% and 98.4% at the partition | `signoff run --only coverage` in CI |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 14 of 20 (met, at the bar, in CI); partition 25 of 30 and 16 of 20 on the RTL of 36355a6 (fails the first bar), before new checks that catch four of its survivors on hand-made copies | `signoff run --only mutants` in CI; the partition's first sign-off run; runs: Mutants |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 27 of 30, 14 of 20 (met, at the bar, in CI); partition 28 of 30 and 18 of 20 (met) on the RTL of 36355a6 with the bench's directed carry and test-mode checks | `signoff run --only mutants` in CI; the partition's second sign-off run; runs: Mutants |
 | partition cells | 26,000 planned, 78,000 allowed | 208,255 synthesized, 200,758 placed (run r2, RTL of 36355a6) | `make synth`; runs: Partition, second pass |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 53,955 synthesized, 66,480 placed (RTL of 36355a6, 4 hazard entries) | runs: Top, scan chain ends and global route on the spread partition pins |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
@@ -79,7 +79,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput. None has a better test yet. The workload and reduced runs now fail above 2 and 3 cycles per block, but the two hint faults of the partition's draw leave those figures at 2.000 and 2.996.
-- The partition's mutant check on the RTL of 36355a6 caught 25 of 30 over all modules, one short of the bar, and 16 of 20 in control logic. New directed and test-mode checks catch four of its survivors on hand-made copies of the RTL, two are equivalent in function, and three change only timing that the interface does not bound (runs: Mutants, Survivors of the partition's check on the frozen RTL). The check itself has not been run again.
+- The partition's mutant check on the RTL of 36355a6 now catches 28 of 30 mutants over all modules and 18 of 20 in control logic (its second sign-off run), with the bench's directed carry and borrow cases and the checks at the end of the idle run in test mode. Its survivors are a reset value of one Gray synchronizer stage (15), the rate-change flag in the clock control's rate-pending term (28), the slow-request term of the glitch-free mux (94) and the host port's stream capture (105) (runs: Mutants).
 - The bench's two channel clocks keep a fixed phase against each other (three fast periods equal two slow ones), so the live clock switches start from only three phase offsets between them.
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
