@@ -6,14 +6,14 @@ flow's tree step with a hold repair that includes the channel inputs. The
 step now ends in ``flow/cmp_partition/hold.tcl``, which the tree hook
 (``clock.tcl``) sources after the setup repair.
 
-The step did not finish by its ORFS target. Its run matched the first trial
-below line for line through the lines' rounds, then stopped in the step for the
-last hold misses, whose register lookup failed on an escaped name (``invalid
+The step's first run by its ORFS target stopped in the step for the last
+hold misses, whose register lookup failed on an escaped name (``invalid
 command name "NULL"``). That step was fixed, and also had to skip the lines'
-own registers, whose path it read from the wrong end. No ``4_cts.odb`` of
-this recipe exists yet. The figures below come from two scratch sessions
-on the setup-repaired tree, which together run every step of the fixed
-``hold.tcl`` in the flow's order.
+own registers, whose path it read from the wrong end. The trials below ran
+the fixed ``hold.tcl`` in two scratch sessions on the setup-repaired tree.
+The tree step's own run of the fixed recipe (commit d3513bd, ORFS target
+``do-cts`` at 4 threads) then ended in 30 minutes and gives the same figures
+(last section).
 
 Cause
 -----
@@ -174,12 +174,30 @@ repair take about 20 minutes (1,426 s for the first r3 run), the lines and
 the hold repair 33 minutes up to the step that stopped, and trial 2's last
 steps 145 s, so about an hour for the whole step.
 
+The tree step's own run
+-----------------------
+
+The ORFS target ``do-cts`` of variant r3 (4 threads, 1,825 s, on a machine
+that was swapping) ran the committed recipe from r2's placement to
+``4_cts.odb``. Its lines and hold repair printed::
+
+    channel input lines, before, round 4, 5 cells added or removed, legalized: 3627 cells, hold 6.1 ps (1 under the margin), setup 30.0 ps (slow, 0 failing)
+    hold repair call 1: worst -28.8 ps, total -1631.0 ps
+    hold repair call 3: worst -28.8 ps, total -1587.1 ps
+    hold end buffers, round 1: 0
+    channel input lines, after the hold repair, round 1, 50 cells added or removed, legalized: 3577 cells, hold 32.8 ps (0 under the margin), setup 40.4 ps (slow, 0 failing)
+
+The worst hold of the repair calls (-28.8 ps) is read with both corners
+loaded. The same one-corner sessions as above on the stage's database give,
+in mode ``full``, setup -52.7 ps (976 endpoints) and hold +1.8 ps at the
+slow corner, hold -8.5 ps on 14 endpoints at the fast corner, and on the
+channel inputs hold +80.3 ps (slow) and +33.3 ps (fast) with setup +39.3 ps,
+which are the figures of trial 2. The database holds 224,851 cells, 3,577 of
+them line cells and 16,941 hold buffers, 1,282 of them SLVT.
+
 Not met, not run
 ----------------
 
-- The tree step's ORFS target has not run the fixed ``hold.tcl`` to its
-  end, so run r3 has no ``4_cts.odb`` of this recipe. The first r3 run's
-  setup-only database stands in its folder as ``4_cts.setup_only.odb``.
 - 14 ``hclk`` free-list port registers miss hold at the fast corner by up to
   8.5 ps in both modes.
 - The worst setup at the slow corner is 1.9 ps worse than with setup
@@ -187,8 +205,8 @@ Not met, not run
 - The trials ran in scratch sessions with the project's SDC and the flow's
   settings, trial 2 from trial 1's database, so their order is the flow's
   but the sessions are not the stage's.
-- Nothing was routed or extracted, and no ``signoff run`` was made on trial
-  2's database. Global route waits for the stage's own database.
+- Nothing was routed in detail or extracted, and no ``signoff run`` was made
+  on this database.
 - The shift mode was not read, and neither were the clock-pin slew, skew
   and insertion scripts.
 - The reduced rate's hold offset at the mux is read in the full mode's

@@ -23,7 +23,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | partition run r2 (RTL of 36355a6): -263.7 ps at placement (full, reduced), +389.9 ps (shift), -44.4 ps after the tree's setup repair; top -327.4 ps at placement on r2's tree views (full, reduced), -6,007.5 ps (shift, the partition views' scan arcs), estimate | runs: r2, top on the spread pins |
 | routed timing, partition | met in every mode at SS, TT and FF | setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins, on r2's two-iteration route with 27,885 router violations | the partition's first sign-off run |
-| hold at FF | met | partition not repaired in r2; on the balanced tree with the channel ports timed from the pin (r2's placement, both corners in one session) -336.2 ps before repair, -8.3 ps after repeated hold passes, but setup on the channel inputs then falls to -843.6 ps (-52.1 and -233.5 ps with delay lines laid first), so the flow does not repair hold yet; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, about -437 ps on those pins, estimate on r2's tree views; the partition's first sign-off run reads -266 ps at FF on its channel inputs | runs: r2, free hclk branch balanced, hold repair after the tree, top with its tree, first sign-off run |
+| hold at FF | met | partition run r3's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +33.3 ps, setup -52.7 ps at SS; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: tree step with channel input lines, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run |
 | insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins |
 | clock-pin slew | SDC limit 100 ps | 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
@@ -31,7 +31,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | idle power | 15% of full-rate load | 6.47% (partition 6.29%), estimate on placed netlists of older RTL | `scripts/power/run` |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
-| static IR drop | 1.0% partition, 2.0% top | not reported: the partition's sign-off run was killed for memory before its power and drop checks reported; the top is not routed | -- |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top not measured | the partition's second sign-off run |
 | DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, antennas not judged (the kit has no antenna rules); top not routed | the partition's first sign-off run |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
@@ -74,7 +74,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and needs up to 75 GB with swap. Run r2's route has two iterations only (27,885 violations). A route to the end was started again from r2's global route and stopped after 1 h 40 min in its second iteration, because the first whole sign-off run could not share the memory with it and the route would not have ended in the time left. The next partition run should route alone, first. Swap files and the kernel's compressed swap cache are machine settings, not part of the repository.
-- Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT BUFx2 on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again. The tree step's own run of it stopped in its last step, which was fixed but not run through the stage again, so it has left no database; its steps run in two sessions on r2's placement met hold on every channel input (+33.3 ps fast, +80.3 ps slow, setup +39.3 ps), left 14 free-list port registers at up to -8.5 ps at the fast corner, and moved the worst setup from -50.8 to -52.7 ps (runs: Partition, tree step with channel input lines). The channel outputs miss setup by about 51 ps, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
+- Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT BUFx2 on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again. On r2's placement the tree step (run r3, 30 minutes) meets hold on every channel input in one-corner sessions (+33.3 ps fast, +80.3 ps slow, setup +39.3 ps), leaves 14 free-list port registers at up to -8.5 ps at the fast corner, and moves the worst setup from -50.8 to -52.7 ps, with placement parasitics (runs: Partition, tree step with channel input lines). Run r3 is not routed in detail yet. The channel outputs miss setup by about 51 ps, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
 - The top's global route with its tree ends with 361 overflowing edges (GRT-0116), most along the north strip over `u_part3`, where the hclk trunk's 42 delay stages and 1,515 of the tree's 11,778 hold buffers sit; without a tree it had come down to 9 edges in round 15. The top is not routed in detail and has no GDS. The north strip needs room for the hold buffers, or the buffers must stay off it (runs: Top, tree with the channel inputs left to the partition).
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
