@@ -221,11 +221,11 @@ partition or on the typical-only SRAM views are estimates.
      - hearne_cmp_route_3.rst
    * - r3, tree step with channel input lines
      - ``cmp_partition`` on run r2's placement (RTL of 36355a6)
-     - the tree step's ORFS run stopped in ``hold.tcl``; its steps were run in two sessions on the setup-repaired tree
+     - tree step (30 min); global route failed (GRT-0116)
      - -52.7 (full, slow corner, one corner a session), against -50.8 with setup repair only
-     - -21,428 (full, slow corner, endpoints)
+     - -21,427 (full, slow corner, endpoints)
      - -8.5 (fast, 14 free-list port registers), +1.8 (slow); channel inputs +33.3 and +80.3, from -276.7 and -476.8
-     - not routed
+     - 125 edges, M2 70%, M3 79%; 80 of 100 report entries at the south edge on the lines' nets
      - not routed
      - 224,852 cells (61.7%), 3,577 line cells and 16,897 hold buffers added
      - cmp_partition_hold_r3.rst

@@ -195,6 +195,31 @@ channel inputs hold +80.3 ps (slow) and +33.3 ps (fast) with setup +39.3 ps,
 which are the figures of trial 2. The database holds 224,851 cells, 3,577 of
 them line cells and 16,941 hold buffers, 1,282 of them SLVT.
 
+Global route
+------------
+
+The flow's global route (ORFS target ``do-5_1_grt``, 4 threads, 54
+minutes, 6.6 GB) then failed on the stage's database after its 30 rounds::
+
+    Layer   Resource   Demand    Usage   Max H / Max V / Total Overflow
+    M2      1229301    863695   70.26%   2 / 0 /  30
+    M3      1842501   1447339   78.55%   0 / 2 /  18
+    M4      1404190    764227   54.42%   3 / 0 /  68
+    M5      1359644    663308   48.79%   0 / 1 /   9
+    Total   5835636   3738569   64.06%   5 / 3 / 125
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Run r2's route, without the lines and hold buffers, had ended with no
+overflow at 67% on M2 and 74% on M3. 80 of the 100 entries of the
+congestion report lie within 20 um of the south edge, between x = 100 and
+140 um, and the nets that they name are mostly the lines' own
+(``chan_line_*``, 708 mentions) beside ``chan_rd_data`` and the channel
+clock's leaves. The 3,577 line cells stand in the rows next to the channel
+pins, where the channel domain's registers already crowd the routing, so
+the recipe as it stands cannot be routed. The next step has to give the
+lines room (rows further from the edge, fewer and slower cells, or a
+shorter channel clock, which shrinks every line).
+
 Not met, not run
 ----------------
 
@@ -205,8 +230,8 @@ Not met, not run
 - The trials ran in scratch sessions with the project's SDC and the flow's
   settings, trial 2 from trial 1's database, so their order is the flow's
   but the sessions are not the stage's.
-- Nothing was routed in detail or extracted, and no ``signoff run`` was made
-  on this database.
+- The global route overflows (above), so nothing was routed in detail or
+  extracted, and no ``signoff run`` was made on this database.
 - The shift mode was not read, and neither were the clock-pin slew, skew
   and insertion scripts.
 - The reduced rate's hold offset at the mux is read in the full mode's

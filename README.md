@@ -74,7 +74,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and needs up to 75 GB with swap. Run r2's route has two iterations only (27,885 violations). A route to the end was started again from r2's global route and stopped after 1 h 40 min in its second iteration, because the first whole sign-off run could not share the memory with it and the route would not have ended in the time left. The next partition run should route alone, first. Swap files and the kernel's compressed swap cache are machine settings, not part of the repository.
-- Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT BUFx2 on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again. On r2's placement the tree step (run r3, 30 minutes) meets hold on every channel input in one-corner sessions (+33.3 ps fast, +80.3 ps slow, setup +39.3 ps), leaves 14 free-list port registers at up to -8.5 ps at the fast corner, and moves the worst setup from -50.8 to -52.7 ps, with placement parasitics (runs: Partition, tree step with channel input lines). Run r3 is not routed in detail yet. The channel outputs miss setup by about 51 ps, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
+- Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT BUFx2 on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again. On r2's placement the tree step (run r3, 30 minutes) meets hold on every channel input in one-corner sessions (+33.3 ps fast, +80.3 ps slow, setup +39.3 ps), leaves 14 free-list port registers at up to -8.5 ps at the fast corner, and moves the worst setup from -50.8 to -52.7 ps, with placement parasitics (runs: Partition, tree step with channel input lines). Its global route then fails with 125 overflowing edges, 80 of the 100 report entries within 20 um of the south edge on the lines' own nets, so the lines need room away from the channel pins, fewer cells or a shorter channel clock before r3 can be routed. The channel outputs miss setup by about 51 ps, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
 - The top's global route with its tree ends with 361 overflowing edges (GRT-0116), most along the north strip over `u_part3`, where the hclk trunk's 42 delay stages and 1,515 of the tree's 11,778 hold buffers sit; without a tree it had come down to 9 edges in round 15. The top is not routed in detail and has no GDS. The north strip needs room for the hold buffers, or the buffers must stay off it (runs: Top, tree with the channel inputs left to the partition).
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
