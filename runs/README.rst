@@ -209,6 +209,16 @@ partition or on the typical-only SRAM views are estimates.
      - 7 rules in 112 of 560 windows, 1,595 LVS shorts
      - 210,705 cells, 30,727 um2 (58.8%)
      - cmp_partition_signoff_1.rst
+   * - r2, second sign-off run
+     - ``cmp_partition``, r2's two-iteration route
+     - ``signoff run`` of every check, verdict SIGNOFF FAIL (18 passed; failed mutants, routing, record; six open)
+     - -1,816 (SS, full), -159 on outputs; -68.5 in shift
+     - -1,251,000 at SS (full, 9,793 endpoints)
+     - -448 at SS, -266 at FF (the channel inputs); -387 in shift
+     - --
+     - 7 rules in 112 of 560 windows, 1,595 LVS shorts, 3,502 router shorts
+     - 30,542 um2 of cells, 32.31 mW at TT on the workload, IR drop 0.28%
+     - cmp_partition_signoff_2.rst
    * - top with its tree
      - ``hearne_cmp`` on views of run r2's tree
      - tree and repair; global route failed
