@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
 
-The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) has had its first `signoff run` of every check, on the database of only two iterations of detailed routing (27,885 router violations). The run was killed for memory after 2 h 52 min and gave no verdict; of the checks that reported, the function and logic checks pass (bench, coverage, equivalence, gate-level simulation, structure), while DRC, LVS (1,595 shorts), slack, electrical, rtl and mutants fail, and the power, drop, routing, clock and constraint checks never reported (runs: Partition, first sign-off run). Its route to the end was started again and stopped so that the sign-off run could have the memory. The channel ports are now timed from the clock edge at the pin at both levels (design review S9), which this layout was not built for. The top on r2's views has its tree, with hold repaired except on the channel inputs, but its global route ends with 361 overflowing edges along the north strip, so it has no detailed route, GDS or sign-off run. The partition is about eight times its planned size, and the router needs about 75 GB for it, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The partition's second whole `signoff run`, on run r2's layout (RTL of commit 36355a6, only two iterations of detailed routing, 27,885 router violations), gave the verdict SIGNOFF FAIL: 18 checks pass (the function checks, equivalence, gate-level simulation, crossings, clocks, constraints, power and IR drop among them), mutants failed only on a stale pending row, routing fails on the router's unfinished work and record has no baseline yet, and size, rtl, DRC, LVS, slack and electrical are open (runs: Partition, second sign-off run). Run r3 of the partition adds a hold repair that meets hold on the channel inputs with placement parasitics, but its global route overflows at the south edge where the repair's delay lines stand. The top on r2's views has its tree; its global route keeps 338 overflowing edges, and a detailed route capped at two iterations was run for a first look at its violations (runs: Top, a first detailed route on the overflowing global route). The partition is about eight times its planned size, and its router needs about 75 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 53,955 synthesized, 66,480 placed (RTL of 36355a6, 4 hazard entries) | runs: Top, scan chain ends and global route on the spread partition pins |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | partition run r2 (RTL of 36355a6): -263.7 ps at placement (full, reduced), +389.9 ps (shift), -44.4 ps after the tree's setup repair; top -327.4 ps at placement on r2's tree views (full, reduced), -6,007.5 ps (shift, the partition views' scan arcs), estimate | runs: r2, top on the spread pins |
-| routed timing, partition | met in every mode at SS, TT and FF | setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins, on r2's two-iteration route with 27,885 router violations | the partition's first sign-off run |
+| routed timing, partition | met in every mode at SS, TT and FF | setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS); on r2's two-iteration route with 27,885 router violations | the partition's second sign-off run |
 | hold at FF | met | partition run r3's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +33.3 ps, setup -52.7 ps at SS; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: tree step with channel input lines, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run |
 | insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins |
@@ -32,7 +32,7 @@ The design is **not signed off**. The partition (run r2, RTL of commit 36355a6) 
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top not measured | the partition's second sign-off run |
-| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, antennas not judged (the kit has no antenna rules); top not routed | the partition's first sign-off run |
+| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); top not checked | the partition's second sign-off run |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
@@ -84,6 +84,6 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- Not run yet: a detailed route to the end, a GDS from `make signoff` on a clean checkout, and a whole `signoff run` at the top; the partition's first run was killed for memory before its power, drop, routing, clock and constraint checks reported (runs: Partition, first sign-off run). Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
+- Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a GDS of the top and a whole `signoff run` at the top. Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
 - Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
