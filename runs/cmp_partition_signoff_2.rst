@@ -122,8 +122,8 @@ flops, so the flops are named ``data[0][1149]`` and the like, which no RTL
 register matches. Mapping the memories before synthesis's own memory passes
 took over 18 GB for this one module and was stopped. A smaller change, the memory passes with
 ``-nordff -nowiden`` ahead of synthesis, had not finished ``write_merge``
-after 20 minutes on the loaded machine and was stopped twice, so no fix is
-tested yet. Both trials ran outside the flow, on ``write_merge`` alone.
+after 40 minutes (2.3 GB, against about a minute for the flow's own order)
+and was stopped, so no fix is tested yet. Both trials ran outside the flow, on ``write_merge`` alone.
 
 What failed or was not run
 --------------------------
