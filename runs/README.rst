@@ -229,6 +229,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 66,480 cells placed, 11,778 hold buffers added
      - hearne_cmp_route_3.rst
+   * - top, first detailed route
+     - ``hearne_cmp`` on views of run r2's tree, GDS with r2's two-iteration partition layout
+     - global route keeping its overflow, detailed route capped at two iterations, fill, GDS
+     - -658.6 at global route (full, slow corner, global-route parasitics), estimate
+     - --
+     - -436.3 at global route, estimate
+     - 338 edges (M5 216, M7 66, M6 45)
+     - 3,178 router violations after two iterations (22,627 after one)
+     - 497 MB GDS
+     - hearne_cmp_route_4.rst
    * - r3, tree step with channel input lines
      - ``cmp_partition`` on run r2's placement (RTL of 36355a6)
      - tree step (30 min); global route failed (GRT-0116)

@@ -2,9 +2,9 @@
 
 Hearne-CMP is an eight-channel inline compression engine for the logic base die of a hybrid-bonded DRAM bandwidth expander, built in ASAP7 at a 1.0 GHz host clock. Each channel partition (`cmp_partition`) takes 32-byte host requests, keeps 64-byte lines compressed 2:1 in 32-byte slots of its own DRAM channel (base-delta or bit-plane encoding), and moves lines that do not fit to a fallback region. The top (`hearne_cmp`) holds the shared metadata cache in eight banks (16 SRAMs), the 8x8 crossbar, the fallback free list (one SRAM) and the register ring master. Eight copies of the hardened partition stand in one row around the top's center column.
 
-![Placed top level: eight partitions around the center column](runs/hearne_cmp_placed.png)
+![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The partition's second whole `signoff run`, on run r2's layout (RTL of commit 36355a6, only two iterations of detailed routing, 27,885 router violations), gave the verdict SIGNOFF FAIL: 18 checks pass (the function checks, equivalence, gate-level simulation, crossings, clocks, constraints, power and IR drop among them), mutants failed only on a stale pending row, routing fails on the router's unfinished work and record has no baseline yet, and size, rtl, DRC, LVS, slack and electrical are open (runs: Partition, second sign-off run). Run r3 of the partition adds a hold repair that meets hold on the channel inputs with placement parasitics, but its global route overflows at the south edge where the repair's delay lines stand. The top on r2's views has its tree; its global route keeps 338 overflowing edges, and a detailed route capped at two iterations was run for a first look at its violations (runs: Top, a first detailed route on the overflowing global route). The partition is about eight times its planned size, and its router needs about 75 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The partition's second whole `signoff run`, on run r2's layout (RTL of commit 36355a6, only two iterations of detailed routing, 27,885 router violations), gave the verdict SIGNOFF FAIL: 18 checks pass (the function checks, equivalence, gate-level simulation, crossings, clocks, constraints, power and IR drop among them), mutants failed only on a stale pending row, routing fails on the router's unfinished work and record has no baseline yet, and size, rtl, DRC, LVS, slack and electrical are open (runs: Partition, second sign-off run). Run r3 of the partition adds a hold repair that meets hold on the channel inputs with placement parasitics, but its global route overflows at the south edge where the repair's delay lines stand. The top on r2's views has its tree; its global route keeps 338 overflowing edges, and a detailed route capped at two iterations, with 3,178 violations left, gave the top its first GDS (runs: Top, a first detailed route on the overflowing global route). The partition is about eight times its planned size, and its router needs about 75 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The design is **not signed off**. The partition's second whole `signoff run`, on
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 partition chains on a placed partition of older RTL; 10 of 10 top chains with the new chain ends on the placed top of the spread pins (partitions as shift cones) | `tests/scan/run` |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top not measured | the partition's second sign-off run |
-| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); top not checked | the partition's second sign-off run |
+| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations) | the partition's second sign-off run; runs: Top, a first detailed route |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
@@ -75,7 +75,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4 threads as at 8, and needs up to 75 GB with swap. Run r2's route has two iterations only (27,885 violations). A route to the end was started again from r2's global route and stopped after 1 h 40 min in its second iteration, because the first whole sign-off run could not share the memory with it and the route would not have ended in the time left. The next partition run should route alone, first. Swap files and the kernel's compressed swap cache are machine settings, not part of the repository.
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT BUFx2 on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again. On r2's placement the tree step (run r3, 30 minutes) meets hold on every channel input in one-corner sessions (+33.3 ps fast, +80.3 ps slow, setup +39.3 ps), leaves 14 free-list port registers at up to -8.5 ps at the fast corner, and moves the worst setup from -50.8 to -52.7 ps, with placement parasitics (runs: Partition, tree step with channel input lines). Its global route then fails with 125 overflowing edges, 80 of the 100 report entries within 20 um of the south edge on the lines' own nets, so the lines need room away from the channel pins, fewer cells or a shorter channel clock before r3 can be routed. The channel outputs miss setup by about 51 ps, and 134 ps of their launch delay lies in four buffers ahead of the channel root gate.
-- The top's global route with its tree ends with 361 overflowing edges (GRT-0116), most along the north strip over `u_part3`, where the hclk trunk's 42 delay stages and 1,515 of the tree's 11,778 hold buffers sit; without a tree it had come down to 9 edges in round 15. The top is not routed in detail and has no GDS. The north strip needs room for the hold buffers, or the buffers must stay off it (runs: Top, tree with the channel inputs left to the partition).
+- The top's global route with its tree keeps 338 overflowing edges (`make grt-overflow`, which leaves out the flow's power recovery, whose incremental route stops on the overflow), most over `u_part4` next to the north strip, where the hclk trunk's delay stages and the tree's hold buffers sit; the last run's stood at the mirror place over `u_part3`. A detailed route capped at two iterations left 3,178 violations, most on M2 and M3 (runs: Top, a first detailed route on the overflowing global route). The north strip needs room for the hold buffers, or the buffers must stay off it.
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput. None has a better test yet. The workload and reduced runs now fail above 2 and 3 cycles per block, but the two hint faults of the partition's draw leave those figures at 2.000 and 2.996.
@@ -84,6 +84,6 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a GDS of the top and a whole `signoff run` at the top. Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
+- Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top. Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
 - Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
