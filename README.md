@@ -84,7 +84,7 @@ The RTL is frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% o
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- CI is far over its 20-minute aim. On the last landing the top's mutant step (bench and mutant proofs, two Yosys processes of about 37 GB) took 3,979 s under swap, and every step after it failed because the machine's disk had filled (`No space left on device`), not on the design. The proofs never decide at the top's size, so they cost only time and memory.
+- CI is far over its 20-minute aim. On the last landing the top's mutant step (bench and mutant proofs, two Yosys processes of about 37 GB) took 3,979 s under swap, and every step after it failed because the machine's disk had filled (`No space left on device`), not on the design. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top. Flat timing on extracted parasitics, the scan shift and the idle power on routed databases, and every own measurement at the top with its tree were not run.
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
 - Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
