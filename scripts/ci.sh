@@ -27,12 +27,16 @@ step() {
 }
 
 # FUNCTION
-# The mutants' proof steps took up to 36 GB in one process, so the function
-# checks run one after another, beside the flow alone. Coverage goes last.
-function_lane() {
+# The top's mutants hold the longest step, so the other function checks run
+# beside them in a lane of their own. The mutants' proof steps took up to
+# 36 GB in one process, so no second mutant check runs beside them.
+mutant_lane() {
   # hearne_cmp_ci.toml is the top's configuration at the tools' usual
   # time-outs, which cuts the mutants' unfinished proofs from about an hour.
   step bench_top signoff run signoff/hearne_cmp_ci.toml --only lock,design,bench,mutants --out "$out/bench_top"
+}
+
+function_lane() {
   step bench_partition signoff run signoff/cmp_partition.toml --only lock,design,bench -j "$threads" --out "$out/bench_partition"
   step reset_x tests/reset_x/run
   step encoding tests/unit/encoding/run
@@ -80,12 +84,14 @@ flow_lane() {
 ci_start=$(date +%s)
 top_synthesis >"$out/synthesis_lane.txt" 2>&1 &
 synthesis_pid=$!
+mutant_lane >"$out/mutant_lane.txt" 2>&1 &
+mutant_pid=$!
 function_lane >"$out/function_lane.txt" 2>&1 &
 function_pid=$!
 flow_lane >"$out/flow_lane.txt" 2>&1 &
 flow_pid=$!
-wait "$function_pid" "$flow_pid" "$synthesis_pid"
-cat "$out/function_lane.txt" "$out/synthesis_lane.txt" "$out/flow_lane.txt"
+wait "$mutant_pid" "$function_pid" "$flow_pid" "$synthesis_pid"
+cat "$out/mutant_lane.txt" "$out/function_lane.txt" "$out/synthesis_lane.txt" "$out/flow_lane.txt"
 
 expected="encoding bench_top bench_partition coverage_top coverage_partition reset_x synth_top place_partition
   check_partition plan_partition early_partition views_partition early_top"
