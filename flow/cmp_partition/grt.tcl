@@ -21,6 +21,13 @@
 
 source [file join [file dirname [info script]] .. common sdc.tcl]
 
+# A route that keeps its overflow (ROUTE_ALLOW_CONGESTION=1) keeps it
+# through the incremental routes too.
+set ::route_congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set ::route_congestion -allow_congestion
+}
+
 set block [ord::get_db_block]
 
 proc grt_report {label} {
@@ -42,7 +49,7 @@ proc grt_mode {} {
 proc grt_settle {label} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_$label.rpt
+  global_route -end_incremental {*}$::route_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_$label.rpt
   estimate_parasitics -global_routing
 }
 

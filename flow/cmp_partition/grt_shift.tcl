@@ -15,6 +15,13 @@ if {$::env(SIGNOFF_MODE) ne "shift"} {
   error "grt_shift.tcl: run it with SIGNOFF_MODE=shift"
 }
 load_design 5_1_grt.odb 5_1_grt.sdc
+
+# A route that keeps its overflow (ROUTE_ALLOW_CONGESTION=1) keeps it
+# through the incremental route too.
+set ::route_congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set ::route_congestion -allow_congestion
+}
 set_propagated_clock [all_clocks]
 read_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -placement
@@ -87,7 +94,7 @@ for {set call 1} {$call <= 4} {incr call} {
   set total $now
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_hold_shift.rpt
+global_route -end_incremental {*}$::route_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_hold_shift.rpt
 estimate_parasitics -placement
 shift_report "after"
 
