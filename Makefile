@@ -26,18 +26,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL     := $(sort $(wildcard rtl/*.sv))
 
-# The top takes the partition as a block, so its views are inputs too.
+# The top takes the partition as a block, so its views are inputs too. Its
+# LEF reaches the top through flow/hearne_cmp/partition_view.tcl.
 PARTITION_VARIANT ?= base
-BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib))
+PARTITION_VIEW = $(CURDIR)/build/hearne_cmp/cmp_partition_$(PARTITION_VARIANT).lef
+BLOCK_VIEWS = $(if $(filter hearne_cmp,$(LEVEL)),$(addprefix $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition,.lef _slow.lib _fast.lib) $(PARTITION_VIEW))
 SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
 .PHONY: grt-overflow eco scan-shift idle-power measure measure-flat ir-drop ci synth floorplan place ci-global-place ci-place ci-synth-top check-floorplan cts route finish abstract picture picture-routed model signoff clean-level
 
 # STAGES
-synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc)
+synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc) $(filter $(PARTITION_VIEW),$(BLOCK_VIEWS))
 	$(STAGE) $(STAMPS)/synth.stamp "" SYNTHESIS $(CONFIG) -- $(RTL) $(SDC) $(BLOCK_VIEWS) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 	@grep -E "cells|Chip area" $(REPORTS)/synth_stat.txt | tail -2
+
+$(PARTITION_VIEW): $(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)/cmp_partition.lef flow/hearne_cmp/partition_view.tcl
+	mkdir -p $(dir $@)
+	PARTITION_LEF=$< VIEW_LEF=$@ openroad -exit -no_init -no_splash flow/hearne_cmp/partition_view.tcl
 
 # Timing repair before placement has no wires to go by and ran for half an
 # hour on the partition, so the floorplan's repair gets a margin that ends it

@@ -588,7 +588,9 @@ set top_routing [[$tech findLayer $max_layer] getRoutingLevel]
 set parts {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] eq "cmp_partition"} {
-    lappend parts [$inst getBBox]
+    set box [$inst getBBox]
+    lappend parts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set part_master [$inst getMaster]
   }
 }
 set wired 0
@@ -622,10 +624,12 @@ if {$wired == 0} {
     "$wired routed nets up to $max_layer[expr {[llength $bad] ? ": [lrange $bad 0 4]" : ""}]"
 }
 if {[llength $parts]} {
-  # The partition abstract must block M1 to M5 over its whole area.
-  set master [[ord::get_db] findMaster cmp_partition]
+  # The partition must be closed to the top on M1 to M5 over its whole area.
+  # The top reads its abstract with M5 open (flow/hearne_cmp/partition_view.tcl)
+  # and closes M5 with routing obstructions from the global route on
+  # (flow/hearne_cmp/route.tcl).
   set blocked {}
-  foreach obstruction [$master getObstructions] {
+  foreach obstruction [$part_master getObstructions] {
     set layer [$obstruction getTechLayer]
     if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
       lappend blocked [$layer getName]
@@ -633,8 +637,34 @@ if {[llength $parts]} {
   }
   set blocked [lsort -unique $blocked]
   set open_layers [outside_of {M1 M2 M3 M4 M5} $blocked]
-  report_item [expr {[llength $open_layers] == 0}] partition_blockage \
-    "cmp_partition blocks {$blocked}, plan: M1 to M5 with the top on M6 and M7 above"
+  if {$level eq "hearne_cmp" && $open_layers eq "M5" && $stage < 5} {
+    report_item 1 partition_blockage \
+      "cmp_partition blocks {$blocked}, M5 is closed by route.tcl at the global route"
+  } elseif {$level eq "hearne_cmp" && $open_layers eq "M5"} {
+    set closed 0
+    foreach part $parts {
+      lassign $part x_low y_low x_high y_high
+      set area 0.0
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+        set width [expr {min($x_high, [$box xMax]) - max($x_low, [$box xMin])}]
+        set height [expr {min($y_high, [$box yMax]) - max($y_low, [$box yMin])}]
+        if {$width > 0 && $height > 0} {
+          set area [expr {$area + double($width) * $height}]
+        }
+      }
+      # The openings around the partition's own pins take well under 1%.
+      if {$area >= 0.99 * double($x_high - $x_low) * ($y_high - $y_low)} {
+        incr closed
+      }
+    }
+    report_item [expr {$closed == [llength $parts]}] partition_blockage \
+      "cmp_partition blocks {$blocked}, M5 closed by routing obstructions over $closed of [llength $parts] partitions"
+  } else {
+    report_item [expr {[llength $open_layers] == 0}] partition_blockage \
+      "cmp_partition blocks {$blocked}, plan: M1 to M5 with the top on M6 and M7 above"
+  }
 }
 
 if {[llength $unplaced] && $stage >= 3} {

@@ -10,9 +10,12 @@ export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/cmp_pkg.sv \
 export SDC_FILE        = $(PROJECT_SDC)
 
 # The partition enters as a hardened block, by the abstract and the per-corner
-# views written from its own run.
+# views written from its own run. The abstract is read without its M5
+# obstruction (partition_view.tcl, made by the Makefile), and route.tcl
+# closes M5 over the partitions instead.
 PARTITION_VARIANT ?= base
 PARTITION_RESULTS  = $(PROJECT_ROOT)/build/flow/results/asap7/cmp_partition/$(PARTITION_VARIANT)
+PARTITION_VIEW     = $(PROJECT_ROOT)/build/hearne_cmp/cmp_partition_$(PARTITION_VARIANT).lef
 SRAMS              = fakeram_256x64 fakeram7_64x28 fakeram7_256x32
 export MACRO_LIBS      = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export SLOW_BLOCK_LIBS = $(PARTITION_RESULTS)/cmp_partition_slow.lib
@@ -20,7 +23,7 @@ export FAST_BLOCK_LIBS = $(PARTITION_RESULTS)/cmp_partition_fast.lib
 export TYPICAL_BLOCK_LIBS = $(PARTITION_RESULTS)/cmp_partition_typical.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLOW_BLOCK_LIBS)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
-                         $(PARTITION_RESULTS)/cmp_partition.lef
+                         $(PARTITION_VIEW)
 
 # FLOORPLAN
 # West to east: a 10.08 um strip, u_part0 to u_part3, the 100.224 um centre

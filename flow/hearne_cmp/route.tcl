@@ -1,11 +1,12 @@
 source [file join [file dirname [info script]] .. common sdc.tcl]
 
 # M1 TO M5 OVER THE PARTITIONS
-# The partition's abstract obstructs M1 to M5 from its core edge on, which
+# The partition's abstract obstructs M1 to M4 from its core edge on, which
 # leaves a 0.756 um strip along its west edge (east when mirrored) open to
-# the top's router. Every part of a partition that its obstructions and pins
-# leave open on those layers gets a routing obstruction for signal nets, so
-# that the top's signal wires cross the partitions on M6 and M7 only.
+# the top's router, and the top reads it with M5 open (partition_view.tcl).
+# Every part of a partition that its obstructions and pins leave open on
+# those layers gets a routing obstruction for signal nets, so that the top's
+# signal wires cross the partitions on M6 and M7 only.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set pin_clearance 100   ;# nm kept open around a partition pin
@@ -34,6 +35,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne "cmp_partition"} continue
   set outline [$inst getBBox]
+
+  # A database read from the abstract itself would have its M6 capacity
+  # halved over the partitions again, with no sign but the overflow.
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq [$tech findLayer M5]} {
+      error "route: [$inst getName] obstructs M5 in its master, so the database was not made from partition_view.tcl's view"
+    }
+  }
   foreach layer_name {M1 M2 M3 M4 M5} {
     set layer [$tech findLayer $layer_name]
     set open [odb::newSetFromRect [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
@@ -41,14 +50,21 @@ foreach inst [$block getInsts] {
       if {[$box getTechLayer] ne $layer} continue
       set open [odb::subtractSet $open [odb::newSetFromRect {*}[placed_box $inst $box]]]
     }
+    # On M5 the obstruction stands in for the abstract's own, which left
+    # only the pin shapes open, so the pins there keep no clearance and are
+    # reached from the edge strips as before. The supply straps get no
+    # opening at all, since the obstructions leave supply nets free and the
+    # grid's vias onto the straps are in place already.
+    set clearance [expr {$layer_name eq "M5" ? 0 : $pin_clearance}]
     foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           if {[$box getTechLayer] ne $layer} continue
           lassign [placed_box $inst $box] x_low y_low x_high y_high
           set open [odb::subtractSet $open [odb::newSetFromRect \
-            [expr {$x_low - $pin_clearance}] [expr {$y_low - $pin_clearance}] \
-            [expr {$x_high + $pin_clearance}] [expr {$y_high + $pin_clearance}]]]
+            [expr {$x_low - $clearance}] [expr {$y_low - $clearance}] \
+            [expr {$x_high + $clearance}] [expr {$y_high + $clearance}]]]
         }
       }
     }
