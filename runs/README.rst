@@ -419,6 +419,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 71,145 cells placed
      - hearne_cmp_t6.rst
+   * - top ov, t6's tree database on the top's view of the partition
+     - ``hearne_cmp``, RTL of 8f980b9, t6's ``4_cts.odb`` with the partition master without its M5 obstruction
+     - global route keeping its overflow (``make grt-overflow``, 4 threads, 8 min)
+     - -249.3 at global route, estimate
+     - --
+     - -74.7 at global route, estimate
+     - none after 3 extra iterations; M6 derated resources 10,570,022 against 4,795,122
+     - not routed
+     - 71,145 cells placed (t6's)
+     - hearne_cmp_overflow.rst
    * - top RTL timing, second round: fill, response queue, fill port, SRAM port
      - ``hearne_cmp``, RTL of ad68060, on views of run r4, with the flow of top t5
      - placed (``make place``, 3 threads, 18 min)

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Run r6, the first layout of the RTL changed for placed timing (RTL of a869188), reaches its global route with no overflow and, after the repairs of `grt.tcl` and the new shift-mode session `grt_shift.tcl`, setup -66.5 ps, full-mode hold -31.0 ps and shift-mode hold +15.1 ps (runs: Partition run r6). Its detailed route (27,749 violations after its second iteration) was stopped half way through the third, since it could not end before this landing, so r6 has no routed layout either. Top t6 on r6's tree views routes globally with 146 overflowing edges over `u_part3` and -697.4 ps of setup, estimate (runs: Top t6). The RTL changes merged since r6 bring the placed setup to -239.5 ps (TNS -48.1 ns) in the partition and to -56.9 ps (TNS -0.42 ns) at the top, both still outside the 50 ps target (runs: partition RTL timing, top RTL timing). The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Run r6, the first layout of the RTL changed for placed timing (RTL of a869188), reaches its global route with no overflow and, after the repairs of `grt.tcl` and the new shift-mode session `grt_shift.tcl`, setup -66.5 ps, full-mode hold -31.0 ps and shift-mode hold +15.1 ps (runs: Partition run r6). Its detailed route (27,749 violations after its second iteration) was stopped half way through the third, since it could not end before this landing, so r6 has no routed layout either. Top t6 on r6's tree views routes globally with 146 overflowing edges over `u_part3` and -697.4 ps of setup, estimate (runs: Top t6). The global router halved M6 over every partition because the abstract obstructs M5. Read through the top's own view of the partition, with M5 closed by `route.tcl` instead, the same database routes globally with no overflow and -249.3 ps, estimate (runs: Top, global-route overflow over u_part3). The RTL changes merged since r6 bring the placed setup to -239.5 ps (TNS -48.1 ns) in the partition and to -56.9 ps (TNS -0.42 ns) at the top, both still outside the 50 ps target (runs: partition RTL timing, top RTL timing). The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -88,6 +88,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - CI is far over its 20-minute aim. On the last landing the top's mutant step (bench and mutant proofs, two Yosys processes of about 37 GB) took 3,979 s under swap, and every step after it failed because the machine's disk had filled (`No space left on device`), not on the design. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top. The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
+- The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
 - The back-to-back data SRAMs of each pair overlapped by 16 nm, because `flow/hearne_cmp/macros.tcl` snapped each SRAM's x to 0.048 um on its own. The pair's second SRAM now starts on the grid step after the first one's end (32 nm apart); the floorplan stage on the r4 views places all 17 SRAMs with no overlap and their pins on track. Top runs t5 and t6 were placed before this fix.
 - The top's grid (runs: Top, power grid) has not been through a global route or the DRC deck. It doubles the M5 straps in the channels and the centre column and adds an M6 pair in the north strip, where top t5's global route already overflowed on M6.
 - Before commit f338429, `make measure` and `make measure-flat` would have read placement parasitics even on a routed database, because they looked for `slow.spef` and `fast.spef` while sign-off writes `SS.spef` and `FF.spef`. No earlier figure came from a routed database, so none is affected.
