@@ -84,7 +84,10 @@ Results
 
 Global route of ``make grt-overflow LEVEL=hearne_cmp VARIANT=ov
 PARTITION_VARIANT=r6 NUM_CORES=4`` (20 extra iterations allowed,
-global-route parasitics, flow's own timing):
+global-route parasitics, flow's own timing). This run still left 100 nm
+openings around the partitions' M5 pins, the rule of the other layers.
+``route.tcl`` now leaves only the pin shapes open on M5, and with it pin
+access again finds every pin, but the global route was not repeated.
 
 .. list-table::
    :header-rows: 1

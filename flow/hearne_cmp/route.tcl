@@ -1,12 +1,12 @@
 source [file join [file dirname [info script]] .. common sdc.tcl]
 
 # M1 TO M5 OVER THE PARTITIONS
-# The partition's abstract obstructs M1 to M4 from its core edge on, which
-# leaves a 0.756 um strip along its west edge (east when mirrored) open to
-# the top's router, and the top reads it with M5 open (partition_view.tcl).
-# Every part of a partition that its obstructions and pins leave open on
-# those layers gets a routing obstruction for signal nets, so that the top's
-# signal wires cross the partitions on M6 and M7 only.
+# The top's view of the partition (partition_view.tcl) obstructs M1 to M4
+# from the core edge on, which leaves a 0.756 um strip along its west edge
+# (east when mirrored) open to the top's router, and leaves M5 open over the
+# whole partition. Every part of a partition that its obstructions and pins
+# leave open on those layers gets a routing obstruction for signal nets, so
+# that the top's signal wires cross the partitions on M6 and M7 only.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set pin_clearance 100   ;# nm kept open around a partition pin
