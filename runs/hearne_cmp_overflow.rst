@@ -86,8 +86,12 @@ Global route of ``make grt-overflow LEVEL=hearne_cmp VARIANT=ov
 PARTITION_VARIANT=r6 NUM_CORES=4`` (20 extra iterations allowed,
 global-route parasitics, flow's own timing). This run still left 100 nm
 openings around the partitions' M5 pins, the rule of the other layers.
-``route.tcl`` now leaves only the pin shapes open on M5, and with it pin
-access again finds every pin, but the global route was not repeated.
+``route.tcl`` now leaves only the pin shapes open on M5. With it, pin
+access again finds every pin, and the same global route in a session
+without timing (no Liberty read, so no net is routed as critical, 4 threads,
+4.1 GB) ends with no overflow after 2 extra iterations and 1,468,544 um of
+wire. The flow's own step with timing was not repeated on it, since the
+machine had no memory to spare for it.
 
 .. list-table::
    :header-rows: 1
