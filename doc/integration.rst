@@ -84,4 +84,4 @@ Hand-off views
 
 ``make abstract`` writes the partition views, and the flow writes, for each level, the GDS, the abstract LEF, Liberty views for the slow and fast corners, the final netlist, SPEF, the pin order and the SDC of each mode. The Liberty views are written in sessions of one corner each, from an SDC without driving cells.
 
-The abstract LEF obstructs M1 to M5 over the partition. OpenROAD's global router halves a layer's capacity wherever a macro obstructs the layer below, so over this abstract M6 keeps 4 of its 9 tracks a gcell (3 after the top's layer adjustment), although no wire from above can drop to M5 there. The top therefore reads the abstract with its M5 obstruction left out (``flow/hearne_cmp/partition_view.tcl``) and closes M5 over each partition with routing obstructions for signal nets at the global route (``flow/hearne_cmp/route.tcl``), which leave only the signal pin shapes open, as the abstract did. A block that routes over the partition with the same router needs the same treatment.
+The abstract LEF obstructs M1 to M5 over the partition. OpenROAD's global router halves the capacity of a layer with wide vias wherever a macro obstructs the layer below, so over this abstract M6 keeps 4 of its 9 tracks a gcell (3 after the top's layer adjustment), although the top's wires change layer there only between M6 and M7, as they do in the channels. The top therefore reads the abstract with its M5 obstruction left out (``flow/hearne_cmp/partition_view.tcl``) and closes M5 over each partition with routing obstructions for signal nets at the global route (``flow/hearne_cmp/route.tcl``), which leave only the signal pin shapes open, as the abstract did. A block that routes over the partition with the same router needs the same treatment.

@@ -35,10 +35,12 @@ comes from the partition's abstract, not from the top:
   0.8 of its pitch as a transition layer and halves its capacity over every
   gcell that a macro obstructs on the layer below
   (``GlobalRouter::adjustTransitionLayers``), to leave room for the wide
-  vias. M6 is such a layer, and the abstract obstructs M5 over the whole
-  partition, so 9 tracks became 4, and 3 after the top's 10% layer
-  adjustment. No top-level wire can drop to M5 there, so the halving only
-  takes tracks away.
+  vias. M6 is such a layer, since the M6 pad of VIA67 is 54 nm long against
+  a 64 nm pitch, and the abstract obstructs M5 over the whole partition, so
+  9 tracks became 4, and 3 after the top's 10% layer adjustment. Over a
+  partition the top's wires change layer only between M6 and M7, as in the
+  channels, where M6 is not halved, and the pad is no wider than the wire
+  across the tracks. The halving therefore only takes tracks away.
 
 With 3 tracks a gcell, the rows over ``u_part3`` between y 190 and 280 um
 had 0 to 2 M6 tracks left after routing, and 152 of the 616 rows none. The
@@ -174,5 +176,6 @@ Not run or not checked
 - The present flow (new grid, SRAM pair spacing, relay stage) was not placed
   or routed here, so the statement that the spot would recur rests on the
   reasoning above.
-- The same halving applies to M5 over the SRAMs, whose abstracts obstruct
-  M1 to M4. The top uses M5 there, and that case was left as it is.
+- By the same rule M5 is halved over the SRAMs, whose abstracts obstruct
+  M1 to M4 (4 of 12 M5 tracks a gcell left over bank 0's data SRAM). The
+  top uses M5 there, and that case was left as it is.

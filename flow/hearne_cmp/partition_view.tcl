@@ -1,13 +1,14 @@
 # PARTITION VIEW FOR THE TOP
-# The global router halves the capacity of a layer over every gcell where a
-# macro obstructs the layer below, so that wide vias between the two have
-# room. The partition's abstract obstructs M5, so M6, the one horizontal layer
-# the top has over a partition, kept 3 of its 9 tracks a gcell there after
-# the layer adjustment and overflowed over u_part3 (runs: Top, global-route
-# overflow over u_part3). No top-level wire changes layer over a partition,
-# since M1 to M5 are closed to it. The top therefore reads the abstract
-# without its M5 obstruction, and route.tcl closes M5 over the partitions
-# with routing obstructions, which the router does not treat as a macro's.
+# The global router halves the capacity of a layer with wide vias over every
+# gcell where a macro obstructs the layer below. The partition's abstract
+# obstructs M5, so M6, the one horizontal layer the top has over a
+# partition, kept 3 of its 9 tracks a gcell there after the layer adjustment
+# and overflowed over u_part3 (runs: Top, global-route overflow over
+# u_part3). Over a partition the top's wires change layer only between M6
+# and M7, as they do in the channels, where M6 keeps its tracks. The top
+# therefore reads the abstract without its M5 obstruction, and route.tcl
+# closes M5 over the partitions with routing obstructions, which the router
+# does not treat as a macro's.
 set source $::env(PARTITION_LEF)
 set target $::env(VIEW_LEF)
 set dropped_layer M5
