@@ -68,7 +68,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 
 ## RTL freeze
 
-The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels; the partition's own mutant check, gate-level simulation and equivalence were not run on them.
+The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels. On the partition's present RTL, sign-off's checks with `--only` on the synthesis and placement of run m8 gave: equivalence of the placed netlist to the synthesized one 5 of 5, gate-level simulation 16 of 16 runs on both netlists, mutants 28 of 30 and 16 of 20 (both bars met; six survivors, listed in runs: Mutants), and the rtl check open with 11,153 of 33,453 registers' next states differing, most of them registers without a partner by name (runs: Partition run m8).
 
 ## Open items and known weaknesses
 
