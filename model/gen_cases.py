@@ -547,6 +547,42 @@ def directed(rng):
         run.write_line(channel, near + 1, raw_line(rng))
         run.read_line(channel, far)
         run.read_line(channel, near + 1)
+    run.sync()
+
+    # a read of half 0 while merge entry k holds half 1 whole, or half 0 in part, of a line that DRAM already
+    # holds, for every k; k half writes of zeros to other lines take the entries below it, each round starts
+    # from a quiet port, and the gap lets the write responses leave first, so the read could be answered
+    # from the merge buffer
+    held = random.Random(900)
+    writes = [[] for _ in range(model.CHANNELS)]
+    for channel in range(model.CHANNELS):
+        base = 200 + 16 * channel
+        for entry in range(8):
+            line = base + 8 + entry
+            index = 1 if entry < 6 else 0
+            mask = FULL if entry < 6 else (0x0000FFFF, 0x7FFFFFFE)[entry - 6]
+            for _ in range(50):
+                old = base_delta_line(held)
+                step = held.randint(1, 7)
+                data = model.encoding.join([(((half(old, index) >> (32 * k)) & MASK32) + step) & MASK32 for k in range(8)], 32)
+                scratch = model.Channel()
+                scratch.lines[line] = old
+                scratch.write(model.address(line, index), data, mask)
+                if encoding.fit(scratch.line(line)) != encoding.TAG_FALLBACK:
+                    break
+            else:
+                raise ValueError(f"no compressible half write for line {line} of channel {channel}")
+            run.write_line(channel, line, old)
+            writes[channel].append((line, index, data, mask))
+    for entry in range(8):
+        run.sync()
+        for channel in range(model.CHANNELS):
+            for other in range(entry):
+                run.write_half(channel, 1200 + 8 * channel + other, 0, 0)
+            line, index, data, mask = writes[channel][entry]
+            run.write_half(channel, line, index, data, mask)
+            run.gap(channel, 6)
+            run.read_half(channel, line, 0)
     run.sync(ACT_RING_CHECKS)
     for channel in range(model.CHANNELS):
         run.read_line(channel, 200 + 16 * channel)
