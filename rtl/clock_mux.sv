@@ -115,6 +115,29 @@ module clock_mux (
       edge_seen   = 1'b0;
     end
   end
+
+  // ENABLE OVERLAP CHECK
+  // Once the slow side has been reset the handshake keeps the two enables
+  // apart. A lost interlock can still give whole pulses at the stated
+  // rates, so the pulse check alone would not see it.
+  logic slow_side_reset;
+
+  initial begin
+    slow_side_reset = 1'b0;
+  end
+
+  always @(negedge clk_slow) begin
+    if (!slow_rst_n) begin
+      slow_side_reset <= 1'b1;
+    end
+  end
+
+  always @(fast_on or slow_on) begin
+    if (slow_side_reset) begin
+      assert (!((fast_on === 1'b1) && (slow_on === 1'b1)))
+        else $error("clock_mux: both clock enables on");
+    end
+  end
 `endif
 
 endmodule

@@ -405,3 +405,216 @@ the ring registers' snapshot end (103) and the metadata client's
 write-ready condition (106) in control logic. None has a better test yet.
 Since a proof can only replace a survivor, CI's run at patience 1 cannot
 catch fewer.
+
+Survivors of the partition's check on the present RTL
+-----------------------------------------------------
+
+The partition's check on the synthesis of partition run m8 (the present RTL)
+passed with 28 of 30 mutants over all modules and 16 of 20 in control logic.
+Six survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - change
+   * - 14
+     - all
+     - bit 1 of the done FIFO's read pointer stuck at 0 on its way to the
+       write side (``sync_2ff``, first stage)
+   * - 30
+     - all
+     - ``rate_changing`` dropped from ``rate_pending``
+       (``cmp_partition``)
+   * - 93
+     - control
+     - ``cur_valid`` dropped from the busy flag of ``line_seq``
+   * - 94
+     - control
+     - the slow side of the clock mux requests its enable without waiting
+       for the fast side's to fall
+   * - 101
+     - control
+     - merge entry 5 reports half 0 as wholly valid whenever it holds the
+       line (``hit_low_full``)
+   * - 106
+     - control
+     - the host port's ``stream`` flag set by every captured request
+
+We did not run the mutant check again. Each survivor was simulated on the
+check's own mutated netlist, built with the bench as the check builds it
+(Verilator 5.046, the same options) and run with the check's mutant
+selection and seeds, on all eight runs of the final bench. The unmutated
+netlist passes all eight. Mutants 94 and 101 were also applied by hand to
+scratch copies of the RTL, built with the bench the same way.
+
+101 is caught
+~~~~~~~~~~~~~
+
+A read of a half that an open merge entry holds only in part must not be
+answered from the entry (design review R4). The directed run had the case
+for half 1 after a full write of half 0, and for partial writes to lines
+that had never been written, where the bytes the entry lacks read as zero
+either way. Two things kept mutant 101 hidden. An entry answers a read only
+when no earlier response is owed, and the earlier cases always had one in
+flight. The mutant also sits in one entry of eight, and a quiet partition
+always opens entry 0.
+
+The directed run now ends with eight rounds, one for each entry ``k``. Every
+channel first writes eight compressible lines in full. Each round starts
+from quiet ports, takes entries 0 to ``k - 1`` with half writes of zeros
+to other lines, writes half 1 of line ``k`` in full (in rounds 6 and 7, part
+of half 0 instead), and reads half 0 of the line six cycles later. The old
+bytes of half 0 must come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench on
+     - ``+test=directed``
+   * - the check's netlist, no mutant
+     - passes
+   * - the check's netlist, mutant 101
+     - fails: ``host 0: read 737 addr 0000003540 line 213 half 0: got
+       0000...0000 expected afe27c1bafe27c03...``, the same in every channel
+   * - RTL with entry 5's half-0 flag forced in ``hit_low_full``
+     - fails with the same eight errors
+   * - RTL
+     - passes
+
+The other seven runs pass on mutant 101.
+
+94 is caught in RTL simulation only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the slow side's request free of the fast enable, the slow enable can
+rise while the fast one is still on. The select changes on a fast edge, the
+fast enable falls 2.5 fast periods later, and the slow enable rises on the
+falling edge after the second slow edge that sees the select, so the two
+overlap when the first of those edges comes less than about 0.25 ns after
+the select. In that window the fast clock is in its last high phase and the
+slow clock is low, so the mux output still carries whole phases, no pulse
+is shorter than 450 ps, and only the switch ends sooner, which the
+interface does not bound.
+
+The bench's clocks kept a fixed phase, three fast periods to two slow ones,
+so the switches started from only three offsets, and the nearest slow edge
+came 0.274 ns after the select. The switch run now shortens the slow
+clock's low phase by 1 ps (period 1.496 ns), so the phase drifts through
+every offset about ten times in the run. The other runs keep 1.497 ns.
+
+The enables are inside the partition, where the bench may not look, so the
+check is an assertion in ``clock_mux`` next to its pulse check: once the
+slow side has been reset, the two enables are never on together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench on
+     - ``+test=switch``
+   * - RTL
+     - passes, the pulse check and the new assertion hold over every offset
+   * - RTL with mutant 94 by hand, fixed phases
+     - passes, no overlap
+   * - RTL with mutant 94 by hand, drifting phase
+     - fails at 248 ns in ``u_part0``: ``clock_mux: both clock enables on``
+       (Verilator stops at the first failed assertion); a copy that only
+       counted the overlaps found them in all eight partitions, with no
+       short pulse
+   * - the check's netlist, mutant 94
+     - passes, since the check reads the RTL without assertions
+
+The mutant check will therefore still count 94 as a survivor. The resets run
+from a random start, the idle run's test mode and the workload run hold the
+new assertion on the RTL too.
+
+Survivors that no run can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 14 is the same fault as survivor 15 of the frozen RTL's draw. The lost
+  bit moves the write side's copy of the read pointer by 1 or 3, which
+  changes ``write_ready`` only when 13 or more tokens wait. The command
+  queue has 12 entries, and each write holds its entry until its token has
+  been read in ``hclk``. A freed entry's next write crosses the descriptor
+  FIFO and leaves the port before its token is pushed, which takes longer
+  than the read pointer's synchronizer, so the write side never sees more
+  than 12.
+- 30 is survivor 28 of the frozen RTL's draw. The channel side's ``busy`` is
+  registered from both terms of ``rate_pending``, on the clock and reset of
+  ``rate_changing``, so it is 1 whenever ``rate_changing`` is, and the
+  channel gate's activity is unchanged. The gate then stays open through a
+  rate change, so ``busy`` and the registered copy of ``rate_pending`` carry
+  the term alike, and they reach ``hclk`` through synchronizers of equal
+  length.
+- 93 changes the busy flag only while an operation is current and nothing
+  else is busy. A current write holds its merge entry closed until the
+  cycle in which it completes, and a current read holds its descriptor in
+  the host port until the response leaves, so either unit is busy whenever
+  ``cur_valid`` is 1. We also ran the workload, random, directed and resets
+  runs on the mutated netlist with every ``idle_threshold`` set to 1, so
+  that the gates close after one idle cycle. The mutant and the unmutated
+  netlist gave the same results.
+- 106 sends a second hint for the next word of the same sector, which
+  brings in no sector of its own. On the mutated netlist the workload keeps
+  2.000 and the reduced run 2.996 cycles per block, and the random run's
+  tag-changing writes rise from 4.102 to 4.328. No limit covers that
+  figure, since the stated limit of about 3 is already missed, and the
+  ``meta_`` ports are inside the top.
+
+Bench time
+~~~~~~~~~~
+
+``signoff run signoff/cmp_partition.toml --only lock,design,bench -j 3``
+passes. Simulation times, wall clock, one thread each, on a loaded machine
+(before: the bench's old cases and fixed clock phases, with the new
+assertion already in the mux):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before (s)
+     - after (s)
+   * - ``+test=workload``
+     - 0.81
+     - 0.84
+   * - ``+test=reduced``
+     - 1.05
+     - 1.34
+   * - ``+test=random``
+     - 2.85
+     - 2.91
+   * - ``+test=directed``
+     - 2.77
+     - 3.28
+   * - ``+test=wake``
+     - 2.01
+     - 1.83
+   * - ``+test=resets``
+     - 8.73
+     - 8.98
+   * - ``+test=switch``
+     - 6.72
+     - 6.09
+   * - ``+test=idle``
+     - 0.39
+     - 0.44
+   * - all (``rtl_simulation_s``)
+     - 25.3
+     - 25.7
+
+``signoff run signoff/hearne_cmp.toml --only lock,design,bench -j 3`` passes
+as well, in 24.1 s of simulation. The directed run grew by 60 requests per
+channel and nine pauses, about 1 us of simulated time. The switch run keeps its length, and the other
+runs moved only with the machine's load.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The mutant check itself was not run, so the figures for the same draw are
+expected ones: 28 of 30 over all modules and 17 of 20 in control logic, with
+101 caught and 94 still a survivor there. A proof that 14, 30 or 93 changes
+no output would replace them with new draws. Coverage and gate-level
+simulation were not run, nor the four-state reset check on the changed
+``clock_mux``, whose new lines sit outside synthesis.

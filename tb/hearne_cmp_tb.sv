@@ -72,13 +72,15 @@ module hearne_cmp_tb;
     end
   end
 
+  realtime slow_low_ns = 0.748;
+
   initial begin
     #0.411;
     forever begin
       slow_clk = 1;
       #0.749;
       slow_clk = 0;
-      #0.748;
+      #(slow_low_ns);
     end
   end
 
@@ -1064,6 +1066,10 @@ module hearne_cmp_tb;
     logic [31:0] value;
     realtime     limit;
     int          fewest;
+    // Two slow periods otherwise equal three fast ones, so the switches would start from only three phase
+    // offsets between the PHY clocks. The slow clock runs 1 ps a period fast here, so its phase against the
+    // fast clock drifts through every offset about ten times in the run.
+    slow_low_ns = 0.747;
     power_up(4);
     stall_percent = 10;
     latency = 10;
