@@ -618,3 +618,9 @@ expected ones: 28 of 30 over all modules and 17 of 20 in control logic, with
 no output would replace them with new draws. Coverage and gate-level
 simulation were not run, nor the four-state reset check on the changed
 ``clock_mux``, whose new lines sit outside synthesis.
+
+With every ``idle_threshold`` at 1, the switch run on the unmutated netlist
+was still going at its 60 us watchdog, more than twice its usual length,
+with responses still flowing in every channel. We did not find out which
+wait grows under such short gating, and no run of the bench sets a
+threshold this low.
