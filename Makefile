@@ -37,7 +37,7 @@ SCRIPTS  = $(wildcard flow/common/*.tcl) flow/$(LEVEL)/setup.tcl
 
 # STAGES
 synth: $(if $(wildcard constraints/$(LEVEL).sdc),,build/$(LEVEL)/interim.sdc) $(filter $(PARTITION_VIEW),$(BLOCK_VIEWS))
-	$(STAGE) $(STAMPS)/synth.stamp "" SYNTHESIS $(CONFIG) -- $(RTL) $(SDC) $(BLOCK_VIEWS) -- \
+	$(STAGE) $(STAMPS)/synth.stamp "" SYNTHESIS $(CONFIG) -- $(RTL) $(SDC) $(BLOCK_VIEWS) flow/common/synth_arrays.tcl -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 	@grep -E "cells|Chip area" $(REPORTS)/synth_stat.txt | tail -2
 

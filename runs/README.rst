@@ -499,3 +499,13 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 203,533 core cells
      - cmp_partition_rtl_timing.rst
+   * - rn, synthesis with arrays mapped word by word
+     - ``cmp_partition``, RTL of 8648a77
+     - synthesized (``make synth``, 3 threads, 5 min)
+     - +25.4 on the synthesized netlist, no wires (m8 +34.2)
+     - 0
+     - --
+     - --
+     - --
+     - 27,747 (212,346 cells)
+     - cmp_partition_rtl_names.rst

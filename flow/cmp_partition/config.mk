@@ -9,6 +9,13 @@ export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/cmp_pkg.sv \
                          $(filter-out %/cmp_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE        = $(PROJECT_SDC)
 
+# synth recodes line_seq's state into seven one-hot flip-flops, which the
+# sign-off rtl check cannot pair with the RTL's three, so the RTL's encoding
+# stays (-nofsm). The arrays are mapped word by word ahead of synth, since
+# its memory pass renames their flip-flops.
+export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/common/synth_arrays.tcl
+
 # FLOORPLAN
 # The die is a whole number of 1.728 um steps wide and 8.64 um steps tall, so
 # that every copy, mirrored or not, lands on the top's tracks and rows.
