@@ -76,13 +76,22 @@ Some causes were left as they are:
   (``u_enc_base_delta.stage_payload`` is ``out_payload``,
   ``u_decoder.first_half`` is ``out_line``). The check lists none of them
   without a partner.
-- Some registers appear in both of the check's lists under the same name
-  (``u_chan_seq.u_read_fifo.write_slot`` and ``write_ptr``,
-  ``u_chan_seq.u_cmd_queue.g_entry[*].blocking_reads``,
-  ``u_core.u_read_return.raw_select``). In m8's synthesized netlist these
-  flops have the RTL's names, so name pairing does not explain them. The
-  placed netlist was not read, and the cause is open. The 3,072
-  unmatched bits of ``u_read_fifo.storage`` are written through
+- 39 groups appear in both of the check's lists under the same name. 18 of
+  them (``u_read_fifo.write_slot`` and ``write_ptr``,
+  ``u_read_return.raw_select``, ``u_cmd_queue.read_order_head`` and others)
+  are also listed whole, without a bit index (``unmatched registers
+  u_chan_seq.u_read_fifo.write_slot``), which is how the check lists
+  ``u_line_seq.state``. This suggests that the check took them as state
+  machines and could not match them. Apart from ``u_line_seq.state``,
+  synthesis kept their encoding, and their flops carry the RTL's names in
+  m8's synthesized netlist (and in its placed one, where we looked up
+  ``write_slot``, ``write_ptr`` and ``raw_select``), so names do not
+  explain them. Whether they pair once the arrays
+  they depend on pair is open until the check runs, and so is
+  ``u_line_seq.state`` with the RTL's encoding. The others
+  (``g_entry[*].blocking_reads``, ``push_ptr``, ``retire_ptr`` and the
+  words of the widened ``refs`` and ``quiet``) have no such entry. The
+  3,072 unmatched bits of ``u_read_fifo.storage`` are written through
   ``write_slot``.
 
 Fix
