@@ -69,9 +69,15 @@ lists on both sides.
 
 Some causes were left as they are:
 
-- 49 of the 112 bits of ``u_enc_base_delta.s1_word_delta`` and a few bits of
-  ``s1_base``, ``s1_delta`` and ``s1_half_delta`` have no flop of any name in
-  either netlist, so synthesis removed or merged them.
+- Synthesis merges registers that always hold the same value. The low
+  byte of ``word_delta[i]`` and of ``half_delta[2i]`` in ``enc_base_delta``
+  is the same difference of the same bits, so of each pair of flops one
+  is kept: bits 0 to 6 under the name ``s1_half_delta`` and bit 7 under
+  ``s1_word_delta``. These are the check's 49 and 7 bits of
+  ``s1_word_delta`` and ``s1_half_delta`` without a partner. Both
+  encoders register the same line bits (``s1_base``), which accounts for
+  the 32 bits of ``u_enc_bit_plane.s1_base``. Keeping both copies would
+  only add flops, so the merge stays.
 - Some registers carry a different name of the same net in the netlist
   (``u_enc_base_delta.stage_payload`` is ``out_payload``,
   ``u_decoder.first_half`` is ``out_line``). The check lists none of them
