@@ -502,10 +502,10 @@ partition or on the typical-only SRAM views are estimates.
    * - rn, synthesis with arrays mapped word by word
      - ``cmp_partition``, RTL of 8648a77
      - synthesized (``make synth``, 3 threads, 5 min)
-     - +25.4 on the synthesized netlist, no wires (m8 +34.2)
+     - +33.1 on the synthesized netlist, no wires (m8 +34.2)
      - 0
      - --
      - --
      - --
-     - 27,747 (212,346 cells)
+     - 27,678 (211,722 cells)
      - cmp_partition_rtl_names.rst

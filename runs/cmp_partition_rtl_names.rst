@@ -63,6 +63,12 @@ the names of word 1, and these are the check's 512 differing bits of
 example ``u_write_merge.enc_line`` (512) and ``u_line_seq.entry_held`` (512),
 which load a line of ``data``.
 
+The memory pass also drops a bit column that every write fills with the
+same constant and numbers the others down. Bit 0 of
+``u_cmd_queue.entry_start`` is always 0, so m8 holds that array in 4-bit
+words, and its flop ``entry_start[e][0]`` carries RTL bit 1. The check lists
+16 of its bits without a partner.
+
 Synthesis also recoded the state machine of ``u_line_seq`` from the RTL's 3
 flops into 7 one-hot flops (``state[0]`` to ``state[6]``), which the check
 lists on both sides.
@@ -104,26 +110,31 @@ Fix
 ---
 
 ``flow/common/synth_arrays.tcl`` runs in the flow's canonicalize step
-(``SYNTH_CANONICALIZE_TCL``) for the partition. It runs synth's own coarse
-steps on the unflattened design, the memory pass with ``-nowiden`` and
-``-nordff``, and ``memory_map``, so every array leaves as one word of flops
-after another, as in the check's read. ``-nordff`` keeps a register behind an
-array read as a flop of its own. ``SYNTH_ARGS`` gains ``-nofsm``, so the
-state machine keeps the RTL's encoding. The RTL is unchanged. The script
-ends the flow if any array is left unmapped; on a small read with its array
-not mapped it stops with ``ERROR: Assertion failed: selection is not
-empty``.
+(``SYNTH_CANONICALIZE_TCL``) for the partition. On the unflattened design it
+runs synth's own coarse steps, then the steps of the memory pass except
+``opt_mem``, ``memory_dff`` and ``opt_mem_widen``, with ``memory_share
+-nowiden``, and ends with ``memory_map``. Every array thus leaves as one
+word of flops after another with the RTL's bit numbers, as in the check's
+read, and a register behind an array read stays a flop of its own.
+``SYNTH_ARGS`` gains ``-nofsm``, so the state machine keeps the RTL's
+encoding. The RTL is unchanged. The script ends the flow if any array is
+left unmapped. On a small read with its array not mapped it stops with
+``ERROR: Assertion failed: selection is not empty``.
 
-Two earlier forms of the script were dropped:
+Three earlier forms of the script were dropped:
 
 - ``memory_map`` straight after the read grew to 9.5 GB in
   ``u_write_merge``, whose 2,048 byte-wide write ports had not been merged,
   and was stopped. The memory pass alone on that module ran for 30 minutes
   in ``opt_mem_priority``. With synth's coarse steps ahead of it the module
   maps in under a minute.
-- Flattening in the same script moved the design through the canonicalize
-  step's ``opt_clean -purge`` after flattening, which picked other names for
+- Flattening in the same script put the flat design through the
+  canonicalize step's ``opt_clean -purge``, which picked other names for
   many nets (31,797 RTL bits with a same-named flop, 5,855 without).
+- The whole memory pass (``memory -nomap -nowiden -nordff``) gave the same
+  name count as the final form, but its ``opt_mem`` still numbered
+  ``entry_start`` down, so 48 of its flops paired by name with the wrong RTL
+  bits (212,346 cells, 27,747.1 um2, +25.4 ps).
 
 Results
 -------
@@ -136,9 +147,8 @@ them with generated names. A short script then looked up each RTL bit among
 the flop instances of ``1_2_yosys.v``, with the cell suffix (``$_DFFE_PP_``)
 removed. That read takes 18.6 GB and 11 minutes, so the script was not kept.
 Synthesis ran as ``make synth LEVEL=cmp_partition VARIANT=rn NUM_CORES=3``
-(canonicalize 1 min 17 s, synthesis 3 min 52 s, 1.2 GB). Slack is from
-OpenSTA on ``1_synth.odb`` in the full mode at the slow corner, with no
-wires.
+(canonicalize 1 min 17 s, synthesis 3 min 56 s, 1.1 GB). Slack is from
+OpenSTA on ``1_synth.odb`` at the slow corner, with no wires.
 
 .. list-table::
    :header-rows: 1
@@ -160,24 +170,26 @@ wires.
      - 37,388
    * - cells
      - 212,078
-     - 212,346 (+0.13%)
+     - 211,722 (-0.17%)
    * - area (um2)
      - 27,676.7
-     - 27,747.1 (+0.25%)
-   * - setup slack, synthesized netlist (ps)
+     - 27,677.9 (+0.005%)
+   * - setup slack, synthesized netlist, full and reduced modes (ps)
      - +34.2
-     - +25.4
+     - +33.1
    * - endpoints failing setup
      - 0
      - 0
 
 The worst path is the same in both, into
-``u_core.u_meta_client.u_request.out_data``, and is 8.8 ps longer in rn.
+``u_core.u_meta_client.u_request.out_data``.
 
-In rn every flop of the arrays above has its RTL name. The 1,507 bits left
-are the different net names and removed bits listed above, the largest
-``u_enc_base_delta.stage_payload`` (380), ``u_decoder.first_half`` (256),
-``u_decoder.sum_word`` (256) and ``u_phy_side.read_in_data`` (128).
+In rn every flop of the arrays above has its RTL name and bit number. The
+1,507 bits left are the other net names and merged flops listed above, the
+largest ``u_enc_base_delta.stage_payload`` (380), ``u_decoder.first_half``
+(256), ``u_decoder.sum_word`` (256) and ``u_phy_side.read_in_data`` (128),
+and 16 constant flops that synthesis removed (bit 0 of ``entry_start`` and
+of the descriptor FIFO's words, which carry it).
 
 Not run
 -------

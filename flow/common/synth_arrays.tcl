@@ -21,7 +21,16 @@ alumacc
 share
 opt
 
-# Read registers stay flip-flops of their own (-nordff), as in the RTL.
-memory -nomap -nowiden -nordff
+# The memory pass less three steps. opt_mem would drop a constant bit
+# column and number the others down (entry_start[0][0] then held RTL bit 1),
+# memory_dff would fold a read register into the array, and opt_mem_widen
+# would join words.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
 memory_map
 select -assert-none t:\$mem_v2 t:\$memrd_v2 t:\$memwr_v2 t:\$meminit_v2
