@@ -509,3 +509,33 @@ partition or on the typical-only SRAM views are estimates.
      - --
      - 27,678 (211,722 cells)
      - cmp_partition_rtl_names.rst
+   * - p9, fourth round of RTL changes placed (not merged)
+     - ``cmp_partition``, landed RTL with the fourth round
+     - placed (``make place``, 4 threads)
+     - -295.5 (full, reduced), +391.3 (shift)
+     - -18,617 (full)
+     - -0.0 (fast, at placement)
+     - not routed
+     - not routed
+     - 203,865 core cells
+     - cmp_partition_rtl_timing.rst
+   * - m8, present RTL to global route
+     - ``cmp_partition``, RTL of ad62432
+     - tree step (8 threads), global route kept with its overflow and repaired (``global_route_overflow.tcl``, ``grt.tcl``, ``grt_shift.tcl``); no detailed route
+     - -239.5 placed; -101.4 after the tree's repair; -338.2 before and -265.8 after the repair at global route (global-route parasitics)
+     - -41,137 after the repair at global route (839 endpoints)
+     - -44.1 (full, global-route parasitics); shift -420.6 before and +14.9 after its session
+     - 4,290 edges after 30 rounds (flow's stage stopped), 3,757 after 10 (kept), north-west corner
+     - not routed
+     - 228,968 cells after the tree step, 16,948 hold buffers
+     - cmp_partition_m8.rst
+   * - top t10 on m8's tree views
+     - ``hearne_cmp``, main at 8648a77 with the top's view of the partition
+     - placement, tree step, global route (4 threads); detailed route
+     - -86.9 placed (full, reduced), -158.4 after the tree's repair, -260.3 at global route, estimate
+     - -2,737 placed (full)
+     - -10.6 after the tree's repair (12,845 hold buffers), -106.1 at global route, estimate
+     - none
+     - see record
+     - 72,547 cells placed
+     - hearne_cmp_t10.rst

@@ -1009,3 +1009,24 @@ The worst path improves on 806d849's -376.8 ps while the total is worse
 than its -35.3 ns, which fits the variance between placements that the
 round already saw. The failing endpoints of this placement were not
 grouped.
+
+Fourth round placed (not merged)
+--------------------------------
+
+A fourth round (the fill word register held inverted so that the scan
+flop's QN drives ``mfill_rsp_data``, a registered turn flag between flushes
+and reads, and both request slots' merge hits formed ahead of the slot
+select; judged at synthesis only until now) was placed on top of the landed
+RTL with ``make place LEVEL=cmp_partition VARIANT=p9 NUM_CORES=4``::
+
+    mode full: setup WNS -295.5 ps, TNS -18616.7 ps, hold WNS -0.0 ps
+    mode reduced: setup WNS -295.5 ps, TNS -18519.2 ps
+    mode shift: setup WNS 391.3 ps, TNS 0.0 ps, hold WNS 6.6 ps
+    mode full: 203865 core cells, 0.0% SLVT
+
+against -239.5 ps and -48.1 ns for the landed RTL (``m8``). The total falls
+by 61%, but the worst path is again the accept decision, now from
+``u_host_port.direct_pending`` to ``req_write`` (-295.5 ps), with 180 ps of
+wire buffers between the host port and the merge buffer in it. The round is
+not merged: its worst path is no better, and the partition's next layout
+run was already under way on the landed RTL.
