@@ -46,3 +46,28 @@ and t5's 7, and it took under 3 minutes of routing against t6's 35. Placed
 setup (-86.9 ps) is near the -56.9 ps that the same RTL read on run r4's
 views; the top has no repair after the global route, which the partition
 has in ``grt.tcl``, so the -260.3 ps there stands unrepaired.
+
+Detailed route
+--------------
+
+The detailed route ran as the flow's ``do-5_2_route`` at 10 threads with
+the cap at four iterations (``DETAILED_ROUTE_END_ITERATION = 3``). A first
+start was ended 22 minutes in by a stop meant for the partition's router.
+The second gave, after its first iteration (41.7 minutes, 26.3 GB resident,
+29.2 GB peak)::
+
+    Viol/Layer      M1    M2   V2    M3   V3   M4   V4   M5  V5   M6  V6   M7
+    CutSpcTbl        0     0    0     0  250    0  196    0  92    0 109    0
+    EOL              0  1534    0   416    0  179    0   18   0    6   0    0
+    Metal Spacing  124   712    0  2821    0  290    0   63   0   54   0   66
+    Recheck         14  3563    0  2305    0  584    0  178   0   63   0    6
+    Short            0  2742   68   507   17  267   28  199  14  246   7   57
+    eolKeepOut       0  8364    0  1349    0  842    0   99   0   27   0    1
+
+28,478 violations in all, most on M2 and M3 in the centre column and the
+edge strips, against 22,627 after the first iteration of the first capped
+route on an overflowing global route. The second iteration ran at about a
+third of the first one's pace per percent, so the four iterations would have
+ended after this landing, and the route was stopped at 30% of its second
+iteration (22,008 violations). No routed database, fill, GDS or sign-off
+check comes from t10.
