@@ -64,8 +64,8 @@ The second gave, after its first iteration (41.7 minutes, 26.3 GB resident,
     Short            0  2742   68   507   17  267   28  199  14  246   7   57
     eolKeepOut       0  8364    0  1349    0  842    0   99   0   27   0    1
 
-28,478 violations in all, most on M2 and M3 in the centre column and the
-edge strips, against 22,627 after the first iteration of the first capped
+28,478 violations in all, most on M2 and M3 (where they lie on the die was
+not read), against 22,627 after the first iteration of the first capped
 route on an overflowing global route. The second iteration ran at about a
 third of the first one's pace per percent, so the four iterations would have
 ended after this landing, and the route was stopped at 30% of its second
