@@ -26,6 +26,7 @@ export MAX_ROUTING_LAYER  = M5
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cmp_partition/scan.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/cmp_partition/detail_place.tcl
 
 # CLOCK TREE
 # BUFx12f in the tree and BUFx24 at each root. With BUFx24 throughout, a

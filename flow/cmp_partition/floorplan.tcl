@@ -11,3 +11,12 @@ swap_scan_flops scan_en {*rst_sync.* *reset_sync.* *u_clock_mux.*}
 # held the timing-driven placer's repair for over 20 minutes.
 set block [ord::get_db_block]
 buffer_tree [[$block findBTerm scan_en] getNet] 24 BUFx4_ASAP7_75t_L
+
+# HOST CORNER
+# Run m8's global route overflowed by 4,290 edges in the north-west corner,
+# where the host request pins enter and the host port and the hold buffers
+# of its inputs filled 80% of the cell area after the tree step. A partial
+# blockage leaves 70% of the corner's sites to the global placer, so that
+# the host port spreads south and east before the hold buffers come in.
+# detail_place.tcl removes it ahead of legalization.
+create_blockage -region {0.756 310.0 80.0 344.52} -max_density 70
