@@ -539,3 +539,13 @@ partition or on the typical-only SRAM views are estimates.
      - see record
      - 72,547 cells placed
      - hearne_cmp_t10.rst
+   * - n9, placement trial with the host corner's partial blockage
+     - ``cmp_partition``, main at 36f0a99 (RTL of m8) with ``floorplan.tcl``'s blockage and ``detail_place.tcl``
+     - placement (ORFS targets, 8 threads), tree step, global route kept with its overflow; repair at global route not finished
+     - -415.5 placed (full), -215.7 (reduced), +391.1 (shift); -766.3 after the tree's repair; -863.7 at global route before the repair (output port buffer 427 um from its pin)
+     - -40,518 placed (full); -76,316 at global route
+     - -41.8 (full, global-route parasitics, before the repair)
+     - 21 edges after 10 rounds (m8: 3,757), 141 after 5 (m8: 4,212)
+     - not routed
+     - 203,659 core cells placed, 20,793 hold buffers in the tree step
+     - cmp_partition_m8.rst

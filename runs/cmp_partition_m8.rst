@@ -114,3 +114,39 @@ that leaves 70% of the corner's sites to the placers (``create_blockage
 -max_density 70``). After global placement the corner holds 44.2% of cell
 area against m8's 60.9%, with the strips south and east of it at 62.9% and
 62.0% (m8: 63.8% and 60.9%).
+
+The detailed placer then failed (DPL-0036 on 3,621 cells, most of them
+the host port's request storage): it turns a partial blockage into a
+scattered pattern of blocked sites, in which a flip-flop finds no room. The
+blockage therefore steers the global placer only, and
+``flow/cmp_partition/detail_place.tcl`` (``PRE_DETAIL_PLACE_TCL``) removes
+it ahead of legalization. With that, from the same resized database, as
+ORFS targets at 8 threads::
+
+    mode full: setup WNS -415.5 ps, TNS -40518.0 ps, hold WNS -0.1 ps
+    mode reduced: setup WNS -215.7 ps, TNS -24866.9 ps
+    mode shift: setup WNS 391.1 ps, TNS 0.0 ps
+    mode full: 203659 core cells, 0.0% SLVT
+
+The tree step (39 minutes) added 20,793 hold buffers and left setup at
+-766.3 ps, and the global route that keeps its overflow (10 rounds, 10
+minutes of routing) ended with 21 overflowing edges against m8's 3,757::
+
+    Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+    M2      1225285    822140   67.10%    1 / 0 /  4
+    M3      1842501   1374491   74.60%    0 / 0 /  0
+    M4      1404190    709917   50.56%    1 / 0 / 15
+    M5      1359644    645923   47.51%    0 / 1 /  2
+    Total   5831620   3552471   60.92%    2 / 1 / 21
+
+After five rounds the overflow stood at 141 against m8's 4,212, spread over
+the die with none left in the corner. Setup before the repair at global
+route reads -863.7 ps (913 endpoints, TNS -76.3 ns), hold -41.8 ps. The
+worst path, in placement and after, is the output ``chan_cmd_addr[27]``:
+its port buffer (``output681``) was placed at x 151, y 340 um, 427 um from
+its pin on the south edge, and its net alone takes 459 ps. Port buffers far
+from their pins are common in both placements: 289 of 1,203 lie more than
+30 um from their pin in n9 and 367 in m8 (a count by an ad hoc OpenROAD
+script, not kept), so pinning the port buffers next to their pins is the
+next placement change. The repair at global route, the shift-mode session
+and the detailed route of n9 were not finished before this landing.

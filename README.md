@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). No layout of the present RTL is routed in detail yet. Partition run m8 (the present RTL) reaches its global route, but that route overflows by 3,757 to 4,290 edges in the north-west corner, where the host port and the hold buffers of the host inputs fill about 80% of the cell area; it was kept with its overflow and repaired to setup -265.8 ps and hold -44.1 ps (global-route parasitics), and its detailed route was not started (runs: Partition run m8). A partial placement blockage over that corner, tried in placement run n9, takes the corner from 60.9% to 44.2% of cell area after global placement; the detailed placer cannot legalize under a partial blockage, so the blockage is removed ahead of it. Top t10 on m8's tree views, the first top run with its own view of the partition (M5 closed by `route.tcl` instead of the abstract, since the global router halved M6 over the abstract's M5 obstruction), routes globally with no overflow at -260.3 ps of setup, estimate, against t6's 146 overflowing edges (runs: Top, global-route overflow over u_part3; Top t10). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; synthesis now maps arrays word by word and keeps the RTL's state encoding for it (runs: Partition run m8; Partition, register names for the rtl check). Placed setup reads -239.5 ps (TNS -48.1 ns) in the partition and -86.9 ps (TNS -2.7 ns) at the top on m8's views, both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). No layout of the present RTL is routed in detail yet. Partition run m8 (the present RTL) reaches its global route, but that route overflows by 3,757 to 4,290 edges in the north-west corner, where the host port and the hold buffers of the host inputs fill about 80% of the cell area; it was kept with its overflow and repaired to setup -265.8 ps and hold -44.1 ps (global-route parasitics), and its detailed route was not started (runs: Partition run m8). A partial placement blockage over that corner for the global placer, removed ahead of legalization since the detailed placer cannot legalize under it, takes the corner from 60.9% to 44.2% of cell area after global placement, and the global route of that trial (run n9) keeps 21 overflowing edges against m8's 3,757; its worst path, an output whose port buffer was placed 427 um from its pin (-863.7 ps at global route), shows that the port buffers still need pinning to their pins. Top t10 on m8's tree views, the first top run with its own view of the partition (M5 closed by `route.tcl` instead of the abstract, since the global router halved M6 over the abstract's M5 obstruction), routes globally with no overflow at -260.3 ps of setup, estimate, against t6's 146 overflowing edges (runs: Top, global-route overflow over u_part3; Top t10). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; synthesis now maps arrays word by word and keeps the RTL's state encoding for it (runs: Partition run m8; Partition, register names for the rtl check). Placed setup reads -239.5 ps (TNS -48.1 ns) in the partition and -86.9 ps (TNS -2.7 ns) at the top on m8's views, both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
