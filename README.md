@@ -68,10 +68,11 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 
 ## RTL freeze
 
-The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels. On the partition's present RTL, sign-off's checks with `--only` on the synthesis and placement of run m8 gave: equivalence of the placed netlist to the synthesized one 5 of 5, gate-level simulation 16 of 16 runs on both netlists, mutants 28 of 30 and 16 of 20 (both bars met; six survivors, listed in runs: Mutants), and the rtl check open with 11,153 of 33,453 registers' next states differing, most of them registers without a partner by name (runs: Partition run m8).
+The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels. Since then `rtl/clock_mux.sv` has gained an assertion outside synthesis (the two clock enables never on together), for a surviving mutant (runs: Mutants). On the partition's present RTL, sign-off's checks with `--only` on the synthesis and placement of run m8 gave: equivalence of the placed netlist to the synthesized one 5 of 5, gate-level simulation 16 of 16 runs on both netlists, mutants 28 of 30 and 16 of 20 (both bars met; six survivors, listed in runs: Mutants), and the rtl check open with 11,153 of 33,453 registers' next states differing, most of them registers without a partner by name (runs: Partition run m8).
 
 ## Open items and known weaknesses
 
+- No layout of the present RTL is routed in detail. Run m8's global route overflowed in the partition's north-west corner; the partial blockage now in `floorplan.tcl` (global placer only, removed by `detail_place.tcl`) cured that in trial n9 (21 overflowing edges against 3,757), but n9 places some port buffers far from their pins (one output's buffer 427 um away, -863.7 ps at global route; 289 of 1,203 more than 30 um away, 367 in m8), which the placement does not yet prevent. Top t10's detailed route left 28,478 violations after its first iteration and was stopped in its second (runs: Partition run m8; Top t10).
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
