@@ -56,7 +56,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) $(STAMPS)/place.stamp $(STAMPS)/floorplan.stamp PLACEMENT $(CONFIG) -- \
-	  $(SCRIPTS) flow/$(LEVEL)/scan.tcl $(wildcard flow/$(LEVEL)/relay.tcl) -- \
+	  $(SCRIPTS) flow/$(LEVEL)/scan.tcl $(wildcard flow/$(LEVEL)/relay.tcl flow/$(LEVEL)/resize.tcl flow/$(LEVEL)/detail_place.tcl) -- \
 	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 	# The mode reports run again only when the stage did.
 	[ $(WORK)/logs/asap7/$(LEVEL)/$(VARIANT)/3_modes_shift.log -nt $(STAMPS)/place.stamp ] || \

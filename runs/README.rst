@@ -549,3 +549,13 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 203,659 core cells placed, 20,793 hold buffers in the tree step
      - cmp_partition_m8.rst
+   * - n10, n9 with the port buffers moved to their pins
+     - ``cmp_partition``, n9's global placement with ``resize.tcl``
+     - resize and detailed placement (ORFS targets, 6 threads)
+     - -239.9 (full), -218.7 (reduced), +391.1 (shift)
+     - -40,479 (full)
+     - -0.1 (fast, at placement)
+     - not routed
+     - not routed
+     - 203,679 core cells
+     - cmp_partition_m8.rst

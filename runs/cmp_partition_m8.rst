@@ -150,3 +150,25 @@ from their pins are common in both placements: 289 of 1,203 lie more than
 script, not kept), so pinning the port buffers next to their pins is the
 next placement change. The repair at global route, the shift-mode session
 and the detailed route of n9 were not finished before this landing.
+
+Port buffers at their pins (placement n10)
+------------------------------------------
+
+The flow buffers the ports just ahead of global placement, and the placer
+puts the buffers where their nets pull them. ``flow/cmp_partition/resize.tcl``
+(``PRE_RESIZE_TCL``) now moves each port buffer to its pin, clamped into the
+core, ahead of the design repair, which then buffers the longer net inside.
+From n9's global placement (``3_3_place_gp.odb`` copied to variant n10),
+resize and detailed placement as ORFS targets at 6 threads::
+
+    resize: 1203 port buffers moved to their pins
+    mode full: setup WNS -239.9 ps, TNS -40479.4 ps, hold WNS -0.1 ps
+    mode reduced: setup WNS -218.7 ps, TNS -25128.6 ps
+    mode shift: setup WNS 391.1 ps, TNS 0.0 ps
+    mode full: 203679 core cells, 0.0% SLVT
+
+Every port buffer now lies within 4.1 um of its pin (same ad hoc count),
+and the worst path is inside the channel side again
+(``u_phy_side.current_beats[1]``, -239.9 ps), as in m8; the worst output,
+``mfill_rsp_data[12]``, reads -191.0 ps. n10 was not taken through the tree
+step or routed.

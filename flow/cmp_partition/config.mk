@@ -33,6 +33,7 @@ export MAX_ROUTING_LAYER  = M5
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cmp_partition/scan.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/cmp_partition/resize.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/cmp_partition/detail_place.tcl
 
 # CLOCK TREE

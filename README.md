@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). No layout of the present RTL is routed in detail yet. Partition run m8 (the present RTL) reaches its global route, but that route overflows by 3,757 to 4,290 edges in the north-west corner, where the host port and the hold buffers of the host inputs fill about 80% of the cell area; it was kept with its overflow and repaired to setup -265.8 ps and hold -44.1 ps (global-route parasitics), and its detailed route was not started (runs: Partition run m8). A partial placement blockage over that corner for the global placer, removed ahead of legalization since the detailed placer cannot legalize under it, takes the corner from 60.9% to 44.2% of cell area after global placement, and the global route of that trial (run n9) keeps 21 overflowing edges against m8's 3,757; its worst path, an output whose port buffer was placed 427 um from its pin (-863.7 ps at global route), shows that the port buffers still need pinning to their pins. Top t10 on m8's tree views, the first top run with its own view of the partition (M5 closed by `route.tcl` instead of the abstract, since the global router halved M6 over the abstract's M5 obstruction), routes globally with no overflow at -260.3 ps of setup, estimate, against t6's 146 overflowing edges (runs: Top, global-route overflow over u_part3; Top t10). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; synthesis now maps arrays word by word and keeps the RTL's state encoding for it (runs: Partition run m8; Partition, register names for the rtl check). Placed setup reads -239.5 ps (TNS -48.1 ns) in the partition and -86.9 ps (TNS -2.7 ns) at the top on m8's views, both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). No layout of the present RTL is routed in detail yet. Partition run m8 (the present RTL) reaches its global route, but that route overflows by 3,757 to 4,290 edges in the north-west corner, where the host port and the hold buffers of the host inputs fill about 80% of the cell area; it was kept with its overflow and repaired to setup -265.8 ps and hold -44.1 ps (global-route parasitics), and its detailed route was not started (runs: Partition run m8). A partial placement blockage over that corner for the global placer, removed ahead of legalization since the detailed placer cannot legalize under it, takes the corner from 60.9% to 44.2% of cell area after global placement, and the global route of that trial (run n9) keeps 21 overflowing edges against m8's 3,757; its worst path, an output whose port buffer was placed 427 um from its pin (-863.7 ps at global route), came from a port buffer left far from its pin; with every port buffer moved to its pin ahead of the design repair (`resize.tcl`), the same placement reads -239.9 ps (runs: Partition run m8). Top t10 on m8's tree views, the first top run with its own view of the partition (M5 closed by `route.tcl` instead of the abstract, since the global router halved M6 over the abstract's M5 obstruction), routes globally with no overflow at -260.3 ps of setup, estimate, against t6's 146 overflowing edges (runs: Top, global-route overflow over u_part3; Top t10). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; synthesis now maps arrays word by word and keeps the RTL's state encoding for it (runs: Partition run m8; Partition, register names for the rtl check). Placed setup reads -239.5 ps (TNS -48.1 ns) in the partition and -86.9 ps (TNS -2.7 ns) at the top on m8's views, both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 80 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 
 ## Open items and known weaknesses
 
-- No layout of the present RTL is routed in detail. Run m8's global route overflowed in the partition's north-west corner; the partial blockage now in `floorplan.tcl` (global placer only, removed by `detail_place.tcl`) cured that in trial n9 (21 overflowing edges against 3,757), but n9 places some port buffers far from their pins (one output's buffer 427 um away, -863.7 ps at global route; 289 of 1,203 more than 30 um away, 367 in m8), which the placement does not yet prevent. Top t10's detailed route left 28,478 violations after its first iteration and was stopped in its second (runs: Partition run m8; Top t10).
+- No layout of the present RTL is routed in detail. Run m8's global route overflowed in the partition's north-west corner; the partial blockage now in `floorplan.tcl` (global placer only, removed by `detail_place.tcl`) cured that in trial n9 (21 overflowing edges against 3,757), and `resize.tcl` now moves the port buffers to their pins (in n9 one output's buffer stood 427 um away, -863.7 ps at global route; 289 of 1,203 stood more than 30 um away, 367 in m8); with both, the placement reads -239.9 ps but has not been through the tree step or a route. Top t10's detailed route left 28,478 violations after its first iteration and was stopped in its second (runs: Partition run m8; Top t10).
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
