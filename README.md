@@ -21,7 +21,7 @@ The design is **not signed off**. The last whole `signoff run` at the partition,
 | partition cells | 26,000 planned, 78,000 allowed | 209,861 synthesized on the present RTL, 201,726 placed on commit 806d849; 211,688 and 203,911 on the RTL of a869188 (run r6); 208,255 and 200,758 on the RTL of 36355a6 (run r2) | `make synth`; runs: partition RTL timing, Partition run r6 |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 57,772 synthesized (`make ci-synth-top`) on the present RTL, with a relay stage of 520 flops on the banks' fill words; 72,818 placed on commit 0481255; 53,955 and 66,480 on the RTL of 36355a6 (4 hazard entries) | runs: top RTL timing, second round |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
-| placed setup at SS | within 50 ps of the period | present RTL, placement only, not met: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6 |
+| placed setup at SS | within 50 ps of the period | present RTL, placement only, not met: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
 | routed timing, partition | met in every mode at SS, TT and FF | sign-off on r2's two-iteration route (27,885 router violations): setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS). Run r4's route (177 router violations), flow's own extraction, one corner a session: setup -2,900.8 ps at SS on 11,067 endpoints (unbuffered long routes), hold -27.0 ps (FF) and -373.8 ps in shift (SS), channel inputs meet hold at both corners | the partition's second sign-off run; runs: r4 |
 | hold at FF | met | partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
