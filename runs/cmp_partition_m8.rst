@@ -1,5 +1,5 @@
-Partition run m8: the present RTL to a first routed layout
-=========================================================
+Partition run m8: the present RTL to its global route
+=====================================================
 
 Run m8 takes the partition's present RTL (the third round of RTL changes,
 main at 5075ac5, whose RTL is that of ad62432) from its placement
