@@ -62,7 +62,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs four lanes side by side on 8 threads (`NUM_CORES`). The first runs the testbench and mutants at the top (`signoff run signoff/hearne_cmp_ci.toml --only lock,design,bench,mutants`). The second runs the other function checks one after another: `--only lock,design,bench` at the partition, the four-state reset check, the encoding unit test and `--only coverage` at both levels. The third synthesizes the top with the partition as a black box. The fourth takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. `signoff/hearne_cmp_ci.toml` is the top's configuration (`signoff/hearne_cmp.common.toml` with the locked limits) at the tools' usual time-outs (patience 1), where `signoff/hearne_cmp.toml` gives them four times as long. At the top the mutant proofs (two Yosys processes of up to 37 GB) decided no mutant in any recorded run (runs: Mutants), and the CI of commit a869188 spent most of its 4,642 s in them. At patience 1 they are stopped at a quarter of the time, and a proof that does not end leaves its mutant a survivor, so CI can only catch fewer mutants than the sign-off run. The CI of commit ad62432, with the function checks still in one lane, passed in 1,793 s; the split into two lanes came after it, and its time is not measured yet. That CI run failed one step, the partition's placement check, on the registered `part_id` strap, an endpoint that OpenSTA lists as unconstrained although the SDC's max-delay bound times it (runs: CI check through global placement).
+It runs four lanes side by side on 8 threads (`NUM_CORES`). The first runs the testbench and mutants at the top (`signoff run signoff/hearne_cmp_ci.toml --only lock,design,bench,mutants`). The second runs the other function checks one after another: `--only lock,design,bench` at the partition, the four-state reset check, the encoding unit test and `--only coverage` at both levels. The third synthesizes the top with the partition as a black box. The fourth takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. `signoff/hearne_cmp_ci.toml` is the top's configuration (`signoff/hearne_cmp.common.toml` with the locked limits) at the tools' usual time-outs (patience 1), where `signoff/hearne_cmp.toml` gives them four times as long. At the top the mutant proofs (two Yosys processes of up to 37 GB) decided no mutant in any recorded run (runs: Mutants), and the CI of commit a869188 spent most of its 4,642 s in them. At patience 1 they are stopped at a quarter of the time, and a proof that does not end leaves its mutant a survivor, so CI can only catch fewer mutants than the sign-off run. The CI of commit ad62432, with the function checks still in one lane, passed in 1,793 s; `.ci/run` on a clean clone of 8d44dd9, with the split, passed 13 of 13 in 1,389 s, most of it in the top's mutant step (1,330 s). That CI run failed one step, the partition's placement check, on the registered `part_id` strap, an endpoint that OpenSTA lists as unconstrained although the SDC's max-delay bound times it (runs: CI check through global placement).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make eco VARIANT=...` (the partition's hold repair in the shift mode and further router passes on a routed variant, written to the variant with `-eco` added, then fill, final report and GDS), `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. Routing runs at 4 threads (`ROUTE_CORES`), since the router's memory grows with its threads.
 
@@ -86,7 +86,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The throughput margin is thin: a workload in which more channels meet on one bank at once can miss 2.0 again. The random-write figure (4.105) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane. Its steps' times are not kept for a passing run, so the split of that lane was made from its structure and not from a measured profile. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
+- CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top. The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
 - The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
 - The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
