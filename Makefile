@@ -77,12 +77,20 @@ ROUTE_CORES ?= 4
 # between the global and the detailed route (grt_shift.tcl), since OpenSTA
 # takes one mode a session.
 SHIFT_REPAIR = $(wildcard flow/$(LEVEL)/grt_shift.tcl)
+# ROUTE_ALLOW_CONGESTION=1 keeps the global route's overflow (ten rip-up
+# rounds, global_route_overflow.tcl) and leaves the rest to the detailed
+# router, whose iterations DETAILED_ROUTE_END_ITERATION caps.
+ROUTE_ALLOW_CONGESTION ?= 0
+DETAILED_ROUTE_END_ITERATION ?= 64
+GLOBAL_ROUTE = $(if $(filter 1,$(ROUTE_ALLOW_CONGESTION)),ROUTE_ALLOW_CONGESTION=1 \
+  RUN_SCRIPT=$(CURDIR)/flow/$(LEVEL)/global_route_overflow.tcl RUN_LOG_NAME_STEM=5_1_grt run,do-5_1_grt)
 route: cts
-	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/grt.tcl) $(SHIFT_REPAIR) -- \
-	  sh -c '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) do-5_1_grt && \
-	  $(if $(SHIFT_REPAIR),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) SIGNOFF_MODE=shift \
-	    RUN_SCRIPT=$(CURDIR)/$(SHIFT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_shift run &&) \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
+	$(STAGE) $(STAMPS)/route.stamp $(STAMPS)/cts.stamp ROUTING $(CONFIG) -- $(SCRIPTS) $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/grt.tcl flow/$(LEVEL)/global_route_overflow.tcl) $(SHIFT_REPAIR) -- \
+	  sh -c '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(NUM_CORES) $(GLOBAL_ROUTE) && \
+	  $(if $(SHIFT_REPAIR),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(NUM_CORES) SIGNOFF_MODE=shift \
+	    ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) RUN_SCRIPT=$(CURDIR)/$(SHIFT_REPAIR) RUN_LOG_NAME_STEM=5_1_grt_shift run &&) \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) do-5_2_route && \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # A first pass of the top to GDS however dirty: the global route keeps its
 # overflow, and make route's later steps then run as ORFS targets.
