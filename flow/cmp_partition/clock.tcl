@@ -1,3 +1,12 @@
+set block [ord::get_db_block]
+
+# ROOT CELLS
+# trunk.tcl holds the root gates and muxes FIRM through the tree builder.
+foreach name {u_clock_ctrl.u_hclk_gate.u_icg u_clock_ctrl.u_hclk_scan_mux.u_mux
+              u_clock_ctrl.u_ch_gate.u_icg u_clock_ctrl.u_ch_scan_mux.u_mux u_clock_ctrl.u_clock_mux.u_out} {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 # GLITCH-FREE MUX FLOPS
 # The tree builder balances the mux's own flops on ch_fast_clk and
 # ch_slow_clk against the channel domain behind the mux, with a chain of
@@ -8,7 +17,6 @@
 # must be one of these flops, another such buffer or a dummy load (a cell
 # whose output is left open). A net that fails is looked at again once a
 # further buffer of the branch is found.
-set block [ord::get_db_block]
 set own_branch {}
 set branch_nets {}
 foreach inst [$block getInsts] {
@@ -52,6 +60,33 @@ while {[llength $branch_nets]} {
 puts "glitch-free mux flops: removing [llength $delay_buffers] delay buffers"
 if {[llength $delay_buffers]} {
   remove_buffers {*}$delay_buffers
+}
+
+# HCLK ROOT GATE
+# The tree builder takes the root gate for a macro and puts two BUFx24 in
+# front of it (about 90 ps at the slow corner on run m8), although the scan
+# mux now stands beside it (trunk.tcl). They go, and the free branch below
+# is balanced again against the earlier gated flops. Only buffers that
+# drive the gate, or the next such buffer, go.
+set gate_buffers {}
+set scan_mux [$block findInst u_clock_ctrl.u_hclk_scan_mux.u_mux]
+set net [[[$block findInst u_clock_ctrl.u_hclk_gate.u_icg] findITerm CLK] getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock.tcl: the root gate's clock does not come from the hclk scan mux"
+  }
+  set cell [$driver getInst]
+  if {$cell eq $scan_mux} break
+  if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$cell getMaster] getName]]} {
+    error "clock.tcl: [$cell getName] between the hclk scan mux and the root gate is no tree buffer"
+  }
+  lappend gate_buffers [$cell getName]
+  set net [[$cell findITerm A] getNet]
+}
+puts "hclk root gate: removing [llength $gate_buffers] buffers ahead of it: $gate_buffers"
+if {[llength $gate_buffers]} {
+  remove_buffers {*}$gate_buffers
 }
 
 # FREE HCLK BRANCH

@@ -43,6 +43,7 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/cmp_partition/detail_place.tcl
 # the stock ones, because CTS_ARGS replaces them.
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
                       -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL  = $(FLOW_DIR)/cmp_partition/trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cmp_partition/clock.tcl
 
 # Repair after the tree works on the worst path only. With 10% of the

@@ -342,6 +342,67 @@ proc free_branch_build {} {
   }
   set free [free_branch_mean $free_sinks]
   free_branch_report "[llength $chain] delay buffers at the head" $free $gated
+
+  # LEAF DELAY
+  # With the root gate's muxes beside it and no clone of the scan mux, one
+  # branch reaches both the host port's row in the north-west corner and the
+  # east column, and its leaves spread over about 110 ps at the slow corner.
+  # The head chain is cut until the latest leaf meets the gated flops' mean,
+  # and each earlier leaf gets delay buffers in front of it.
+  set scene [lindex [dict keys $gated] 0]
+  foreach name [dict keys $gated] {
+    if {[string match *slow* $name]} {
+      set scene $name
+    }
+  }
+  set into [free_branch_mean [list [[lindex $chain 0] findITerm A]]]
+  set out [free_branch_mean [list [[lindex $chain end] findITerm Y]]]
+  set step [expr {([dict get $out $scene] - [dict get $into $scene]) / [llength $chain]}]
+  if {$step < 5.0} {
+    error "free hclk branch: a delay buffer at the head takes [format %.1f $step] ps"
+  }
+
+  set leaves {}
+  set latest ""
+  foreach net [free_branch_nets [free_branch_output $scan_mux] $gate] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![free_branch_is_buffer [$driver getInst]] || ![free_branch_is_leaf $net]} continue
+    set sinks [free_branch_sinks [list $net]]
+    if {![llength $sinks]} continue
+    set offset [expr {[dict get [free_branch_mean $sinks] $scene] - [dict get $gated $scene]}]
+    lappend leaves [list [$driver getInst] $offset]
+    if {$latest eq "" || $offset > $latest} {
+      set latest $offset
+    }
+  }
+  if {![llength $leaves]} {
+    error "free hclk branch: no leaf buffer after the head delay"
+  }
+
+  set cut [expr {max(0, min([llength $chain] - 1, round($latest / $step)))}]
+  if {$cut} {
+    remove_buffers {*}[lmap inst [lrange $chain 0 [expr {$cut - 1}]] {$inst getName}]
+    set chain [lrange $chain $cut end]
+  }
+  set padded 0
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf inst offset
+    set count [expr {round(($cut * $step - $offset) / $step)}]
+    if {$count <= 0} continue
+    incr padded
+    set pin [$inst findITerm A]
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [free_branch_insert [list $pin] $delay_cell delaybuf_leaf_$added]
+      set pin [$cell findITerm A]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  set free [free_branch_mean $free_sinks]
+  puts [format "free hclk branch, leaves: %d leaves, latest %.1f ps after the gated mean (%s), %.1f ps a delay buffer, %d cut from the head, %d added in front of %d leaves" \
+    [llength $leaves] $latest $scene $step $cut $added $padded]
+  free_branch_report "[llength $chain] delay buffers at the head, leaves padded" $free $gated
 }
 
 free_branch_build
