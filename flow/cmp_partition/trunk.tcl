@@ -9,12 +9,11 @@ source [file join [file dirname [info script]] .. common tree.tcl]
 # the centre of its registers, with its muxes beside it, and all of them are
 # held FIRM through the tree builder, which neither moves nor clones a fixed
 # cell. The port then drives the wire to the muxes. clock.tcl releases them.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ::root_cells {}
 
 proc root_cells_place {gate cells} {
-  global block dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set gate_inst [$block findInst $gate]
   if {$gate_inst eq "NULL"} {
     error "trunk: no root gate $gate"
