@@ -559,3 +559,13 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 203,679 core cells
      - cmp_partition_m8.rst
+   * - ck1, tree step with the root cells held together
+     - ``cmp_partition``, m8's ``3_place.odb`` with ``trunk.tcl`` and the changed ``clock.tcl`` and ``tree.tcl``
+     - tree step (ORFS target, 3 threads); not routed
+     - -71.9 after the tree's repair (m8: -101.4)
+     - -19,859 after the tree's repair (465 endpoints)
+     - -13.8 (last hold call of the tree step; m8: -40.3)
+     - not routed
+     - not routed
+     - 225,124 cells after the tree step (m8: 228,968), 16,798 hold buffers
+     - cmp_partition_tree_insertion.rst
