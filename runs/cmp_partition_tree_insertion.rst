@@ -206,18 +206,21 @@ Not run, not checked
   reduced mode), and at the slow corner for clock slew. The shift mode, the
   SLVT share and utilization were not measured.
 - The tree step ran through the ORFS target, not ``make cts``, so no stage
-  stamp was written. Two shorter sessions (the tree builder and the hooks
+  stamp was written. Three shorter sessions (the tree builder and the hooks
   up to the repair, on copies of the same placement) tried the placement
-  of the root cells before the trial.
+  of the root cells before the trial. The first was stopped once it showed
+  that the tree builder moves and clones cells that are not fixed.
 - The gated tree's depth was not worked on. The ``hclk`` share needs a
   shallower tree (a pre-placed trunk with ``-clk_nets``, larger leaf
   clusters) or a larger share than 320 ps for a partition of this size.
-- The leaf padding must also pad the registers on nets that drive a
-  buffer as well (a delay buffer in front of those register pins), which
-  was found after the trial and is not in the flow. The free branch would
-  also be shorter with a root of its own near the host port's row (a clone
-  of the scan mux placed by the flow, fed over a buffered trunk from the
-  port). Which wire estimate stands for the route is open until a routed
-  database is measured.
+- Since the trial, ``tree.tcl`` pads a net that drives registers and a
+  buffer at its register pins. That change was run only once, as
+  ``tree.tcl`` again on ck1's own tree at the slow corner (the 19 registers
+  of ``clkbuf_leaf_12_hclk_free_regs`` then sat behind two delay buffers),
+  which checks the code but gives no figure for a new tree. The free
+  branch would also be shorter with a root of its own near the host port's
+  row (a clone of the scan mux placed by the flow, fed over a buffered
+  trunk from the port). Which wire estimate stands for the route is open
+  until a routed database is measured.
 - The trial's ``4_cts.odb`` (``build/flow/results/asap7/cmp_partition/ck1``)
   was not taken on to the global route, and no views were written from it.

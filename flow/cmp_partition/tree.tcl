@@ -348,7 +348,8 @@ proc free_branch_build {} {
   # branch reaches both the host port's row in the north-west corner and the
   # east column, and its leaves spread over about 110 ps at the slow corner.
   # The head chain is cut until the latest leaf meets the gated flops' mean,
-  # and each earlier leaf gets delay buffers in front of it.
+  # and each earlier leaf gets delay buffers in front of it. Every net with
+  # registers counts as a leaf here.
   set scene [lindex [dict keys $gated] 0]
   foreach name [dict keys $gated] {
     if {[string match *slow* $name]} {
@@ -366,11 +367,17 @@ proc free_branch_build {} {
   set latest ""
   foreach net [free_branch_nets [free_branch_output $scan_mux] $gate] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![free_branch_is_buffer [$driver getInst]] || ![free_branch_is_leaf $net]} continue
+    if {$driver eq "NULL" || ![free_branch_is_buffer [$driver getInst]]} continue
     set sinks [free_branch_sinks [list $net]]
     if {![llength $sinks]} continue
     set offset [expr {[dict get [free_branch_mean $sinks] $scene] - [dict get $gated $scene]}]
-    lappend leaves [list [$driver getInst] $offset]
+
+    # A net that also drives a buffer is padded at its register pins only.
+    if {[free_branch_is_leaf $net]} {
+      lappend leaves [list [list [[$driver getInst] findITerm A]] $offset]
+    } else {
+      lappend leaves [list $sinks $offset]
+    }
     if {$latest eq "" || $offset > $latest} {
       set latest $offset
     }
@@ -387,14 +394,13 @@ proc free_branch_build {} {
   set padded 0
   set added 0
   foreach leaf $leaves {
-    lassign $leaf inst offset
+    lassign $leaf pins offset
     set count [expr {round(($cut * $step - $offset) / $step)}]
     if {$count <= 0} continue
     incr padded
-    set pin [$inst findITerm A]
     for {set index 0} {$index < $count} {incr index} {
-      set cell [free_branch_insert [list $pin] $delay_cell delaybuf_leaf_$added]
-      set pin [$cell findITerm A]
+      set cell [free_branch_insert $pins $delay_cell delaybuf_leaf_$added]
+      set pins [list [$cell findITerm A]]
       incr added
     }
   }
