@@ -539,6 +539,16 @@ partition or on the typical-only SRAM views are estimates.
      - see record
      - 72,547 cells placed
      - hearne_cmp_t10.rst
+   * - g10, repair after global routing on a copy of t10's global route
+     - ``hearne_cmp``, t10 with ``flow/hearne_cmp/grt.tcl``, m8's tree views
+     - global route repaired (3 threads, 34 minutes); no detailed route
+     - -260.3 before and -205.0 after the repair (global-route parasitics), estimate
+     - -393,480 before, -228.8 ns after
+     - -106.1 before, +14.2 after (both corners), estimate
+     - none after the incremental routes
+     - not routed
+     - 2,367 cells added, 2,199 of them HB4xp67 hold cells
+     - hearne_cmp_grt_repair.rst
    * - n9, placement trial with the host corner's partial blockage
      - ``cmp_partition``, main at 36f0a99 (RTL of m8) with ``floorplan.tcl``'s blockage and ``detail_place.tcl``
      - placement (ORFS targets, 8 threads), tree step, global route kept with its overflow; repair at global route not finished

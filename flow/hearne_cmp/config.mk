@@ -67,15 +67,14 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
 
 
 # ROUTING
-# Over the partitions the top routes on M6 and M7 only (route.tcl). The
-# repair at global routing works on the worst path alone, as after the tree.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hearne_cmp/route.tcl
-export TNS_END_PERCENT      = 0
-export SKIP_LAST_GASP       = 1
-# The repair after global routing is left out while the partition's channel
-# inputs still ask for hold that the top cannot give in its 3 um strip
-# (design review S9): its hold pass would spend itself on them, as the tree
-# step's did before that step skipped them.
+# Over the partitions the top routes on M6 and M7 only (route.tcl). grt.tcl
+# repairs design rules, setup and hold after the global route in place of
+# the flow's own repair, which would stop on the first setup endpoint that
+# only a port buffer drives.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/hearne_cmp/route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/hearne_cmp/grt.tcl
+export TNS_END_PERCENT         = 0
+export SKIP_LAST_GASP          = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

@@ -76,7 +76,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
-- The top's wires from the far partitions to the centre column leave the partitions' M6 band, the only horizontal layer over the partitions, through the edge strips on M2 and M3: on top t5 the free list's request pointer from `u_part0` spends 1.49 ns in its repeaters and wires, and setup reads -737.6 ps at the global route. The partitions' pins towards the column sit in a band about 140 um tall; spreading them over the partition's height, or a horizontal layer above M7 for these wires, is the next step, together with a repair after the top's global route, which is still left out (runs: Top t5).
+- The top's wires from the far partitions to the centre column leave the partitions' M6 band, the only horizontal layer over the partitions, through the edge strips on M2 and M3: on top t5 the free list's request pointer from `u_part0` spends 1.49 ns in its repeaters and wires, and setup reads -737.6 ps at the global route. The partitions' pins towards the column sit in a band about 140 um tall; spreading them over the partition's height, or a horizontal layer above M7 for these wires, is the next step (runs: Top t5). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`, hooked into `make route`): on a copy of t10's global route it strikes the hclk balance again on the route's parasitics (the spine to the partitions is far faster routed than placement parasitics rate it) and takes setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps with 2,367 cells in 34 minutes, estimate. What fails setup there is the host inputs, since the top registers, balanced at the fast corner, follow the partitions' flops by 222.2 ps at the slow one, the channel outputs on the partition view's clock-to-output, and 34 SRAM inputs and bank registers that the hold repair pushed to -101.3 ps (runs: Top, repair after global routing).
 - The top's global route with its tree keeps 338 overflowing edges (`make grt-overflow`, which leaves out the flow's power recovery, whose incremental route stops on the overflow), most over `u_part4` next to the north strip, where the hclk trunk's delay stages and the tree's hold buffers sit; the last run's stood at the mirror place over `u_part3`. A detailed route capped at two iterations left 3,178 violations, most on M2 and M3 (runs: Top, a first detailed route on the overflowing global route). The north strip needs room for the hold buffers, or the buffers must stay off it. Top t5, on r4's views with the scan controls repaired, keeps 7 overflowing edges, all in the north strip at the channel between `u_part2` and `u_part3`.
 - The partition's layout (run r2) comes from the RTL of commit 36355a6 and the tree builder's own tree. The balanced free hclk branch (`flow/cmp_partition/tree.tcl`) came after it, so the next run's tree differs from r2's.
 - The top's chains now end on rising-edge flops, and `scan_out` meets in shift at placement (+4,083 ps, ideal clocks). The shift mode still fails at the top (-6,007.5 ps on the partitions' reset and ring inputs) because the partition views carry no `scan_clk` arcs. Both levels now time the channel ports from the clock edge at the pin (design review S9): the top has no channel register, so its budgets count from its pins, and the partition's counted from its own registers until now. The partition must therefore give its channel inputs about 350 ps of hold at the fast corner and launch its outputs some 50 to 180 ps earlier; neither is built yet, and the top's tree leaves the channel inputs out of its hold repair meanwhile.
