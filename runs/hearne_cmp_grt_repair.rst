@@ -72,6 +72,12 @@ an incremental global route:
 - hold at both corners, with the HB delay cells allowed, called again while
   the total gains.
 
+The Makefile's route target needs no change: it runs the flow's global
+route stage, which sources the hook, and its stamp already lists the
+level's ``grt.tcl``. The flow's own repair at that stage stays off
+(``SKIP_INCREMENTAL_REPAIR``), since it would stop on the first host input
+as the tree step's setup repair did.
+
 Results
 -------
 
@@ -151,16 +157,39 @@ after the third hold read -92.9 ps and setup -247.1 ps, against -57.1 ps
 and -218.5 ps after one pass, so the balance now takes one pass and
 measures it.
 
+The flow's own stage
+--------------------
+
+The committed script then ran as the hook of the flow's global route stage
+(``do-5_1_grt`` from a copy of t10's ``4_cts.odb``, variant g10f, 3
+threads), as ``make route`` runs it. Pin access took 9.5 minutes and the
+route 4 minutes, with no overflow and t10's layer usage. The hook printed
+the same lines up to the clock balance, and after the repairs::
+
+    grt repair, after the design repair: setup worst -204.5 ps, total -238.6 ns, 3995 endpoints; hold worst -50.5 ps, total -1.5 ns, 255 endpoints
+    grt repair, after the setup repair: setup worst -204.5 ps, total -226.5 ns, 3630 endpoints; hold worst -50.5 ps, total -1.5 ns, 255 endpoints
+
+The machine was short of memory by then (other runs held all but 1 GB),
+and the hold repair ran at about a third of the pace above. It was stopped
+at 1,690 of the 2,210 iterations that the copy needed, so that the run
+would end before the partition's detailed route, after 69 minutes in all
+at a peak of 8.1 GB. That run therefore wrote no database.
+
 What was not run
 ----------------
 
 - No detailed route, so no figure on extracted parasitics; all figures here
   rest on m8's tree views and the typical-only SRAM models, so they are
   estimates.
-- ``make route LEVEL=hearne_cmp`` was not run from the tree step; the step
-  ran from the copied global route through a driver script with the flow's
-  settings of that stage. Stage adding (a clock balance that finds the top
-  registers early) was not exercised.
+- ``make route LEVEL=hearne_cmp`` itself was not run, since its stamps
+  would rebuild the level from synthesis; the flow's stage ran as an ORFS
+  target and was stopped in its hold repair (above). The figures of this
+  record come from the copied global route through a driver script with
+  the flow's settings of that stage. Adding stages (a clock balance that
+  finds the top registers early) was not exercised.
+- The 34 setup misses that the hold repair leaves on SRAM inputs and bank
+  registers are not repaired; a setup pass after the hold repair was not
+  tried.
 - The reduced and shift modes were not timed after the repair, and no
   shift-mode session exists at the top, since the partition views carry no
   ``scan_clk`` arcs.
