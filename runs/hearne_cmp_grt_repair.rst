@@ -86,16 +86,16 @@ repair (1,483 s). Its own lines, global-route parasitics, both corners
 loaded, full mode::
 
     grt repair, before: setup worst -260.3 ps, total -393.5 ns, 4475 endpoints; hold worst -106.1 ps, total -36.8 ns, 1751 endpoints
-    grt clock: round 0, fast corner, partition flops 764.5 ps, top registers 806.2 ps; slow corner, top registers 271.2 ps after the partition flops; 29 stages of 14.0 ps, 3 to take out
-    grt clock: round 1, fast corner, partition flops 764.5 ps, top registers 778.0 ps; slow corner, top registers 222.2 ps after the partition flops; 26 stages of 14.4 ps, 1 to take out
+    grt clock: round 0, fast corner, partition flops 764.5 ps, top registers 806.2 ps; slow corner, top registers 271.2 ps after the partition flops; 29 stages of 14.0 ps, off by 3
+    grt clock: round 1, fast corner, partition flops 764.5 ps, top registers 778.0 ps; slow corner, top registers 222.2 ps after the partition flops; 26 stages of 14.4 ps, off by 1
     grt repair, after the clock balance: setup worst -218.5 ps, total -268.3 ns, 4178 endpoints; hold worst -57.1 ps, total -2.2 ns, 287 endpoints
     grt repair, after the design repair: setup worst -205.0 ps, total -239.7 ns, 4001 endpoints; hold worst -50.9 ps, total -1.5 ns, 254 endpoints
     grt repair, after the setup repair: setup worst -205.0 ps, total -227.5 ns, 3633 endpoints; hold worst -50.9 ps, total -1.5 ns, 254 endpoints
     grt hold repair, call 1: worst 15.0 ps, total 0.0 ns
     grt repair, final: setup worst -205.0 ps, TNS -228.8 ns, 3667 endpoints; hold worst 14.2 ps, TNS 0.0 ns, 0 endpoints; 2367 cells added; overflow 0
 
-(The round lines come from the run before the message was reworded to
-"off by"; the second round only measures.)
+The two round lines are those of the flow's own stage below, which
+printed the same figures; the second round only measures.
 
 .. list-table::
    :header-rows: 1
