@@ -64,10 +64,44 @@ The second gave, after its first iteration (41.7 minutes, 26.3 GB resident,
     Short            0  2742   68   507   17  267   28  199  14  246   7   57
     eolKeepOut       0  8364    0  1349    0  842    0   99   0   27   0    1
 
-28,478 violations in all, most on M2 and M3 (where they lie on the die was
-not read), against 22,627 after the first iteration of the first capped
-route on an overflowing global route. The second iteration ran at about a
-third of the first one's pace per percent, so the four iterations would have
-ended after this landing, and the route was stopped at 30% of its second
-iteration (22,008 violations). No routed database, fill, GDS or sign-off
-check comes from t10.
+28,478 violations in all, most on M2 and M3, against 22,627 after the first
+iteration of the first capped route on an overflowing global route. That
+start was stopped at 30% of its second iteration, before the landing.
+
+A third start, in the next session, ran the same target at 7 threads with
+the cap at three iterations (``DETAILED_ROUTE_END_ITERATION = 2``), beside
+the partition's run s10 and the rtl check, which pushed part of it into
+swap. It repeated the first start's count exactly and went on to its end
+(2 h 41 min, 25.3 GB peak)::
+
+    iteration   violations   elapsed
+    0               28,478   65.6 min
+    1                5,393   72.3 min
+    2                4,538   16.3 min
+
+    Viol/Layer      M1    M2   V2    M3   V3   M4   V4   M5  V5   M6  V6   M7
+    CutSpcTbl        0     0    0     0   79    0   37    0  13    0   2    0
+    EOL              0   296    0    85    0   64    0    5   0    1   0    0
+    Metal Spacing   85    76    0  1060    0   67    0    4   0    8   0    0
+    Recheck          5   148    0   111    0   13    0    0   0    0   0    0
+    Short            0   206    7    55    2    73    0    2   1   14   1    1
+    eolKeepOut       0  1389    0   323    0   268    0   24   0   12   0    0
+
+Of the 4,538 markers in ``5_route_drc.rpt``, 4,536 lie between x = 650 and
+800 um, the centre column with the banks, the crossbar and the 17 SRAMs,
+and two lie elsewhere. The column holds all of the top's own logic and
+its SRAMs, so its local routing on M2 and M3, not the wires between the
+partitions, is what the router has not finished. Fill and the
+flow's final report followed (``do-5_3_fillcell``, ``do-finish``, 13
+minutes at 4 threads): 349,016 instances with fill, and a static drop of
+2.00% (VDD) and 2.77% (VSS) at the slow corner in the flow's own analysis.
+No GDS was written (m8 has no final GDS to merge), the routed timing was
+not reported (the final report of the top prints none), and no sign-off
+check ran on this layout, which rests on m8's tree views and is to be
+replaced.
+
+.. image:: hearne_cmp_t10_routed.png
+
+The picture is the flow's own routing view of the final report
+(``final_routing.webp.png``), cut to 1,600 pixels wide with ImageMagick
+``convert -resize 1600x``. The white crosses are the router's markers.
