@@ -549,6 +549,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 2,367 cells added, 2,199 of them HB4xp67 hold cells
      - hearne_cmp_grt_repair.rst
+   * - cb1, top registers' delay stages in SLVT BUFx24
+     - ``hearne_cmp``, t11's placement (s10's tree views) and t10's repaired global route (m8's views)
+     - tree step up to its clock balance with the committed ``clock.tcl`` (ORFS target, 2 threads), no repair; t10's route with its 26 stages given the SLVT master in place
+     - host inputs -145.5 before and -64.7 after (tree step, before its repair); -204.7 before and -58.5 after (t10's route, global-route parasitics), estimate
+     - --
+     - host inputs at the fast corner +8.3 before and +1.6 after (tree step); +23.6 before and +5.1 after (t10's route), estimate
+     - not routed again
+     - not routed
+     - 18 SLVT BUFx24 stages in place of 18 BUFx4 (t11)
+     - hearne_cmp_clock_balance.rst
    * - n9, placement trial with the host corner's partial blockage
      - ``cmp_partition``, main at 36f0a99 (RTL of m8) with ``floorplan.tcl``'s blockage and ``detail_place.tcl``
      - placement (ORFS targets, 8 threads), tree step, global route kept with its overflow; repair at global route not finished

@@ -30,45 +30,42 @@ foreach entry $::sram_clock_pins {
 # TOP REGISTERS AGAINST THE PARTITION FLOPS
 # The top's registers and SRAMs are balanced to the mean arrival at the
 # partitions' flops, which is the partitions' pin arrival plus the mean clock
-# tree path of the view. The balance is struck at the fast corner. The host
-# ports' budgets count from the top registers' mean arrival, so about 2,600
-# host inputs would otherwise miss hold at the partitions' pins by up to
-# 200 ps. At the slow corner the top registers then follow the partitions'
-# flops by some 300 ps, which the registered ports' setup margin absorbs.
+# tree path of the view. The host ports' budgets count from the top
+# registers' mean arrival, so the host inputs take their hold from the fast
+# corner's gap and their setup from the slow corner's. The balance is struck
+# at the fast corner. A gap there would cost the host inputs hold, and the
+# hold repair's buffers would then cost them more setup at the slow corner
+# than the gap gained, since those slow down 2.05 to 2.10 times from the
+# fast to the slow corner and a delay stage at most 1.93 times.
 # Delay stages go in front of the hclk input of the scan mux until the two
-# means agree within half a stage.
+# means agree within half a stage. They are SLVT BUFx24 cells, the only SLVT
+# cells placed ahead of the repairs, because they slow down 1.65 times from
+# the fast to the slow corner against 1.93 times for BUFx4, closer to the
+# view's tree (1.49). The top registers then follow the flops at the slow
+# corner by 93 ps against 174 ps with BUFx4 (top t11's tree step).
 set_propagated_clock [all_clocks]
-lassign [view_latency [lindex $::env(FAST_BLOCK_LIBS) 0] hclk] inner_min inner_max
+set fast_view [view_latency [lindex $::env(FAST_BLOCK_LIBS) 0] hclk]
+set slow_view [view_latency [lindex $::env(SLOW_BLOCK_LIBS) 0] hclk]
 set mux_input [[$block findInst u_clocks.u_hclk_mux.u_mux] findITerm A1]
-set register_pins {}
-foreach pin [all_registers -clock hclk -clock_pins] {
-  set name [get_full_name $pin]
-  if {![string match u_part?/* $name]} {
-    lappend register_pins $name
-  }
-}
+set register_pins [top_register_pins]
 set stage_delay 20.0
-set added 0
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
-  set flops [expr {[mean [lmap pin [get_pins u_part*/hclk] {early_arrival [get_full_name $pin]}]] \
-    + ($inner_min + $inner_max) / 2.0}]
-  set registers [mean [lmap pin $register_pins {early_arrival $pin}]]
-  if {$added > 0} {
-    set stage_delay [expr {($registers - $previous_registers) / $added}]
+  lassign [register_gaps $register_pins $fast_view $slow_view] fast_gap slow_gap
+  set stages [balance_stages $mux_input]
+  if {[llength $stages]} {
+    set stage_delay [lindex [stage_delays $mux_input $stages] 0]
   }
-  set gap [expr {$flops - $registers}]
-  puts [format "clock: round %d, fast corner, partition flops %.1f ps, top registers %.1f ps, stage %.1f ps" \
-    $round $flops $registers $stage_delay]
-  if {$gap <= $stage_delay / 2} break
-  set stages [expr {$gap / $stage_delay}]
-  set added [expr {$round == 0 ? int(floor($stages)) : int(round($stages))}]
+  puts [format "clock: round %d, top registers after the partition flops by %.1f ps (fast) and %.1f ps (slow), %d stages of %.1f ps (fast)" \
+    $round $fast_gap $slow_gap [llength $stages] $stage_delay]
+  if {$fast_gap >= -$stage_delay / 2} break
+  set count [expr {-$fast_gap / $stage_delay}]
+  set added [expr {$round == 0 ? int(floor($count)) : int(round($count))}]
   if {$added == 0} break
-  pad_pin $mux_input $added BUFx4_ASAP7_75t_L hclk_root_pad
-  set previous_registers $registers
+  pad_pin $mux_input $added BUFx24_ASAP7_75t_SL hclk_root_pad
 }
-if {$gap < -$stage_delay / 2} {
-  puts [format "clock: top registers %.1f ps after the partition flops" [expr {-$gap}]]
+if {$fast_gap > $stage_delay / 2} {
+  puts [format "clock: top registers %.1f ps after the partition flops at the fast corner" $fast_gap]
 }
 
 # The flow's own snapshot of the tree is taken with the SRAMs still off it.

@@ -45,35 +45,16 @@ grt_report "before"
 # 271.2 ps at the slow one. That sets both the worst setup (host inputs,
 # whose budget counts from the top registers' mean) and the worst hold (fill
 # and response words that the top registers capture at the slow corner).
-# The balance is struck again, at the fast corner as before, by taking
+# The balance is struck again, at the fast corner as in clock.tcl, by taking
 # stages out of clock.tcl's chain in front of the hclk scan mux, or adding
 # them. It is done once and then measured: on t10 a second pass took out
 # one more stage and moved the top registers by 0.9 ps, and after a third
 # hold read -92.9 ps against -57.1 ps after the first alone.
 source [file join [file dirname [info script]] trunk.tcl]
-lassign [view_latency [lindex $::env(FAST_BLOCK_LIBS) 0] hclk] fast_min fast_max
-lassign [view_latency [lindex $::env(SLOW_BLOCK_LIBS) 0] hclk] slow_min slow_max
+set fast_view [view_latency [lindex $::env(FAST_BLOCK_LIBS) 0] hclk]
+set slow_view [view_latency [lindex $::env(SLOW_BLOCK_LIBS) 0] hclk]
 set mux_input [[$block findInst u_clocks.u_hclk_mux.u_mux] findITerm A1]
-set register_pins {}
-foreach pin [all_registers -clock hclk -clock_pins] {
-  set name [get_full_name $pin]
-  if {![string match u_part?/* $name]} {
-    lappend register_pins $name
-  }
-}
-
-# Delay stages of the chain, nearest the mux first.
-proc balance_stages {mux_input} {
-  set stages {}
-  set net [$mux_input getNet]
-  while {1} {
-    set inst [[$net getFirstOutput] getInst]
-    if {![string match hclk_ro*_pad_* [$inst getName]]} break
-    lappend stages $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $stages
-}
+set register_pins [top_register_pins]
 
 for {set round 0} {$round < 2} {incr round} {
   set stages [balance_stages $mux_input]
@@ -81,16 +62,11 @@ for {set round 0} {$round < 2} {incr round} {
     puts "grt clock: no delay stage left in front of the hclk scan mux"
     break
   }
-  set partition_pins [lmap pin [get_pins u_part*/hclk] {get_full_name $pin}]
-  set flops [expr {[mean [lmap pin $partition_pins {early_arrival $pin}]] + ($fast_min + $fast_max) / 2.0}]
-  set registers [mean [lmap pin $register_pins {early_arrival $pin}]]
-  set slow_gap [expr {[mean [lmap pin $register_pins {late_arrival $pin}]] \
-    - [mean [lmap pin $partition_pins {late_arrival $pin}]] - ($slow_min + $slow_max) / 2.0}]
-  set chain_start [[lindex $stages end] getName]/A
-  set stage_delay [expr {([early_arrival u_clocks.u_hclk_mux.u_mux/A1] - [early_arrival $chain_start]) / [llength $stages]}]
-  set change [expr {int(round(($registers - $flops) / $stage_delay))}]
-  puts [format "grt clock: round %d, fast corner, partition flops %.1f ps, top registers %.1f ps; slow corner, top registers %.1f ps after the partition flops; %d stages of %.1f ps, off by %d" \
-    $round $flops $registers $slow_gap [llength $stages] $stage_delay $change]
+  lassign [register_gaps $register_pins $fast_view $slow_view] fast_gap slow_gap
+  lassign [stage_delays $mux_input $stages] fast_stage slow_stage
+  set change [expr {int(round($fast_gap / $fast_stage))}]
+  puts [format "grt clock: round %d, top registers after the partition flops by %.1f ps (fast) and %.1f ps (slow); %d stages of %.1f ps (fast) and %.1f ps (slow), off by %d" \
+    $round $fast_gap $slow_gap [llength $stages] $fast_stage $slow_stage $change]
   if {$change == 0 || $round == 1} break
   global_route -start_incremental
   if {$change > 0} {
@@ -101,7 +77,7 @@ for {set round 0} {$round < 2} {incr round} {
     set names [lmap inst [lrange $stages 0 [expr {min($change, [llength $stages]) - 1}]] {$inst getName}]
     remove_buffers {*}$names
   } else {
-    pad_pin $mux_input [expr {-$change}] BUFx4_ASAP7_75t_L hclk_route_pad
+    pad_pin $mux_input [expr {-$change}] BUFx24_ASAP7_75t_SL hclk_route_pad
   }
   detailed_placement
   global_route -end_incremental {*}$::route_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock.rpt

@@ -63,6 +63,55 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# TOP REGISTERS AGAINST THE PARTITION FLOPS
+
+# Clock pins of the top's own hclk registers and SRAMs.
+proc top_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock hclk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match u_part?/* $name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# Mean arrival at the top registers less that at the partitions' flops, in
+# ps: {fast slow}, early at the fast corner and late at the slow one. A
+# partition flop is its pin's arrival plus the view's mean clock tree path
+# of that corner.
+proc register_gaps {register_pins fast_view slow_view} {
+  set partition_pins [lmap pin [get_pins u_part*/hclk] {get_full_name $pin}]
+  set fast [expr {[mean [lmap pin $register_pins {early_arrival $pin}]] \
+    - [mean [lmap pin $partition_pins {early_arrival $pin}]] - [mean $fast_view]}]
+  set slow [expr {[mean [lmap pin $register_pins {late_arrival $pin}]] \
+    - [mean [lmap pin $partition_pins {late_arrival $pin}]] - [mean $slow_view]}]
+  return [list $fast $slow]
+}
+
+# Delay stages in front of the hclk scan mux, nearest the mux first.
+proc balance_stages {mux_input} {
+  set stages {}
+  set net [$mux_input getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match hclk_ro*_pad_* [$inst getName]]} break
+    lappend stages $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $stages
+}
+
+# Mean delay of one of those stages: {fast slow}.
+proc stage_delays {mux_input stages} {
+  set mux [[$mux_input getInst] getName]/[[$mux_input getMTerm] getName]
+  set start [[lindex $stages end] getName]/A
+  set count [llength $stages]
+  return [list [expr {([early_arrival $mux] - [early_arrival $start]) / $count}] \
+    [expr {([late_arrival $mux] - [late_arrival $start]) / $count}]]
+}
+
 # The partition's own clock tree as its view gives it: minimum and maximum
 # clock tree path on a clock pin, in ps.
 proc view_latency {lib_file pin} {
