@@ -536,7 +536,7 @@ partition or on the typical-only SRAM views are estimates.
      - -2,737 placed (full)
      - -10.6 after the tree's repair (12,845 hold buffers), -106.1 at global route, estimate
      - none
-     - see record
+     - 28,478, 5,393 and 4,538 router violations after three capped iterations, 4,536 of them in the centre column
      - 72,547 cells placed
      - hearne_cmp_t10.rst
    * - g10, repair after global routing on a copy of t10's global route
@@ -589,3 +589,23 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 225,124 cells after the tree step (m8: 228,968), 16,798 hold buffers
      - cmp_partition_tree_insertion.rst
+   * - s10, present flow from synthesis to a capped detailed route
+     - ``cmp_partition``, main at a316e2a (RTL of m8, arrays word by word, host-corner blockage, port buffers at their pins)
+     - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session, detailed route capped at four iterations (14 threads)
+     - -216.4 placed (full, reduced), +391.1 (shift); -85.6 after the tree's repair; -368.1 before and -98.9 after the repair at global route (global-route parasitics)
+     - -30,962 placed (full); -22,398 after the repair at global route (595 endpoints)
+     - -11.0 (full, global-route parasitics, 45 endpoints); shift +14.5 after its session
+     - 104 edges after 10 rounds, 59 of 67 report entries at the south edge
+     - see record
+     - 211,722 cells synthesized, 226,063 after the tree step, 17,586 hold buffers
+     - cmp_partition_s10.rst
+   * - top t11 on s10's tree views
+     - ``hearne_cmp``, main at a316e2a
+     - synthesis to tree step (``make cts``, 4 threads); not routed
+     - -86.1 placed (full, reduced), -118.5 after the tree's repair, estimate
+     - -3,676 placed (full)
+     - -62.6 placed; at its 15 ps margin after the tree's repair (12,997 hold buffers), estimate
+     - not routed
+     - not routed
+     - 57,772 cells synthesized, 86,812 after the tree step
+     - hearne_cmp_t11.rst

@@ -1,0 +1,92 @@
+Partition run s10: the present flow from synthesis to a capped detailed route
+============================================================================
+
+Run s10 takes main at a316e2a from synthesis: the RTL of m8 with the clock
+mux assertion, synthesis with arrays mapped word by word and the RTL's
+state encoding (``synth_arrays.tcl``, ``-nofsm``), the host corner's partial
+blockage for the global placer (``floorplan.tcl``, removed by
+``detail_place.tcl``) and the port buffers moved to their pins
+(``resize.tcl``). It is the first run that has all three. Synthesis to the
+tree step ran as ``make cts VARIANT=s10 NUM_CORES=8``; the route stage ran
+as ORFS targets in the order of ``make route ROUTE_ALLOW_CONGESTION=1``:
+the global route that keeps its overflow with ``grt.tcl``, the shift-mode
+session ``grt_shift.tcl``, then the detailed route at 14 threads, capped at
+four iterations (``DETAILED_ROUTE_END_ITERATION = 3``, since the router
+counts from iteration 0) so that it could end inside the session. The tree step (``trunk.tcl``) and the tree changes of
+trial ck1 came after s10's tree step and are not in it.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 211,722 cells and 27,678 um2, the same as trial rn. The
+stages took 7, 2 and 36 minutes (26.6 of them in the resize step)::
+
+    resize: 1202 port buffers moved to their pins
+    mode full: setup WNS -216.4 ps, TNS -30962.2 ps, hold WNS 0.2 ps
+    mode reduced: setup WNS -216.4 ps, TNS -23135.1 ps, hold WNS 0.2 ps
+    mode shift: setup WNS 391.1 ps, TNS 0.0 ps, hold WNS 6.4 ps
+    mode full: 203630 core cells, 0.0% SLVT
+
+Setup is 23.5 ps better than placement n10 and still 166 ps short of the
+50 ps target.
+
+Tree step
+---------
+
+The tree step took 38 minutes (3.9 GB)::
+
+    repair_timing -setup: final WNS -85.6 ps, 700 endpoints
+    Inserted 17586 hold buffers.
+    hold repair call 1: worst -5.0 ps, total -44.2 ps
+    channel input lines, after the hold repair, round 2, 1 cells added or removed, legalized: 1143 cells, hold 30.8 ps (0 under the margin), setup 23.4 ps (slow, 0 failing)
+
+The hold figures of the repair count against its 15 ps margin. 226,063
+cells after the step. The project's own measurements on this database
+(``scripts/measure/insertion.tcl`` and ``clock_skew.tcl``, full mode,
+placement parasitics) against m8's::
+
+    slow corner          s10        m8      limit
+    hclk insertion       561.0 ps   807.6   320 (share)
+    channel clock        461.8 ps   488.2   420
+    hclk skew            112.2 ps    99.8    80
+    hclk skew (fast)      94.6 ps   107.9    80
+
+Both ends of the hclk skew are host-port request registers
+(``u_core.u_host_port.u_request.storage[3][29]`` and ``[3][210]``), on the
+free branch. The views for the top were written from this database, one
+session a corner (``make abstract VARIANT=s10 ABSTRACT_SOURCE=4_cts``, 9
+minutes).
+
+Global route
+------------
+
+The global route that keeps its overflow ended after ten rounds with 104
+overflowing edges against m8's 3,757 and n9's 21::
+
+    Layer   Resource   Demand    Usage    Max H / Max V / Total Overflow
+    M2      1226336    828901   67.59%    1 / 0 /  12
+    M3      1842501   1395989   75.77%    0 / 3 /  26
+    M4      1404190    735130   52.35%    2 / 0 /  42
+    M5      1359644    676882   49.78%    0 / 2 /  24
+    Total   5832671   3636902   62.35%    3 / 5 / 104
+
+Of its 67 report entries, 59 lie at the south edge between x = 80 and
+100 um, where the channel pins enter and the channel input lines stand;
+the north-west corner has none. The stage, ``grt.tcl``'s repairs included,
+took 1 h 50 min, of which the design repair took 20 minutes and the hold
+repair 46::
+
+    grt repair, before (full mode): setup worst -368.1 ps, total -77108.5 ps, 1443 endpoints; hold worst -65.6 ps, total -4201.0 ps, 219 endpoints
+    grt repair, after the design repair (full mode): setup worst -231.1 ps, total -61420.6 ps, 1241 endpoints; hold worst -63.8 ps, total -4192.6 ps, 219 endpoints
+    grt repair, after the setup repair (full mode): setup worst -94.5 ps, total -20948.1 ps, 541 endpoints; hold worst -63.8 ps, total -4201.8 ps, 219 endpoints
+    grt hold repair, full mode, call 1: worst -11.0 ps, total -206.9 ps
+    grt hold repair, full mode, call 2: worst -11.0 ps, total -206.9 ps
+    grt repair, after the hold repair (full mode): setup worst -98.9 ps, total -22397.6 ps, 595 endpoints; hold worst -11.0 ps, total -202.4 ps, 45 endpoints
+
+Setup after the repair reads -98.9 ps against m8's -265.8 ps, and hold
+-11.0 ps on 45 endpoints against -44.1 ps on 124. The shift-mode session
+then reported::
+
+    grt shift repair, after: hold worst 14.5 ps, total 0.0 ps, 0 endpoints; setup worst 20.2 ps
+
+The second hold call gained nothing, as in m8, and the shift session took 3 minutes.
