@@ -119,7 +119,9 @@ measure::run {
   set supply [measure::limit MEASURE_SUPPLY 0.70 V]
   set out [file normalize [measure::env MEASURE_OUT [file join $measure::root build ir_drop]]]
   file mkdir $out
-  set config [measure::env MEASURE_CONFIG [file join $measure::root signoff $level.toml]]
+  # The power tables stand in the settings that the sign-off and CI
+  # configurations both include.
+  set config [measure::env MEASURE_CONFIG [file join $measure::root signoff $level.common.toml]]
   lassign [power_settings $config] macros sources
 
   # Cells added after the floorplan can lack their supply nets until the
