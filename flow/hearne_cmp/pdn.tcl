@@ -10,10 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply from the bond points, which sit on a 20 um grid. The M5 straps
 # stand 2.7 um apart, so that the hclk root buffers in the 10 um pin
 # channels between the SRAMs draw from more than one pair.
+# Every M2 to M5 stack leaves a 0.09 um M3 pad on its rail, which keeps its
+# neighbour tracks legal only when it is centred on an M3 track. The pair is
+# therefore set six M3 tracks (0.216 um) centre to centre, with the first
+# strap on a track. At 0.072 um spacing and offset 2.7 the pads sat 9 and
+# 3 nm off their tracks, and the next track came within 9 and 15 nm of them.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.096 -pitch 2.7 -offset 2.709
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 
