@@ -579,3 +579,13 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 225,124 cells after the tree step (m8: 228,968), 16,798 hold buffers
      - cmp_partition_tree_insertion.rst
+   * - top column violations, t10's route read against its placement, grid and guides
+     - ``hearne_cmp``, t10's ``5_route_drc.rpt``, ``5_1_grt.odb`` and ``route.guide``; the grid of ``flow/hearne_cmp/pdn.tcl`` rebuilt on a copy of t10's ``4_cts.odb``
+     - analysis, grid rebuilt, own IR drop check (2 threads); no route
+     - --
+     - --
+     - --
+     - --
+     - 4,538 router violations of t10 read; M3 stack pads too close to a track: 37,505 in the column before, 0 after
+     - IR drop 1.96% (VDD) and 2.93% (VSS) with OpenSTA's activity, worst in the north strip, estimate
+     - hearne_cmp_column_drc.rst
