@@ -90,3 +90,35 @@ then reported::
     grt shift repair, after: hold worst 14.5 ps, total 0.0 ps, 0 endpoints; setup worst 20.2 ps
 
 The second hold call gained nothing, as in m8, and the shift session took 3 minutes.
+
+Detailed route, stopped
+-----------------------
+
+The detailed route started at 05:04 at 14 threads with the cap at four
+iterations. Its first iteration took 58.6 minutes against r4's 35, and
+ended with 121,119 violations (r4: 112,645)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Corner Spacing       0      0      1      0      1      0      0      0      0
+    CutSpcTbl            0      0      0      0      0   1741      0    581      0
+    EOL                  0      0   6491      0   2927      0   1144      0     51
+    Metal Spacing      923      0   3216      0   8672      0   1616      0     67
+    Recheck             54      0  11898      0   9525      0   3040      0    378
+    Short                0      2  12152    668   4338    116   2528     48    193
+    eolKeepOut           0      0  33813      0   9182      0   5546      0    207
+    [INFO DRT-0267] cpu time = 08:51:03, elapsed time = 00:58:38, memory = 31718.42 (MB), peak = 41911.43 (MB)
+
+The router then held about 64 GB, half of it in swap (32 GB resident and
+32 GB swapped, most of that in the kernel's compressed cache), and spent
+up to 43% of the machine's time in the kernel. At r4's ratio of later
+iterations to the first (127 minutes to 35), the remaining three would have
+taken about 3.5 hours more, past the end of this session's working time,
+and the router writes nothing before its last iteration. It was therefore stopped after its first
+iteration, at 06:13, and the machine went to sign-off's rtl check on this
+run's placement and to top t11's global route. Run s10 keeps its
+``5_1_grt.odb`` and guides (after the shift session), from which the next
+session can start the detailed route at once.
+
+Not run: the detailed route to its end, fill, the final report, GDS, the
+views from a routed layout, sign-off and the own measurements on a routed
+database.

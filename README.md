@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); @@S10DRT@@ (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has reached its tree step (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; the word-by-word synthesis meant to cure that has not been through the check, whose start on s10 was stopped when it reached 24 GB beside a detailed route (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router needs about 47 GB or more, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has reached its tree step (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; the word-by-word synthesis meant to cure that has not been through the check, whose start on s10 was stopped when it reached 24 GB beside a detailed route (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The design is **not signed off**. The last whole `signoff run` at the partition,
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 chains shift on run r4's routed partition and 10 of 10 on the top of the first capped route (partitions as shift cones); both runs fail their comparison with the partition's stitcher lines, since the placement log of r4's chains is not kept | `tests/scan/run`; runs: scan shift |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top 3.65% (VDD) and 3.93% (VSS) at 108.1 mW, fed at its 1,296 bond points, on the top of the first capped route (worst in the centre column); the present grid, put in place of that route's, reads 1.18% (VDD) and 1.20% (VSS) at the same power in our own check, estimate, with no layout built on it yet | the partition's second sign-off run; `signoff run --only power,ir` on the top (runs: Top, first sign-off checks); `scripts/measure/ir_drop.tcl` (runs: Top, power grid) |
-| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); partition run r4: 177 router violations after five iterations (the router's own count; no sign-off run yet); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations); top t10 (present RTL, m8's views): 4,538 router violations after three capped iterations, all but two in the centre column; @@S10DRC@@ | the partition's second sign-off run; runs: r4, Top, a first detailed route |
+| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); partition run r4: 177 router violations after five iterations (the router's own count; no sign-off run yet); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations); top t10 (present RTL, m8's views): 4,538 router violations after three capped iterations, all but two in the centre column; partition run s10 (present RTL): 121,119 after the first of four capped iterations, stopped there | the partition's second sign-off run; runs: r4, Top, a first detailed route |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
@@ -72,7 +72,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 
 ## Open items and known weaknesses
 
-- Run s10 brings the present RTL and flow through a detailed route capped at four iterations (@@S10OPEN@@), and top t10 through one capped at three on m8's views (4,538 router violations in the centre column). Neither has been through a whole sign-off run, and t10 rests on views that s10 replaces. The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10). The top's centre column, where its own logic and its SRAMs stand, is where its router fails. Read against the placement, grid and guides, 1,199 of its 4,538 markers name a supply net at the grid's M2 to M5 via stacks, whose M3 pads stood 3 to 9 nm off their tracks (the M5 straps are now spaced so that every pad is centred, `flow/hearne_cmp/pdn.tcl`, not yet routed), 1,299 lie on four AND-OR cells that hold 3.6% of the cell area, and 1,589 in the two 10 um gaps between the SRAM tiers and the middle band; the partition's grid uses the same strap spacing and has not been checked for it. t11 on s10's views has its tree but no route (runs: Top t10; Top t11; Top, router violations in the centre column (t10)).
+- No layout of the present partition RTL is routed in detail. Run s10 brings the present RTL and flow through its repaired global route, but its detailed route was stopped after the first of four capped iterations (121,119 violations in 58.6 minutes, against r4's 35): the router held about 64 GB, half of it in swap, and the rest would have run past the session. Its global route is kept for the next start. Top t10 is routed with the cap at three iterations on m8's views (4,538 router violations in the centre column). Neither level has been through a whole sign-off run on the present RTL, and t10 rests on views that s10 replaces. The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10). The top's centre column, where its own logic and its SRAMs stand, is where its router fails. Read against the placement, grid and guides, 1,199 of its 4,538 markers name a supply net at the grid's M2 to M5 via stacks, whose M3 pads stood 3 to 9 nm off their tracks (the M5 straps are now spaced so that every pad is centred, `flow/hearne_cmp/pdn.tcl`, not yet routed), 1,299 lie on four AND-OR cells that hold 3.6% of the cell area, and 1,589 in the two 10 um gaps between the SRAM tiers and the middle band; the partition's grid uses the same strap spacing and has not been checked for it. t11 on s10's views has its tree but no route (runs: Top t10; Top t11; Top, router violations in the centre column (t10)).
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
