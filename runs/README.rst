@@ -591,12 +591,12 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_tree_insertion.rst
    * - s10, present flow from synthesis to a capped detailed route
      - ``cmp_partition``, main at a316e2a (RTL of m8, arrays word by word, host-corner blockage, port buffers at their pins)
-     - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session, detailed route capped at four iterations (14 threads)
+     - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session, detailed route capped at four iterations (14 threads), stopped after the first
      - -216.4 placed (full, reduced), +391.1 (shift); -85.6 after the tree's repair; -368.1 before and -98.9 after the repair at global route (global-route parasitics)
      - -30,962 placed (full); -22,398 after the repair at global route (595 endpoints)
      - -11.0 (full, global-route parasitics, 45 endpoints); shift +14.5 after its session
      - 104 edges after 10 rounds, 59 of 67 report entries at the south edge
-     - see record
+     - 121,119 router violations after the first iteration, route stopped
      - 211,722 cells synthesized, 226,063 after the tree step, 17,586 hold buffers
      - cmp_partition_s10.rst
    * - top t11 on s10's tree views
