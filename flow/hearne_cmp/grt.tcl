@@ -90,8 +90,15 @@ for {set round 0} {$round < 2} {incr round} {
 grt_report "after the clock balance"
 
 # DESIGN RULES
+# The design repair runs on placement parasitics inside an incremental
+# route: with global-route parasitics its own rerouting of t11 stopped with
+# GRT-0183 (heap underflow in the 3D maze route) on a signal net.
+global_route -start_incremental
+estimate_parasitics -placement
 repair_design_helper
-grt_settle design
+detailed_placement
+global_route -end_incremental {*}$::route_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_design.rpt
+estimate_parasitics -global_routing
 grt_report "after the design repair"
 
 # SETUP
