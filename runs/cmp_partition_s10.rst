@@ -119,6 +119,29 @@ run's placement and to top t11's global route. Run s10 keeps its
 ``5_1_grt.odb`` and guides (after the shift session), from which the next
 session can start the detailed route at once.
 
+Sign-off's rtl check
+--------------------
+
+Sign-off's rtl check then ran on this run's placement (``signoff run
+signoff/cmp_partition.toml --only rtl -j 6 -D stage=3_place -D
+results=build/flow/results/asap7/cmp_partition/s10``, 3,583 s, the main
+process near 40 GB), the first run of the check on the word-by-word
+synthesis (a first start, beside top t10's route, was stopped at 24 GB)::
+
+    ports      the same port bits as the RTL
+    outputs    587 of 587 outputs proved equal to the RTL
+    registers  37888 of 37888 registers' next states proved equal to the RTL
+    clocks     37499 of 37499 registers' clocks and edges proved equal to the RTL
+    resets     37499 of 37499 registers' resets and sets proved equal to the RTL
+    FAIL  rtl          5 of 6 items passed, 3583 s
+            fail pending/*: nothing fails under the pending row cmp_partition:rtl: remove the row
+            note: compared only with scan_en = 0
+
+Every register is proved, against m8's 11,153 of 33,453 next states that
+differed, so the pending row is removed. The check compared the placed
+netlist in the functional mode only (scan outputs not compared), and the
+final netlist of a routed layout has not been through it.
+
 Not run: the detailed route to its end, fill, the final report, GDS, the
 views from a routed layout, sign-off and the own measurements on a routed
 database.

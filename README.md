@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has reached its tree step (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and its rtl check stays open on registers that synthesis renamed; the word-by-word synthesis meant to cure that has not been through the check, whose start on s10 was stopped when it reached 24 GB beside a detailed route (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has reached its tree step (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check now proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode), where m8's synthesis left 11,153 of 33,453 differing, because synthesis now maps arrays word by word and keeps the RTL's state encoding (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ Other targets: `make synth`, `make place`, `make cts`, `make route` and `make fi
 
 ## RTL freeze
 
-The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels. Since then `rtl/clock_mux.sv` has gained an assertion outside synthesis (the two clock enables never on together), for a surviving mutant (runs: Mutants). On the partition's present RTL, sign-off's checks with `--only` on the synthesis and placement of run m8 gave: equivalence of the placed netlist to the synthesized one 5 of 5, gate-level simulation 16 of 16 runs on both netlists, mutants 28 of 30 and 16 of 20 (both bars met; six survivors, listed in runs: Mutants), and the rtl check open with 11,153 of 33,453 registers' next states differing, most of them registers without a partner by name (runs: Partition run m8).
+The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% of lines and 98.3% of branches at the top (in CI). From there an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The placed setup reports of runs r2 and r6 (partition) and tops t5 and of their own placements gave the reason for the changes merged since: in the partition the accept decision, command queue, read return, metadata client, merge selects and entries, request matches, byte valid, late pipeline reset, several resets taken off and a distribution of the synchronized hclk reset through eight register copies three edges deep, which makes the hclk domain leave reset three edges later (runs: partition RTL timing, three rounds); at the top the bank fill (with a relay stage on the fill word), response queue, fill port, SRAM port enables, hazard tracker drain choice, crossbar request queues and free-list slots (runs: top RTL timing, two rounds). Layouts r2 to r5 and top t5 come from the RTL of 36355a6, partition run r6 and top t6 from that of a869188; the partition's third round and the top's second round have been placed only. These changes passed the bench and the four-state reset check at both levels. Since then `rtl/clock_mux.sv` has gained an assertion outside synthesis (the two clock enables never on together), for a surviving mutant (runs: Mutants). On the partition's present RTL, sign-off's checks with `--only` on the synthesis and placement of run m8 gave: equivalence of the placed netlist to the synthesized one 5 of 5, gate-level simulation 16 of 16 runs on both netlists, mutants 28 of 30 and 16 of 20 (both bars met; six survivors, listed in runs: Mutants), and the rtl check open with 11,153 of 33,453 registers' next states differing, most of them registers without a partner by name (runs: Partition run m8). On run s10's placement of the same RTL, synthesized with arrays word by word and the RTL's state encoding, the rtl check proves all 37,888 registers (runs: Partition run s10).
 
 ## Open items and known weaknesses
 
@@ -88,7 +88,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
 - CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top. The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
-- The partition's `rtl` check cannot pair 6,897 RTL registers of the register arrays with the final netlist, whose registers there carry generated names, so 9,973 next states are unproved against the RTL; the final netlist is proved equal to the synthesized one.
+- Sign-off's `rtl` check proves every register of run s10's placed netlist equal to the RTL, in the functional mode only; the final netlist of a routed layout has not been through it, and the check's main process held about 40 GB for an hour (runs: Partition run s10).
 - The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
 - The back-to-back data SRAMs of each pair overlapped by 16 nm, because `flow/hearne_cmp/macros.tcl` snapped each SRAM's x to 0.048 um on its own. The pair's second SRAM now starts on the grid step after the first one's end (32 nm apart); the floorplan stage on the r4 views places all 17 SRAMs with no overlap and their pins on track. Top runs t5 and t6 were placed before this fix.
 - The top's grid (runs: Top, power grid) has not been through a global route or the DRC deck. It doubles the M5 straps in the channels and the centre column and adds an M6 pair in the north strip, where top t5's global route already overflowed on M6.
