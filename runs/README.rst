@@ -601,11 +601,11 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_s10.rst
    * - top t11 on s10's tree views
      - ``hearne_cmp``, main at a316e2a
-     - synthesis to tree step (``make cts``, 4 threads); not routed
-     - -86.1 placed (full, reduced), -118.5 after the tree's repair, estimate
+     - synthesis to tree step (``make cts``, 4 threads); global route and its repair (``do-5_1_grt``, 4 threads), hold repair not finished
+     - -86.1 placed (full, reduced), -118.5 after the tree's repair, -189.2 at global route and -132.3 after its setup repair, estimate
      - -3,676 placed (full)
      - -62.6 placed; at its 15 ps margin after the tree's repair (12,997 hold buffers), estimate
-     - not routed
+     - none
      - not routed
      - 57,772 cells synthesized, 86,812 after the tree step
      - hearne_cmp_t11.rst

@@ -31,5 +31,37 @@ margin.
 
 Placed setup matches t10's (-86.9 ps) within a picosecond. The shift figure
 is the views' (they carry no ``scan_clk`` arcs), as on every top so far.
-86,812 cells after the tree step. t11 was not routed: the partition's
-detailed route held the machine for the rest of the session.
+86,812 cells after the tree step.
+
+Global route and its repair
+---------------------------
+
+Once the partition's detailed route was stopped, t11's route stage ran
+from main at 7d17cc8 (the top's ``grt.tcl``, with the SLVT delay stages of
+the clock balance) as the flow's ``do-5_1_grt`` at 4 threads, beside
+sign-off's rtl check on s10, and again with the change below (77a4cc3). The global route has no overflow (M2 17.8%,
+M3 19.7% used). The first start stopped in the design repair after the
+clock balance, 18 minutes in::
+
+    [ERROR GRT-0183] Net _035367_: heap underflow during 3D maze routing.
+
+The net is a plain signal net without a non-default rule (one AOI21x1
+driving five gates). The global router's maze route is known to fail this
+way on some incremental routes (OpenROAD issue "GRT: heap underflow during
+3D maze routing"). ``grt.tcl`` now runs the design repair on placement
+parasitics inside an incremental route of its own, so that the repair
+itself reroutes nothing, and the second start passed that point::
+
+    grt clock: round 0, top registers after the partition flops by 40.3 ps (fast) and 213.2 ps (slow); 18 stages of 13.9 ps (fast) and 27.0 ps (slow), off by 3
+    grt clock: round 1, top registers after the partition flops by 11.6 ps (fast) and 163.1 ps (slow); 15 stages of 14.6 ps (fast) and 28.4 ps (slow), off by 1
+    grt repair, before: setup worst -189.2 ps, total -96.4 ns, 2305 endpoints; hold worst -72.8 ps, total -8.2 ns, 1107 endpoints
+    grt repair, after the clock balance: setup worst -139.1 ps, total -88.3 ns, 1738 endpoints; hold worst -34.0 ps, total -2.7 ns, 351 endpoints
+    grt repair, after the design repair: setup worst -132.3 ps, total -88.0 ns, 1736 endpoints; hold worst -31.0 ps, total -2.6 ns, 345 endpoints
+    grt repair, after the setup repair: setup worst -132.3 ps, total -77.4 ns, 1376 endpoints; hold worst -31.0 ps, total -2.7 ns, 350 endpoints
+
+The hold repair at both corners was still running at the landing (its
+worst endpoint at -22.1 ps, an SRAM data input of bank 6), so the stage
+wrote no database and the repair's end figures are missing.
+The tree step's delay stages are still t11's BUFx4 (its tree came before
+the SLVT stages), so the slow gap stays at 163.1 ps. t11 was not routed in
+detail.

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has reached its tree step (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check now proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode), where m8's synthesis left 11,153 of 33,453 differing, because synthesis now maps arrays word by word and keeps the RTL's state encoding (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has been through its tree step and, in its global route with no overflow, through the clock balance and the setup repair (-132.3 ps), with a design repair that now avoids a global router fault (GRT-0183); its hold repair had not ended at the landing (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check now proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode), where m8's synthesis left 11,153 of 33,453 differing, because synthesis now maps arrays word by word and keeps the RTL's state encoding (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
