@@ -577,13 +577,64 @@ if {$stage < 3} {
     "[llength $lengths] chains of {$lengths} flops, [dict size $seen] of [llength $scan_flops] scan flops[expr {[llength $bad] ? ": [lrange $bad 0 4]" : ""}]"
 }
 
+# GRID PADS ON TRACKS
+# Each M2 to M5 via stack of the power grid leaves an M3 pad on its rail.
+# The M3 rules allow a pad of that width beside the neighbour tracks' wires
+# only when it is centred on an M3 track; 3 to 9 nm off, the next track's
+# wire stands 9 to 15 nm from it against 18 nm of spacing (runs: Top,
+# router violations in the centre column (t10)). Every cut-layer via of the
+# supply nets' special wires with an M3 shape is held to the M3 track grid.
+set tech [[ord::get_db] getTech]
+set m3 [$tech findLayer M3]
+set grid [$block findTrackGrid $m3]
+if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+  report_item 0 grid_pads "no single M3 track pattern in x to check against"
+} else {
+  lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+  set pads 0
+  set off_track 0
+  set examples {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {$via eq "NULL"} continue
+        lassign [$box getViaXY] via_x via_y
+        foreach shape [$via getBoxes] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ne "M3"} continue
+          incr pads
+          set centre [expr {$via_x + ([$shape xMin] + [$shape xMax]) / 2}]
+          set offset [expr {($centre - $track_origin) % $track_pitch}]
+          if {$offset != 0} {
+            incr off_track
+            if {[llength $examples] < 3} {
+              lappend examples "[$net getName] at ([fmt [um $via_x]], [fmt [um $via_y]]) [expr {$offset > $track_pitch / 2 ? $offset - $track_pitch : $offset}] dbu"
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$pads == 0 && $stage >= 2} {
+    report_item 0 grid_pads "no M3 via shapes on the supply nets"
+  } else {
+    report_item [expr {$off_track == 0}] grid_pads \
+      "$off_track of $pads M3 via shapes of the supply grid off the M3 tracks (pitch $track_pitch, origin $track_origin dbu)[expr {$off_track ? ": [join $examples {; }]" : ""}]"
+  }
+}
+
 # ROUTING LAYERS
 set flow_max [setting MAX_ROUTING_LAYER]
 report_item [expr {$flow_max eq $max_layer}] routing_settings "MAX_ROUTING_LAYER = '$flow_max', plan: $max_layer"
 
 # Wires above the plan's layer, and at the top wires on M1 to M5 over the
 # partitions (their abstracts block those layers).
-set tech [[ord::get_db] getTech]
 set top_routing [[$tech findLayer $max_layer] getRoutingLevel]
 set parts {}
 foreach inst $macros {

@@ -1,9 +1,15 @@
 # POWER STRAPS
+# Every M2 to M5 via stack leaves a 0.09 um M3 pad on its rail, which keeps
+# its neighbour tracks legal only when it is centred on an M3 track (36 nm
+# pitch, 9 nm offset). The pair stands six M3 tracks (0.216 um) centre to
+# centre with the first strap on a track; at 0.072 um spacing and offset 2.7
+# every VSS pad sat 9 nm and every VDD pad 3 nm off its track, as at the top
+# (runs: Top, router violations in the centre column (t10)).
 set strap_layer   M5
 set strap_width   0.12
-set strap_spacing 0.072
+set strap_spacing 0.096
 set strap_pitch   5.4
-set strap_offset  2.7
+set strap_offset  2.709
 
 # PIN ROWS
 # Host pins use M5 alone, two tracks apart. No mirror position puts both the
