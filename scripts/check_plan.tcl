@@ -621,7 +621,15 @@ if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
       }
     }
   }
-  if {$pads == 0 && $stage >= 2} {
+  set swires 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      incr swires [llength [$net getSWires]]
+    }
+  }
+  if {$swires == 0 && $stage < 3} {
+    report_item 1 grid_pads "no power grid yet"
+  } elseif {$pads == 0} {
     report_item 0 grid_pads "no M3 via shapes on the supply nets"
   } else {
     report_item [expr {$off_track == 0}] grid_pads \

@@ -56,6 +56,8 @@ export MAX_ROUTING_LAYER  = M7
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hearne_cmp/scan.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
 
 # CLOCK TREE
 # tree.tcl builds the host clock's trunk to the partitions, so the tree

@@ -85,12 +85,13 @@ check_pins_on_track $free_sram
 # Data SRAMs: banks 0 to 3 in the north tier and 4 to 7 in the south, each
 # tier as two back-to-back pairs with a pin channel west of, between and
 # east of them. The tiers close in on the middle band, since a bank reads its
-# tag and data SRAMs in the same cycle. The logic takes the column's ends.
+# tag and data SRAMs in the same cycle, with a gap of tier_channel between.
+# The logic takes the column's ends and these gaps.
 set data_width [expr {[[[sram_of 0 data] getMaster] getWidth] / double($dbu)}]
 set data_height [expr {[[[sram_of 0 data] getMaster] getHeight] / double($dbu)}]
 set gap [expr {($column_width - 4 * $data_width) / 3}]
-set north_y [expr {$middle_y + $free_height / 2 + $channel}]
-set south_y [expr {$middle_y - $free_height / 2 - $channel - $data_height}]
+set north_y [expr {$middle_y + $free_height / 2 + $tier_channel}]
+set south_y [expr {$middle_y - $free_height / 2 - $tier_channel - $data_height}]
 foreach {tier first y} [list north 0 $north_y south 4 $south_y] {
   for {set slot 0} {$slot < 4} {incr slot} {
     set pair [expr {$slot / 2}]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common sdc.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 
 # M1 TO M5 OVER THE PARTITIONS
 # The top's view of the partition (partition_view.tcl) obstructs M1 to M4

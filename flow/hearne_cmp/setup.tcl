@@ -5,6 +5,12 @@ set column_width 100.224
 set edge_strip   3.024
 set column_gap   11.1    ;# pin channels between data SRAM pairs in the column
 set tag_gap      2.0     ;# between tag SRAMs in a stack
+# Between the data SRAM tiers and the middle band. At 10.08 um these two gaps
+# held 14.2% of the column's cell area and 35.0% of top t10's router markers,
+# since the SRAMs' M4 pin wires turn along them (runs: Top, router violations
+# in the centre column (t10)). The column's ends hold almost no cells, so the
+# tiers move out without a wider column.
+set tier_channel 15.12
 
 # Mirrored copies move by half an M5 pitch, so that their M5 pins land on
 # the top's M5 tracks. Their M3 pins are then 6 nm off the M3 tracks.

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. common tree.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] trunk.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well
