@@ -205,7 +205,8 @@ check-floorplan:
 
 # OWN MEASUREMENTS
 # Targets that sign-off does not measure: skew, insertion delay, clock-pin
-# slew, SLVT share and utilization of one level's database, and flat timing
+# slew, SLVT share and utilization of one level's database, its slack as the
+# flow's estimate between sign-off runs (timing.tcl), and flat timing
 # across the hierarchy from sign-off's netlists and parasitics. One corner and
 # one mode a session, since a session with both corners mixes their latencies.
 MEASURE     = openroad -exit -no_init -no_splash -threads 3
@@ -213,18 +214,21 @@ MEASURE_ENV = MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).o
   MEASURE_PARTITION=$(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)
 SIGNOFF_OUT = build/signoff
 # Sign-off's extracted parasitics of the corner once it has run, else the
-# placement estimate. Sign-off names its corners SS and FF.
+# flow's own extraction of the stage where it wrote one (6_final.spef: one RC
+# set for both corners), else the placement estimate. Sign-off names its
+# corners SS and FF.
 SIGNOFF_CORNER = $$([ $$corner = slow ] && echo SS || echo FF)
 MEASURE_SPEF = MEASURE_SPEF=$$(spef=$(SIGNOFF_OUT)/$(LEVEL)/parasitics/$(SIGNOFF_CORNER).spef; \
-  [ -f $$spef ] && echo $$spef || echo none)
+  flow=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).spef; \
+  [ -f $$spef ] && echo $$spef || { [ -f $$flow ] && echo $$flow || echo none; })
 measure:
 	status=0; \
 	for mode in full reduced; do for corner in slow fast; do for script in clock_skew insertion; do \
 	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/$$script.tcl || status=1; \
 	done; done; done; \
-	for mode in $(MODES); do for corner in slow fast; do \
-	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/clock_slew.tcl || status=1; \
-	done; done; \
+	for mode in $(MODES); do for corner in slow fast; do for script in clock_slew timing; do \
+	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/$$script.tcl || status=1; \
+	done; done; done; \
 	$(if $(filter hearne_cmp,$(LEVEL)),for corner in slow fast; do \
 	  $(MEASURE_ENV) SIGNOFF_MODE=full MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/partition_skew.tcl || status=1; \
 	done;) \
