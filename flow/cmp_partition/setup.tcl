@@ -12,12 +12,18 @@ set strap_pitch   5.4
 set strap_offset  2.709
 
 # PIN ROWS
-# Host pins use M5 alone, two tracks apart. No mirror position puts both the
-# M3 tracks (36 nm pitch, 9 nm offset) and the M5 tracks (48, 12) of the
-# mirrored copies on the top's tracks, and both layers must be on track.
-set host_pin_step  0.096
+# Host pins use M5 alone. No mirror position puts both the M3 tracks (36 nm
+# pitch, 9 nm offset) and the M5 tracks (48, 12) of the mirrored copies on
+# the top's tracks, and both layers must be on track. At two tracks apart
+# (0.096 um) the channel pins took 32.5 um, and 2,252 of run s10's 3,051
+# router violations lay within x = 80 to 100 um and 40 um of the south edge,
+# 1,521 of them naming the channel inputs' hold delay lines; 449 lay at the
+# west end of the host row, most naming the host port buffers that stand at
+# their pins (runs: Partition run s10). The channel pins now stand four
+# tracks apart and the host pins three.
+set host_pin_step  0.144
 set host_layers    {M5}
-set chan_pin_step  0.096
+set chan_pin_step  0.192
 set chan_layers    {M5}
 # The east-edge pins are spread over about three quarters of the height,
 # since the top carries their wires to the centre column on M6 alone. Packed
