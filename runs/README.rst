@@ -589,15 +589,15 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 225,124 cells after the tree step (m8: 228,968), 16,798 hold buffers
      - cmp_partition_tree_insertion.rst
-   * - s10, present flow from synthesis to a capped detailed route
+   * - s10, present flow from synthesis to GDS, capped detailed route
      - ``cmp_partition``, main at a316e2a (RTL of m8, arrays word by word, host-corner blockage, port buffers at their pins)
-     - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session, detailed route capped at four iterations (14 threads), stopped after the first
-     - -216.4 placed (full, reduced), +391.1 (shift); -85.6 after the tree's repair; -368.1 before and -98.9 after the repair at global route (global-route parasitics)
-     - -30,962 placed (full); -22,398 after the repair at global route (595 endpoints)
-     - -11.0 (full, global-route parasitics, 45 endpoints); shift +14.5 after its session
+     - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session; detailed route capped at five iterations (11 threads, second start, 4 h 08 min), fill, final report, GDS, views from the routed layout
+     - -216.4 placed (full, reduced), +391.1 (shift); -85.6 after the tree's repair; -368.1 before and -98.9 after the repair at global route (global-route parasitics); routed -331.4 at SS and -20.5 at FF (full), +75.3 (shift, SS), the flow's own extraction, one corner a session
+     - -30,962 placed (full); -22,398 after the repair at global route (595 endpoints); routed -51,265 (1,167 endpoints, full, SS)
+     - -11.0 (full, global-route parasitics, 45 endpoints); shift +14.5 after its session; routed +3.5 (full, FF), +5.9 (shift, FF), +11.9 and +32.0 at SS
      - 104 edges after 10 rounds, 59 of 67 report entries at the south edge
-     - 121,119 router violations after the first iteration, route stopped
-     - 211,722 cells synthesized, 226,063 after the tree step, 17,586 hold buffers
+     - 3,051 router violations after five iterations (121,119, 33,231, 31,125, 4,984, 3,051), 2,252 beside the channel pins; no sign-off DRC
+     - 211,722 cells synthesized, 226,063 after the tree step, 17,586 hold buffers; 32,832 um2 of cells at 63% routed
      - cmp_partition_s10.rst
    * - top t11 on s10's tree views
      - ``hearne_cmp``, main at a316e2a
@@ -609,6 +609,26 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 57,772 cells synthesized, 86,812 after the tree step
      - hearne_cmp_t11.rst
+   * - top t12 on s10's tree views, centre-column fixes
+     - ``hearne_cmp``, main at 57668f3 (grid pads on track, tiers 15.12 um from the middle band, AND-OR padding, SLVT balance stages)
+     - synthesis to tree step (``make cts``, 4 threads); global route and ``grt.tcl`` (``do-5_1_grt``, 4 threads, 80 minutes)
+     - -120.7 placed (full, reduced), -47.9 after the tree's repair, -185.7 at global route and -64.9 after its repair, estimate
+     - -1,730 placed (full); -57,400 after the repair at global route (1,383 endpoints)
+     - -64.3 placed; -12.3 after the repair at global route (1 endpoint), estimate
+     - none
+     - not routed
+     - 57,772 cells synthesized, 88,279 after the tree step (14,392 hold buffers), 1,506 more at global route
+     - hearne_cmp_t12.rst
+   * - grid pads on the M3 tracks, both levels
+     - s10's and t11's floorplans; their tapcell databases with the present grid scripts
+     - plan check item ``grid_pads`` (1 thread)
+     - --
+     - --
+     - --
+     - --
+     - M3 via shapes of the supply grid off the tracks: s10 71,288 of 71,288, t11 164,390 of 164,390; 0 with the present grids
+     - --
+     - grid_pads.rst
    * - top column violations, t10's route read against its placement, grid and guides
      - ``hearne_cmp``, t10's ``5_route_drc.rpt``, ``5_1_grt.odb`` and ``route.guide``; the grid of ``flow/hearne_cmp/pdn.tcl`` rebuilt on a copy of t10's ``4_cts.odb``
      - analysis, grid rebuilt, own IR drop check (2 threads); no route

@@ -1,5 +1,5 @@
-Partition run s10: the present flow from synthesis to a capped detailed route
-============================================================================
+Partition run s10: the present flow from synthesis to GDS, capped route
+=======================================================================
 
 Run s10 takes main at a316e2a from synthesis: the RTL of m8 with the clock
 mux assertion, synthesis with arrays mapped word by word and the RTL's
@@ -142,6 +142,104 @@ differed, so the pending row is removed. The check compared the placed
 netlist in the functional mode only (scan outputs not compared), and the
 final netlist of a routed layout has not been through it.
 
-Not run: the detailed route to its end, fill, the final report, GDS, the
-views from a routed layout, sign-off and the own measurements on a routed
-database.
+Detailed route, second start
+----------------------------
+
+The next session started the detailed route again from the kept global
+route at 07:52, as the flow's ``do-5_2_route`` at 11 threads with the cap
+at five iterations (``DETAILED_ROUTE_END_ITERATION = 4``), so that it could
+end inside the session. Beside it ran only top t12 (4 threads, up to 4 GB)
+and, at the end, the start of partition run s11. The router ran the same
+first iteration (121,119 violations, deterministic at a fixed thread count
+from the same database) in 49.7 minutes against the first start's 58.6::
+
+    iteration   violations   elapsed
+    0              121,119   49.7 min
+    1               33,231   73.0 min
+    2               31,125   64.1 min
+    3                4,984   40.0 min
+    4                3,051    7.8 min
+
+The stage took 4 h 08 min. The router reported a peak of 47.0 GB; the
+process held 26 GB resident and 41 GB in swap an hour in, and the machine
+took a third swap file to keep 30 GB of swap free. What is left::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    167      0     57      0
+    EOL                  0    104      0    105      0     83      0     11
+    Metal Spacing        5     91      0    164      0     45      0     11
+    Recheck              0     10      0     15      0      3      0      0
+    Short                0    342     27    241      5    234      6     22
+    eolKeepOut           0    411      0    346      0    486      0     60
+
+Read by place from ``5_route_drc.rpt``, 2,252 of the 3,051 lie within
+x = 80 to 100 um and 40 um of the south edge, beside the east half of the
+channel pin row (306 pins in 32.5 um, from x = 60.7 to 93.2 um), where the
+global route's 59 congestion entries stood; 1,521 of them name a
+``chan_line`` net, the hold delay lines of the channel inputs. 449 lie at
+the west end of the host pin row (x = 40 to 60 um, the top 26 um), most of
+them on the nets of the host port buffers, which stand at their pins. The
+other 350 are spread. 161 name a supply net; this run's grid has its M3
+pads off their tracks (runs: Power grid pads on the M3 tracks, both
+levels), which is the likely cause, but the markers were not matched to
+the pads one by one. Run r4 ended at 177
+after five iterations; r4 had neither the port buffers at their pins nor
+this many delay cells at the south edge. The partition's pin rows are
+therefore spread in ``setup.tcl`` for the next run (channel pins four M5
+tracks apart in place of two, host pins three), with the grid change.
+
+Fill, final report and GDS
+--------------------------
+
+Fill took 1 minute, the final report and the GDS merge 20 (12:03 to
+12:23). 476,428 instances, 241,199 of them fill cells; 32,832 um2 of cells
+at 63% of the core. The final report's static drop, at the flow's default
+activity and its own feed, reads 0.45% on VDD and 0.55% on VSS, against
+1.0%; that is the flow's figure, not sign-off's ir check. Picture (the
+GDS's metal layers): ``cmp_partition_routed.png`` and
+``cmp_partition_routed_detail.png``.
+
+
+Routed timing and own measurements
+----------------------------------
+
+One corner a session on ``6_final.odb`` with the flow's own extraction
+(``6_final.spef``, the final report's one RC set for both corners, not
+sign-off's corners), ``scripts/measure/timing.tcl``, slack in ps with the
+endpoints below zero::
+
+    mode, corner     setup                          hold
+    full, slow       -331.4 (1,167, TNS -51.3 ns)   +11.9
+    full, fast        -20.5 (1)                      +3.5
+    shift, slow       +75.3                         +32.0
+    shift, fast      +428.8                          +5.9
+
+Hold is met in both modes at both corners, the first routed partition
+where it is (r4 read -27.0 ps at FF and -373.8 ps in shift): the tree
+step's channel input lines, ``grt.tcl``'s hold repair and
+``grt_shift.tcl`` all hold through the route. Setup at SS is worse than
+at the global route (-98.9 ps there): the worst group is hclk, on
+``u_regs.hclk_idle_threshold[4]`` (-331.4 ps), then ch_slow at -237.3 ps
+(``u_core.u_line_seq.u_free_response.taken_data[10]``), the channel mux
+clock at -99.0 ps and the ch_fast output ``chan_wr_data[123]`` at
+-37.4 ps. The paths themselves were not read in this session. At FF one
+output misses by 20.5 ps (``mfill_rsp_data[59]``).
+
+The clock measurements (``make measure STAGE_DB=6_final``, the same
+extraction, full mode)::
+
+    slow corner          routed    tree step   limit
+    hclk insertion       574.8 ps  561.0       320 (share)
+    ch_fast insertion    421.1 ps  461.8       420
+    ch_slow insertion    418.0 ps  460.6       420
+    hclk skew            157.4 ps  112.2        80
+    hclk skew (fast)     127.2 ps   94.6        80
+    ch_fast_mux skew      29.3 ps   --          80
+    ring_clk skew          6.0 ps   --          80
+
+Both ends of the hclk skew are again host-port request registers
+(``u_core.u_host_port.u_request.storage[3][29]`` at 460.2 ps and
+``[3][209]`` at 617.5 ps, slow); the routed tree spreads them 45 ps more
+than the placement estimate. The partition's views for the top were
+written from this layout, one session a corner (``make abstract
+VARIANT=s10 ABSTRACT_SOURCE=6_final``, 15 minutes).

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing, 27,885 router violations), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first to take the present RTL and flow from synthesis to a detailed route: the host corner's placement blockage and the port buffers at their pins take its global route from m8's 3,757 overflowing edges to 104, and the repair after it leaves setup at -98.9 ps and hold at -11.0 ps (global-route parasitics, against m8's -265.8 and -44.1 ps); its detailed route, capped at four iterations, reached 121,119 violations after the first (58.6 minutes, about 64 GB with swap) and was stopped there, since the other three would have run past the session, so its route is still to be finished from its kept global route (runs: Partition run s10). Top t10, on m8's tree views, is the first top of the present RTL routed in detail: 4,538 router violations after three capped iterations, all but two in the centre column, where the top's own logic and SRAMs stand (runs: Top t10); top t11 on s10's tree views has been through its tree step and, in its global route with no overflow, through the clock balance and the setup repair (-132.3 ps), with a design repair that now avoids a global router fault (GRT-0183); its hold repair had not ended at the landing (runs: Top t11). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`: on a copy of t10's global route, setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps, estimate), and what failed there was the host inputs, because the top registers, balanced at the fast corner, followed the partitions' flops by 216 to 222 ps at the slow one: the partition view's clock latency slows 1.51 times from the fast corner to the slow one and the top's BUFx4 delay stages 1.95 times. The stages are now SLVT BUFx24 (1.65 times), which on t10's route takes the slow gap to 69.2 ps and the host inputs' setup from -204.7 to -58.5 ps, with their hold at the fast corner +5.1 ps; this puts 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, repair after global routing; Top, clock balance of the top registers at both corners). In the partition the root cells of the tree are now held together beside the clock port (`flow/cmp_partition/trunk.tcl`), which on m8's placement took hclk insertion from 807.6 to 516.6 ps and the channel clock within its 420 ps, but not yet the hclk skew (runs: Partition, hclk tree insertion); s10's tree step predates it. Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check now proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode), where m8's synthesis left 11,153 of 33,453 differing, because synthesis now maps arrays word by word and keeps the RTL's state encoding (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -86.1 ps (TNS -3.7 ns) at the top (t11), both outside the 50 ps target. The top's redone grid reads 1.18% and 1.20% of static drop in our own check against sign-off's 3.65% and 3.93% on the old one (runs: Top, power grid). The partition is about eight times its planned size, and its router has needed 47 to 82 GB, which this machine reaches only with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first layout of the present RTL and flow from synthesis to GDS: its detailed route, capped at five iterations, leaves 3,051 router violations, 2,252 of them beside the channel pins where the channel inputs' hold delay lines stand; with the flow's own extraction, one corner a session, hold is met in both modes at both corners (+3.5 ps full and +5.9 ps shift at FF), setup misses by 331.4 ps at SS (1,167 endpoints) and 20.5 ps at FF, hclk skew reads 157.4 ps against 80 and hclk insertion 574.8 ps against its 320 ps share, and the channel clock 421.1 ps against 420 (runs: Partition run s10). Sign-off has not yet judged that layout as a whole; its views for the top are written. The next partition run, s11, carries the root cells held beside the clock port (`flow/cmp_partition/trunk.tcl`, which on m8's placement took hclk insertion from 807.6 to 516.6 ps), the power grid with its M3 pads on track (the new plan check item `grid_pads` fails on every earlier grid at both levels) and pin rows spread against s10's congestion; it was started before this landing and had not reached its tree. Top t12 on s10's tree views has the centre column's fixes for t10's router violations (grid pads on track, wider gaps between the SRAM tiers and the middle band, padding beside four wide AND-OR cells) and the SLVT delay stages of the hclk balance: its global route has no overflow and after `grt.tcl` reads setup -64.9 ps and hold -12.3 ps on one endpoint (estimate, t11: -132.3 ps with its hold repair unfinished); it is not routed in detail (runs: Top t12). The SLVT stages put 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, clock balance of the top registers at both corners). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode) (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -120.7 ps (TNS -1.7 ns) at the top (t12), both outside the 50 ps target. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap, which this machine reaches only with swap and nothing else of size beside it. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -21,18 +21,18 @@ The design is **not signed off**. The last whole `signoff run` at the partition,
 | partition cells | 26,000 planned, 78,000 allowed | 211,722 synthesized and 203,630 placed on the present RTL and flow (run s10, arrays mapped word by word); 209,861 synthesized on the present RTL before that, 201,726 placed on commit 806d849; 211,688 and 203,911 on the RTL of a869188 (run r6); 208,255 and 200,758 on the RTL of 36355a6 (run r2) | `make synth`; runs: partition RTL timing, Partition run r6 |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 57,772 synthesized (`make ci-synth-top`) on the present RTL, with a relay stage of 520 flops on the banks' fill words; 72,818 placed on commit 0481255; 53,955 and 66,480 on the RTL of 36355a6 (4 hazard entries) | runs: top RTL timing, second round |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
-| placed setup at SS | within 50 ps of the period | not met: partition run s10 (present RTL and flow) -216.4 ps (TNS -31.0 ns full; -216.4 ps and -23.1 ns reduced), then -85.6 ps after the tree's repair and -98.9 ps after the repair at global route (global-route parasitics); top t11 on s10's tree views -86.1 ps (TNS -3.7 ns full), -118.5 ps after the tree's repair, estimate. Earlier: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
-| routed timing, partition | met in every mode at SS, TT and FF | sign-off on r2's two-iteration route (27,885 router violations): setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS). Run r4's route (177 router violations), flow's own extraction, one corner a session: setup -2,900.8 ps at SS on 11,067 endpoints (unbuffered long routes), hold -27.0 ps (FF) and -373.8 ps in shift (SS), channel inputs meet hold at both corners | the partition's second sign-off run; runs: r4 |
-| hold at FF | met | partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
-| hclk skew in a partition | 80 ps | 112.2 ps (slow) and 94.6 ps (fast) on run s10's tree step (placement parasitics); 127.7 ps (slow) with the root cells held together (trial ck1, tree only); 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
-| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition run s10's tree step (placement parasitics, slow): hclk 561.0 ps against its 320 ps share, channel clock 461.8 ps; trial ck1 (m8's placement, root cells held together by `trunk.tcl`): hclk 516.6 ps, channel clock 409.3 ps, within 420; partition run r4 (route, flow's extraction, slow): hclk 531.6 ps against its 320 ps share, channel clock within 420 ps; r2: hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins; runs: r4 |
+| placed setup at SS | within 50 ps of the period | not met: partition run s10 (present RTL and flow) -216.4 ps (TNS -31.0 ns full; -216.4 ps and -23.1 ns reduced), then -85.6 ps after the tree's repair and -98.9 ps after the repair at global route (global-route parasitics); top t12 on s10's tree views (centre-column fixes) -120.7 ps (TNS -1.7 ns full), -47.9 ps after the tree's repair and -64.9 ps after the repair at global route, estimate; top t11 on the same views -86.1 ps (TNS -3.7 ns full), -118.5 ps after the tree's repair, estimate. Earlier: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
+| routed timing, partition | met in every mode at SS, TT and FF | not met. Run s10's route (present RTL, five capped iterations, 3,051 router violations), the flow's own extraction, one corner a session: full mode setup -331.4 ps at SS (1,167 endpoints) and -20.5 ps at FF, hold +11.9 ps (SS) and +3.5 ps (FF); shift setup +75.3 ps (SS), hold +32.0 (SS) and +5.9 ps (FF). Sign-off on r2's two-iteration route (27,885 router violations): setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS). Run r4's route (177 router violations), flow's own extraction, one corner a session: setup -2,900.8 ps at SS on 11,067 endpoints (unbuffered long routes), hold -27.0 ps (FF) and -373.8 ps in shift (SS), channel inputs meet hold at both corners | the partition's second sign-off run; runs: r4 |
+| hold at FF | met | met in the partition on run s10's route, the flow's own extraction, one corner a session: +3.5 ps (full) and +5.9 ps (shift), +11.9 and +32.0 ps at SS; top t12 -12.3 ps on one endpoint after its repair at global route, estimate. Earlier: partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
+| hclk skew in a partition | 80 ps | 157.4 ps (slow) and 127.2 ps (fast) on run s10's route, the flow's own extraction; 112.2 ps (slow) and 94.6 ps (fast) on its tree step (placement parasitics); 127.7 ps (slow) with the root cells held together (trial ck1, tree only); 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
+| insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition run s10's route (the flow's own extraction, slow): hclk 574.8 ps against its 320 ps share, channel clock 421.1 ps (ch_fast) and 418.0 ps (ch_slow); its tree step (placement parasitics, slow): hclk 561.0 ps against its 320 ps share, channel clock 461.8 ps; trial ck1 (m8's placement, root cells held together by `trunk.tcl`): hclk 516.6 ps, channel clock 409.3 ps, within 420; partition run r4 (route, flow's extraction, slow): hclk 531.6 ps against its 320 ps share, channel clock within 420 ps; r2: hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins; runs: r4 |
 | clock-pin slew | SDC limit 100 ps | 133.0 ps (slow, 13 pins) and 137.1 ps (fast, 12 pins) on run r4's route, the flow's extraction, full mode; 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
 | SLVT share | 25% per level | 0.58% of the partition's 222,469 cells on run r4's route; 0.51% of the partition's 204,339 cells on r2's route | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 8.08% of the block's load (one partition 5.01%, the top's own logic 90.87% with its clock tree never gated) on run r4's routed partition and the top of the first capped route, the script's own extraction, typical corner; 6.47% earlier on placed netlists | `scripts/power/run`; runs: idle power |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 chains shift on run r4's routed partition and 10 of 10 on the top of the first capped route (partitions as shift cones); both runs fail their comparison with the partition's stitcher lines, since the placement log of r4's chains is not kept | `tests/scan/run`; runs: scan shift |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top 3.65% (VDD) and 3.93% (VSS) at 108.1 mW, fed at its 1,296 bond points, on the top of the first capped route (worst in the centre column); the present grid, put in place of that route's, reads 1.18% (VDD) and 1.20% (VSS) at the same power in our own check, estimate, with no layout built on it yet | the partition's second sign-off run; `signoff run --only power,ir` on the top (runs: Top, first sign-off checks); `scripts/measure/ir_drop.tcl` (runs: Top, power grid) |
-| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); partition run r4: 177 router violations after five iterations (the router's own count; no sign-off run yet); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations); top t10 (present RTL, m8's views): 4,538 router violations after three capped iterations, all but two in the centre column; partition run s10 (present RTL): 121,119 after the first of four capped iterations, stopped there | the partition's second sign-off run; runs: r4, Top, a first detailed route |
+| static IR drop | 1.0% partition, 2.0% top | partition run s10's route: 0.45% (VDD) and 0.55% (VSS) in the flow's final report (its default activity and feed, not sign-off's check); partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top 3.65% (VDD) and 3.93% (VSS) at 108.1 mW, fed at its 1,296 bond points, on the top of the first capped route (worst in the centre column); the present grid, put in place of that route's, reads 1.18% (VDD) and 1.20% (VSS) at the same power in our own check, estimate, with no layout built on it yet | the partition's second sign-off run; `signoff run --only power,ir` on the top (runs: Top, first sign-off checks); `scripts/measure/ir_drop.tcl` (runs: Top, power grid) |
+| DRC, LVS, antennas | clean | partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); partition run r4: 177 router violations after five iterations (the router's own count; no sign-off run yet); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations); top t10 (present RTL, m8's views): 4,538 router violations after three capped iterations, all but two in the centre column; partition run s10 (present RTL): 3,051 router violations after five capped iterations (877 shorts), 2,252 beside the channel pins, no sign-off DRC or LVS yet | the partition's second sign-off run; runs: r4, Top, a first detailed route |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
 
@@ -64,7 +64,7 @@ The test command, which CI runs:
 
 It runs four lanes side by side on 8 threads (`NUM_CORES`). The first runs the testbench and mutants at the top (`signoff run signoff/hearne_cmp_ci.toml --only lock,design,bench,mutants`). The second runs the other function checks one after another: `--only lock,design,bench` at the partition, the four-state reset check, the encoding unit test and `--only coverage` at both levels. The third synthesizes the top with the partition as a black box. The fourth takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. `signoff/hearne_cmp_ci.toml` is the top's configuration (`signoff/hearne_cmp.common.toml` with the locked limits) at the tools' usual time-outs (patience 1), where `signoff/hearne_cmp.toml` gives them four times as long. At the top the mutant proofs (two Yosys processes of up to 37 GB) decided no mutant in any recorded run (runs: Mutants), and the CI of commit a869188 spent most of its 4,642 s in them. At patience 1 they are stopped at a quarter of the time, and a proof that does not end leaves its mutant a survivor, so CI can only catch fewer mutants than the sign-off run. The CI of commit ad62432, with the function checks still in one lane, passed in 1,793 s; `.ci/run` on a clean clone of 8d44dd9, with the split, passed 13 of 13 in 1,389 s, most of it in the top's mutant step (1,330 s). That CI run failed one step, the partition's placement check, on the registered `part_id` strap, an endpoint that OpenSTA lists as unconstrained although the SDC's max-delay bound times it (runs: CI check through global placement).
 
-Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make eco VARIANT=...` (the partition's hold repair in the shift mode and further router passes on a routed variant, written to the variant with `-eco` added, then fill, final report and GDS), `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. The detailed router runs at `ROUTE_CORES` threads (4 unless given) and the rest of the route stage at `NUM_CORES`. `make route ROUTE_ALLOW_CONGESTION=1` keeps a global route's overflow (ten rip-up rounds) and leaves it to the detailed router, and `DETAILED_ROUTE_END_ITERATION=N` stops the router after iteration N, counted from 0; run s10 ran the same steps as ORFS targets with these settings at 8 and 14 threads (runs: Partition run s10). The partition's router has needed 47 to 82 GB, so this machine routes it only with swap and with nothing else of size beside it.
+Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make eco VARIANT=...` (the partition's hold repair in the shift mode and further router passes on a routed variant, written to the variant with `-eco` added, then fill, final report and GDS), `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database, and its slack in each mode and corner as the flow's estimate, on sign-off's parasitics, else the flow's `6_final.spef`, else placement), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. The detailed router runs at `ROUTE_CORES` threads (4 unless given) and the rest of the route stage at `NUM_CORES`. `make route ROUTE_ALLOW_CONGESTION=1` keeps a global route's overflow (ten rip-up rounds) and leaves it to the detailed router, and `DETAILED_ROUTE_END_ITERATION=N` stops the router after iteration N, counted from 0; run s10 ran the same steps as ORFS targets with these settings at 8, 14 and 11 threads (runs: Partition run s10). The partition's router has needed 47 to 82 GB, so this machine routes it only with swap and with nothing else of size beside it.
 
 ## RTL freeze
 
@@ -72,7 +72,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 
 ## Open items and known weaknesses
 
-- No layout of the present partition RTL is routed in detail. Run s10 brings the present RTL and flow through its repaired global route, but its detailed route was stopped after the first of four capped iterations (121,119 violations in 58.6 minutes, against r4's 35): the router held about 64 GB, half of it in swap, and the rest would have run past the session. Its global route is kept for the next start. Top t10 is routed with the cap at three iterations on m8's views (4,538 router violations in the centre column). Neither level has been through a whole sign-off run on the present RTL, and t10 rests on views that s10 replaces. The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10). The top's centre column, where its own logic and its SRAMs stand, is where its router fails. Read against the placement, grid and guides, 1,199 of its 4,538 markers name a supply net at the grid's M2 to M5 via stacks, whose M3 pads stood 3 to 9 nm off their tracks (the M5 straps are now spaced so that every pad is centred, `flow/hearne_cmp/pdn.tcl`, not yet routed), 1,299 lie on four AND-OR cells that hold 3.6% of the cell area, and 1,589 in the two 10 um gaps between the SRAM tiers and the middle band; the partition's grid uses the same strap spacing and has not been checked for it. t11 on s10's views has its tree but no route (runs: Top t10; Top t11; Top, router violations in the centre column (t10)).
+- Run s10 is the only routed layout of the present partition RTL, and its route is capped: 3,051 router violations after five iterations (4 h 08 min at 11 threads), 2,252 of them within 40 um of the south edge beside the east half of the channel pin row, 1,521 of those on the channel inputs' hold delay lines, and 449 at the west end of the host pin row on the host port buffers' nets; 161 name a supply net, and this layout's grid still has its M3 pads 3 and 9 nm off their tracks (runs: Partition run s10; Power grid pads on the M3 tracks, both levels). No sign-off DRC, LVS or whole run has judged it. Its routed setup misses at SS by 331.4 ps (hclk group, `u_regs.hclk_idle_threshold[4]`; ch_slow -237.3 ps), worse than the -98.9 ps of its global route, and the paths have not been read. The next partition run, s11 (started from main before this landing: grid pads on track, the channel pins four M5 tracks apart and the host pins three, `trunk.tcl` in the tree step), is meant to answer the congestion and the clock; it had not reached its tree at the landing. Top t10 is routed with the cap at three iterations on m8's views (4,538 router violations in the centre column); top t12 carries the column's fixes (grid pads on track, 15.12 um between the SRAM tiers and the middle band, one site of padding beside AO222x2, AO221x1, AO32x1 and OA222x2) but is not routed in detail, so their effect on the router is not known (runs: Top t10; Top t12; Top, router violations in the centre column (t10)). The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10).
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
