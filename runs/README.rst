@@ -599,6 +599,16 @@ partition or on the typical-only SRAM views are estimates.
      - 3,051 router violations after five iterations (121,119, 33,231, 31,125, 4,984, 3,051), 2,252 beside the channel pins; no sign-off DRC
      - 211,722 cells synthesized, 226,063 after the tree step, 17,586 hold buffers; 32,832 um2 of cells at 63% routed
      - cmp_partition_s10.rst
+   * - s11, grid pads on track, spread pin rows, root cells held (``trunk.tcl``)
+     - ``cmp_partition``, main at 8c5f35a (RTL of s10)
+     - synthesis to placement (``make cts``, 4 threads); tree step running at the landing
+     - -344.5 placed (full, reduced), +391.5 (shift)
+     - -65,687 placed (full)
+     - -0.0 placed
+     - --
+     - not routed
+     - 211,722 cells synthesized, 203,091 placed
+     - cmp_partition_s11.rst
    * - top t11 on s10's tree views
      - ``hearne_cmp``, main at a316e2a
      - synthesis to tree step (``make cts``, 4 threads); global route and its repair (``do-5_1_grt``, 4 threads), hold repair not finished

@@ -243,3 +243,34 @@ Both ends of the hclk skew are again host-port request registers
 than the placement estimate. The partition's views for the top were
 written from this layout, one session a corner (``make abstract
 VARIANT=s10 ABSTRACT_SOURCE=6_final``, 15 minutes).
+
+The two worst setup paths at SS, read with ``report_checks`` in the same
+kind of session (full mode, slow corner, the flow's extraction):
+
+- ``u_regs.idle_threshold[4]`` (ring_clk) to
+  ``u_regs.hclk_idle_threshold[4]`` (hclk), held data under the SDC's
+  1,000 ps ``set_max_delay`` (hold false): 1,303.7 ps of arrival, of which
+  ten HB4xp67 delay cells take about 1,150 ps. Seven of them sit on this
+  path alone, ahead of the AND-OR gate where it meets the synchronizer's
+  path (+321.7 ps). In the full mode the crossing's hold is not timed, so
+  these cells come from a mode where it is: in shift both registers take
+  ``scan_clk`` and the held-data exceptions are off ("timed as they are"),
+  and the capture register's clock arrives about 440 ps after the launch
+  register's through the hclk tree (hclk insertion 574.8 ps, ring_clk
+  136.2 ps), so the shift-mode hold repair (``grt_shift.tcl``) padded the
+  D path. That is our reading of the two trees' insertion and the
+  exceptions; the cells' origin was not traced in the repair's log.
+- ``free_rsp_ptr[10]`` (hclk input, 700 ps budget, registered on both
+  sides) to ``u_core.u_line_seq.u_free_response.taken_data[10]``: five
+  delay cells and three buffers of hold repair (about 420 ps) between the
+  pin and the register, against a capture clock 63 ps earlier than the
+  launch reference (437.2 against 500.5 ps); -237.3 ps.
+
+So the routed setup misses are first of all hold padding: on crossings
+whose hold the shift mode times between two clock trees of very different
+insertion, and on inputs whose hold is met by delay at the pin. Neither is
+changed in this landing. Whether the shift mode should time the held-data
+crossings' hold at all is a question for the constraints (in shift both
+sides are one clock, so an exception there needs a proof or a bench
+assertion under the project's rules); a shorter hclk tree (s11's
+``trunk.tcl``) shrinks the gap either way.

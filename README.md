@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first layout of the present RTL and flow from synthesis to GDS: its detailed route, capped at five iterations, leaves 3,051 router violations, 2,252 of them beside the channel pins where the channel inputs' hold delay lines stand; with the flow's own extraction, one corner a session, hold is met in both modes at both corners (+3.5 ps full and +5.9 ps shift at FF), setup misses by 331.4 ps at SS (1,167 endpoints) and 20.5 ps at FF, hclk skew reads 157.4 ps against 80 and hclk insertion 574.8 ps against its 320 ps share, and the channel clock 421.1 ps against 420 (runs: Partition run s10). Sign-off has not yet judged that layout as a whole; its views for the top are written. The next partition run, s11, carries the root cells held beside the clock port (`flow/cmp_partition/trunk.tcl`, which on m8's placement took hclk insertion from 807.6 to 516.6 ps), the power grid with its M3 pads on track (the new plan check item `grid_pads` fails on every earlier grid at both levels) and pin rows spread against s10's congestion; it was started before this landing and had not reached its tree. Top t12 on s10's tree views has the centre column's fixes for t10's router violations (grid pads on track, wider gaps between the SRAM tiers and the middle band, padding beside four wide AND-OR cells) and the SLVT delay stages of the hclk balance: its global route has no overflow and after `grt.tcl` reads setup -64.9 ps and hold -12.3 ps on one endpoint (estimate, t11: -132.3 ps with its hold repair unfinished); it is not routed in detail (runs: Top t12). The SLVT stages put 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, clock balance of the top registers at both corners). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode) (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -120.7 ps (TNS -1.7 ns) at the top (t12), both outside the 50 ps target. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap, which this machine reaches only with swap and nothing else of size beside it. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first layout of the present RTL and flow from synthesis to GDS: its detailed route, capped at five iterations, leaves 3,051 router violations, 2,252 of them beside the channel pins where the channel inputs' hold delay lines stand; with the flow's own extraction, one corner a session, hold is met in both modes at both corners (+3.5 ps full and +5.9 ps shift at FF), setup misses by 331.4 ps at SS (1,167 endpoints) and 20.5 ps at FF, hclk skew reads 157.4 ps against 80 and hclk insertion 574.8 ps against its 320 ps share, and the channel clock 421.1 ps against 420 (runs: Partition run s10). Sign-off has not yet judged that layout as a whole; its views for the top are written. The next partition run, s11, carries the root cells held beside the clock port (`flow/cmp_partition/trunk.tcl`, which on m8's placement took hclk insertion from 807.6 to 516.6 ps), the power grid with its M3 pads on track (the new plan check item `grid_pads` fails on every earlier grid at both levels) and pin rows spread against s10's congestion; it was started before this landing and is placed (-344.5 ps, TNS -65.7 ns, on the host accept decision, against s10's -216.4 ps), with its tree step running (runs: Partition run s11). Top t12 on s10's tree views has the centre column's fixes for t10's router violations (grid pads on track, wider gaps between the SRAM tiers and the middle band, padding beside four wide AND-OR cells) and the SLVT delay stages of the hclk balance: its global route has no overflow and after `grt.tcl` reads setup -64.9 ps and hold -12.3 ps on one endpoint (estimate, t11: -132.3 ps with its hold repair unfinished); it is not routed in detail (runs: Top t12). The SLVT stages put 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, clock balance of the top registers at both corners). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode) (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -120.7 ps (TNS -1.7 ns) at the top (t12), both outside the 50 ps target. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap, which this machine reaches only with swap and nothing else of size beside it. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 
 ## Open items and known weaknesses
 
-- Run s10 is the only routed layout of the present partition RTL, and its route is capped: 3,051 router violations after five iterations (4 h 08 min at 11 threads), 2,252 of them within 40 um of the south edge beside the east half of the channel pin row, 1,521 of those on the channel inputs' hold delay lines, and 449 at the west end of the host pin row on the host port buffers' nets; 161 name a supply net, and this layout's grid still has its M3 pads 3 and 9 nm off their tracks (runs: Partition run s10; Power grid pads on the M3 tracks, both levels). No sign-off DRC, LVS or whole run has judged it. Its routed setup misses at SS by 331.4 ps (hclk group, `u_regs.hclk_idle_threshold[4]`; ch_slow -237.3 ps), worse than the -98.9 ps of its global route, and the paths have not been read. The next partition run, s11 (started from main before this landing: grid pads on track, the channel pins four M5 tracks apart and the host pins three, `trunk.tcl` in the tree step), is meant to answer the congestion and the clock; it had not reached its tree at the landing. Top t10 is routed with the cap at three iterations on m8's views (4,538 router violations in the centre column); top t12 carries the column's fixes (grid pads on track, 15.12 um between the SRAM tiers and the middle band, one site of padding beside AO222x2, AO221x1, AO32x1 and OA222x2) but is not routed in detail, so their effect on the router is not known (runs: Top t10; Top t12; Top, router violations in the centre column (t10)). The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10).
+- Run s10 is the only routed layout of the present partition RTL, and its route is capped: 3,051 router violations after five iterations (4 h 08 min at 11 threads), 2,252 of them within 40 um of the south edge beside the east half of the channel pin row, 1,521 of those on the channel inputs' hold delay lines, and 449 at the west end of the host pin row on the host port buffers' nets; 161 name a supply net, and this layout's grid still has its M3 pads 3 and 9 nm off their tracks (runs: Partition run s10; Power grid pads on the M3 tracks, both levels). No sign-off DRC, LVS or whole run has judged it. Its routed setup misses at SS by 331.4 ps (hclk group, `u_regs.hclk_idle_threshold[4]`; ch_slow -237.3 ps), worse than the -98.9 ps of its global route, and the paths have not been read. The next partition run, s11 (started from main before this landing: grid pads on track, the channel pins four M5 tracks apart and the host pins three, `trunk.tcl` in the tree step), is meant to answer the congestion and the clock; it is placed at -344.5 ps, 128.1 ps worse than s10, and its tree step was running at the landing (runs: Partition run s11). Top t10 is routed with the cap at three iterations on m8's views (4,538 router violations in the centre column); top t12 carries the column's fixes (grid pads on track, 15.12 um between the SRAM tiers and the middle band, one site of padding beside AO222x2, AO221x1, AO32x1 and OA222x2) but is not routed in detail, so their effect on the router is not known (runs: Top t10; Top t12; Top, router violations in the centre column (t10)). The repair after the global route is where the partition's route stage spends its time: 20 minutes of design repair and 46 of hold repair, whose second call gains nothing (runs: Partition run s10).
 - The partition synthesizes to 208,255 cells (RTL of 36355a6) against 26,000 planned and 78,000 allowed. The bulk is storage that the throughput goals need (write-merge entries, the raw read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer); the two reductions tried both lost throughput. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 346 um). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal.
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
