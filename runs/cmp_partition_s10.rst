@@ -237,6 +237,11 @@ extraction, full mode)::
     ch_fast_mux skew      29.3 ps   --          80
     ring_clk skew          6.0 ps   --          80
 
+Clock-pin slew (``clock_slew.tcl``, against the SDC's 100 ps clock-path
+limit): 3 pins over at the slow corner and 1 at the fast one in the full
+mode, worst 339.1 ps (slow) and 328.1 ps (fast) at the input of
+``clkbuf_leaf_45_hclk_free_regs``, a leaf buffer of the free hclk branch.
+
 Both ends of the hclk skew are again host-port request registers
 (``u_core.u_host_port.u_request.storage[3][29]`` at 460.2 ps and
 ``[3][209]`` at 617.5 ps, slow); the routed tree spreads them 45 ps more
@@ -274,3 +279,16 @@ crossings' hold at all is a question for the constraints (in shift both
 sides are one clock, so an exception there needs a proof or a bench
 assertion under the project's rules); a shorter hclk tree (s11's
 ``trunk.tcl``) shrinks the gap either way.
+
+Sign-off's timing group
+-----------------------
+
+``signoff run signoff/cmp_partition.toml --only timing -j 6 -D
+results=build/flow/results/asap7/cmp_partition/s10`` was started on the
+final layout at 12:26. It extracted its own parasitics for SS, TT and FF
+and ran one STA session per mode and corner, one at a time, about six
+minutes each. At the landing six of the nine sessions had ended and the
+run had given no verdict. Its full-mode SS setup report opens on the same
+path and the same slack as our session: ``u_regs.idle_threshold[4]`` to
+``u_regs.hclk_idle_threshold[4]``, -0.3314 ns. The rest of its reports was
+not read, and the run was ended by the stop.

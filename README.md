@@ -26,7 +26,7 @@ The design is **not signed off**. The last whole `signoff run` at the partition,
 | hold at FF | met | met in the partition on run s10's route, the flow's own extraction, one corner a session: +3.5 ps (full) and +5.9 ps (shift), +11.9 and +32.0 ps at SS; top t12 -12.3 ps on one endpoint after its repair at global route, estimate. Earlier: partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 157.4 ps (slow) and 127.2 ps (fast) on run s10's route, the flow's own extraction; 112.2 ps (slow) and 94.6 ps (fast) on its tree step (placement parasitics); 127.7 ps (slow) with the root cells held together (trial ck1, tree only); 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
 | insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition run s10's route (the flow's own extraction, slow): hclk 574.8 ps against its 320 ps share, channel clock 421.1 ps (ch_fast) and 418.0 ps (ch_slow); its tree step (placement parasitics, slow): hclk 561.0 ps against its 320 ps share, channel clock 461.8 ps; trial ck1 (m8's placement, root cells held together by `trunk.tcl`): hclk 516.6 ps, channel clock 409.3 ps, within 420; partition run r4 (route, flow's extraction, slow): hclk 531.6 ps against its 320 ps share, channel clock within 420 ps; r2: hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins; runs: r4 |
-| clock-pin slew | SDC limit 100 ps | 133.0 ps (slow, 13 pins) and 137.1 ps (fast, 12 pins) on run r4's route, the flow's extraction, full mode; 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
+| clock-pin slew | SDC limit 100 ps | 339.1 ps (slow, 3 pins) and 328.1 ps (fast, 1 pin) at one leaf buffer of the free hclk branch on run s10's route, the flow's own extraction, full mode; 133.0 ps (slow, 13 pins) and 137.1 ps (fast, 12 pins) on run r4's route, the flow's extraction, full mode; 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
 | SLVT share | 25% per level | 0.58% of the partition's 222,469 cells on run r4's route; 0.51% of the partition's 204,339 cells on r2's route | `scripts/measure/slvt_share.tcl` |
 | idle power | 15% of full-rate load | 8.08% of the block's load (one partition 5.01%, the top's own logic 90.87% with its clock tree never gated) on run r4's routed partition and the top of the first capped route, the script's own extraction, typical corner; 6.47% earlier on placed netlists | `scripts/power/run`; runs: idle power |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 chains shift on run r4's routed partition and 10 of 10 on the top of the first capped route (partitions as shift cones); both runs fail their comparison with the partition's stitcher lines, since the placement log of r4's chains is not kept | `tests/scan/run`; runs: scan shift |
