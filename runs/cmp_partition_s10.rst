@@ -291,4 +291,15 @@ minutes each. At the landing six of the nine sessions had ended and the
 run had given no verdict. Its full-mode SS setup report opens on the same
 path and the same slack as our session: ``u_regs.idle_threshold[4]`` to
 ``u_regs.hclk_idle_threshold[4]``, -0.3314 ns. The rest of its reports was
-not read, and the run was ended by the stop.
+not read, and the run was ended by the stop. Before that it printed its
+slack and electrical items (``OPEN slack, 35 of 51 items passed, 4,528
+s``; corners passed), among them: setup -331.36 ps at SS (943 of 74,749
+endpoints) and -57.3 ps at TT (47, ``meta_rsp_fields[0]``), output setup
+-112.8 ps at SS (224 of 595, ``mfill_rsp_data``) and -20.5 ps at FF (one),
+hold in shift at SS -199.4 ps (193 endpoints, the read FIFO's write-pointer
+synchronizers) and output hold in shift at SS -91.3 ps (171, the channel
+command outputs); slew over the limit on 841 to 5,144 pins per mode and
+corner, worst 1.30 ns at SS on the scan enable tree's buffers
+(``scan_en_buffer_0_*``, limit 0.32 ns), and 2 pins over capacitance (25.1
+fF against 23.04). The items printed as open were not all read, and the
+run gave no verdict before the stop.
