@@ -214,8 +214,9 @@ endpoints below zero::
     shift, slow       +75.3                         +32.0
     shift, fast      +428.8                          +5.9
 
-Hold is met in both modes at both corners, the first routed partition
-where it is (r4 read -27.0 ps at FF and -373.8 ps in shift): the tree
+In these sessions hold is met in both modes at both corners, the first
+routed partition where it reads so (sign-off's timing group, below, reads
+hold -199.4 ps in shift at SS, which these sessions do not show) (r4 read -27.0 ps at FF and -373.8 ps in shift): the tree
 step's channel input lines, ``grt.tcl``'s hold repair and
 ``grt_shift.tcl`` all hold through the route. Setup at SS is worse than
 at the global route (-98.9 ps there): the worst group is hclk, on

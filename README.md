@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top level after a first, capped detailed route: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first layout of the present RTL and flow from synthesis to GDS: its detailed route, capped at five iterations, leaves 3,051 router violations, 2,252 of them beside the channel pins where the channel inputs' hold delay lines stand; with the flow's own extraction, one corner a session, hold is met in both modes at both corners (+3.5 ps full and +5.9 ps shift at FF), setup misses by 331.4 ps at SS (1,167 endpoints) and 20.5 ps at FF, hclk skew reads 157.4 ps against 80 and hclk insertion 574.8 ps against its 320 ps share, and the channel clock 421.1 ps against 420 (runs: Partition run s10). Sign-off has not yet judged that layout as a whole; its views for the top are written. The next partition run, s11, carries the root cells held beside the clock port (`flow/cmp_partition/trunk.tcl`, which on m8's placement took hclk insertion from 807.6 to 516.6 ps), the power grid with its M3 pads on track (the new plan check item `grid_pads` fails on every earlier grid at both levels) and pin rows spread against s10's congestion; it was started before this landing and is placed (-344.5 ps, TNS -65.7 ns, on the host accept decision, against s10's -216.4 ps), with its tree step running (runs: Partition run s11). Top t12 on s10's tree views has the centre column's fixes for t10's router violations (grid pads on track, wider gaps between the SRAM tiers and the middle band, padding beside four wide AND-OR cells) and the SLVT delay stages of the hclk balance: its global route has no overflow and after `grt.tcl` reads setup -64.9 ps and hold -12.3 ps on one endpoint (estimate, t11: -132.3 ps with its hold repair unfinished); it is not routed in detail (runs: Top t12). The SLVT stages put 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, clock balance of the top registers at both corners). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode) (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -120.7 ps (TNS -1.7 ns) at the top (t12), both outside the 50 ps target. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap, which this machine reaches only with swap and nothing else of size beside it. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The last whole `signoff run` at the partition, on run r2's layout (RTL of commit 36355a6, two iterations of detailed routing), gave SIGNOFF FAIL with 18 checks passing and size, rtl, DRC, LVS, slack and electrical open (runs: Partition, second sign-off run); the top has had sign-off's power, IR drop and part of its timing only (runs: Top, first sign-off checks on the capped route). Partition run s10 is the first layout of the present RTL and flow from synthesis to GDS: its detailed route, capped at five iterations, leaves 3,051 router violations, 2,252 of them beside the channel pins where the channel inputs' hold delay lines stand; with the flow's own extraction, one corner a session, our sessions read hold met in both modes (+3.5 ps full and +5.9 ps shift at FF) and setup missed by 331.4 ps at SS (1,167 endpoints) and 20.5 ps at FF, but sign-off's timing group on the same layout (stopped before its verdict) reads the same setup and also hold -199.4 ps in shift at SS on 193 endpoints (the read FIFO's pointer synchronizers) and output hold -91.3 ps there, which our sessions do not show and which is not yet explained; hclk skew reads 157.4 ps against 80 and hclk insertion 574.8 ps against its 320 ps share, and the channel clock 421.1 ps against 420 (runs: Partition run s10). Sign-off has not yet judged that layout as a whole; its views for the top are written. The next partition run, s11, carries the root cells held beside the clock port (`flow/cmp_partition/trunk.tcl`, which on m8's placement took hclk insertion from 807.6 to 516.6 ps), the power grid with its M3 pads on track (the new plan check item `grid_pads` fails on every earlier grid at both levels) and pin rows spread against s10's congestion; it was started before this landing and is placed (-344.5 ps, TNS -65.7 ns, on the host accept decision, against s10's -216.4 ps), with its tree step running (runs: Partition run s11). Top t12 on s10's tree views has the centre column's fixes for t10's router violations (grid pads on track, wider gaps between the SRAM tiers and the middle band, padding beside four wide AND-OR cells) and the SLVT delay stages of the hclk balance: its global route has no overflow and after `grt.tcl` reads setup -64.9 ps and hold -12.3 ps on one endpoint (estimate, t11: -132.3 ps with its hold repair unfinished); it is not routed in detail (runs: Top t12). The SLVT stages put 18 SLVT cells in the top's clock path outside timing repair, where the plan allows SLVT only in repair, for a timing fix of the clock (runs: Top, clock balance of the top registers at both corners). Sign-off's equivalence, gate-level simulation and mutant checks pass on the partition's present RTL (synthesis and placement of run m8), and sign-off's rtl check proves all 37,888 registers' next states and 587 outputs of run s10's placed netlist equal to the RTL (functional mode) (runs: Partition run m8; Partition run s10). Placed setup reads -216.4 ps (TNS -31.0 ns) in the partition (s10) and -120.7 ps (TNS -1.7 ns) at the top (t12), both outside the 50 ps target. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap, which this machine reaches only with swap and nothing else of size beside it. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The design is **not signed off**. The last whole `signoff run` at the partition,
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
 | placed setup at SS | within 50 ps of the period | not met: partition run s10 (present RTL and flow) -216.4 ps (TNS -31.0 ns full; -216.4 ps and -23.1 ns reduced), then -85.6 ps after the tree's repair and -98.9 ps after the repair at global route (global-route parasitics); top t12 on s10's tree views (centre-column fixes) -120.7 ps (TNS -1.7 ns full), -47.9 ps after the tree's repair and -64.9 ps after the repair at global route, estimate; top t11 on the same views -86.1 ps (TNS -3.7 ns full), -118.5 ps after the tree's repair, estimate. Earlier: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
 | routed timing, partition | met in every mode at SS, TT and FF | not met. Run s10's route (present RTL, five capped iterations, 3,051 router violations), the flow's own extraction, one corner a session: full mode setup -331.4 ps at SS (1,167 endpoints) and -20.5 ps at FF, hold +11.9 ps (SS) and +3.5 ps (FF); shift setup +75.3 ps (SS), hold +32.0 (SS) and +5.9 ps (FF). Sign-off on r2's two-iteration route (27,885 router violations): setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS). Run r4's route (177 router violations), flow's own extraction, one corner a session: setup -2,900.8 ps at SS on 11,067 endpoints (unbuffered long routes), hold -27.0 ps (FF) and -373.8 ps in shift (SS), channel inputs meet hold at both corners | the partition's second sign-off run; runs: r4 |
-| hold at FF | met | met in the partition on run s10's route, the flow's own extraction, one corner a session: +3.5 ps (full) and +5.9 ps (shift), +11.9 and +32.0 ps at SS; top t12 -12.3 ps on one endpoint after its repair at global route, estimate. Earlier: partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
+| hold at FF | met | partition run s10's route: +3.5 ps (full) and +5.9 ps (shift) at FF, +11.9 and +32.0 ps at SS in our one-corner sessions on the flow's extraction, but sign-off's timing group reads hold -199.4 ps in shift at SS (193 endpoints) and output hold -91.3 ps there; top t12 -12.3 ps on one endpoint after its repair at global route, estimate. Earlier: partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 157.4 ps (slow) and 127.2 ps (fast) on run s10's route, the flow's own extraction; 112.2 ps (slow) and 94.6 ps (fast) on its tree step (placement parasitics); 127.7 ps (slow) with the root cells held together (trial ck1, tree only); 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
 | insertion delay | hclk 600 ps port to flop, channel clock 420 ps | partition run s10's route (the flow's own extraction, slow): hclk 574.8 ps against its 320 ps share, channel clock 421.1 ps (ch_fast) and 418.0 ps (ch_slow); its tree step (placement parasitics, slow): hclk 561.0 ps against its 320 ps share, channel clock 461.8 ps; trial ck1 (m8's placement, root cells held together by `trunk.tcl`): hclk 516.6 ps, channel clock 409.3 ps, within 420; partition run r4 (route, flow's extraction, slow): hclk 531.6 ps against its 320 ps share, channel clock within 420 ps; r2: hclk 535.1 ps against its 320 ps share, channel 450.0 ps (r2's route, extracted, slow); top to the latest partition flop about 1,075 ps on r2's tree views, estimate | `scripts/measure/insertion.tcl`; runs: first sign-off run, top on the spread pins; runs: r4 |
 | clock-pin slew | SDC limit 100 ps | 339.1 ps (slow, 3 pins) and 328.1 ps (fast, 1 pin) at one leaf buffer of the free hclk branch on run s10's route, the flow's own extraction, full mode; 133.0 ps (slow, 13 pins) and 137.1 ps (fast, 12 pins) on run r4's route, the flow's extraction, full mode; 194.4 ps (slow, 76 pins) and 199.3 ps (fast, 73 pins) on the free hclk branch of r2's route, extracted; 127.4 ps on 13 pins with the free branch balanced (tree only) | `scripts/measure/clock_slew.tcl` |
