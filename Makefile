@@ -22,7 +22,7 @@ DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
   FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) PROJECT_SDC=$(SDC) SIGNOFF_MODE=$(MODE) \
-  PARTITION_VARIANT=$(PARTITION_VARIANT)
+  PARTITION_VARIANT=$(PARTITION_VARIANT) SDC_SCAN_EN_FREE=1
 
 RTL     := $(sort $(wildcard rtl/*.sv))
 
@@ -210,7 +210,7 @@ check-floorplan:
 # across the hierarchy from sign-off's netlists and parasitics. One corner and
 # one mode a session, since a session with both corners mixes their latencies.
 MEASURE     = openroad -exit -no_init -no_splash -threads 3
-MEASURE_ENV = MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb \
+MEASURE_ENV = SDC_SCAN_EN_FREE=1 MEASURE_DB=$(WORK)/results/asap7/$(LEVEL)/$(VARIANT)/$(STAGE_DB).odb \
   MEASURE_PARTITION=$(WORK)/results/asap7/cmp_partition/$(PARTITION_VARIANT)
 SIGNOFF_OUT = build/signoff
 # Sign-off's extracted parasitics of the corner once it has run, else the
@@ -240,7 +240,7 @@ measure-flat:
 	  FLAT_TOP=$(SIGNOFF_OUT)/hearne_cmp/layout/final.v FLAT_PARTITION=$(SIGNOFF_OUT)/cmp_partition/layout/final.v \
 	  FLAT_SPEF_TOP=$(SIGNOFF_OUT)/hearne_cmp/parasitics/$(SIGNOFF_CORNER).spef \
 	  FLAT_SPEF_PARTITION=$(SIGNOFF_OUT)/cmp_partition/parasitics/$(SIGNOFF_CORNER).spef \
-	  SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner sta -no_splash -exit -threads 3 scripts/measure/flat_timing.tcl || status=1; \
+	  SDC_SCAN_EN_FREE=1 SIGNOFF_MODE=$$mode MEASURE_CORNER=$$corner sta -no_splash -exit -threads 3 scripts/measure/flat_timing.tcl || status=1; \
 	done; done; exit $$status
 
 # STATIC IR DROP

@@ -83,9 +83,21 @@ if {$views} {
     }
     shift {
       # Shift: every scan flop on scan_clk through the scan muxes, and the
-      # functional clocks cut at the scan muxes.
+      # functional clocks cut at the scan muxes. OpenSTA passes no clock edge
+      # through the kit's ICG while its SE pin is held at 1, and scan_en
+      # drives SE of both root gates, so with scan_en held the flow's own
+      # sessions leave every register behind the gates unclocked: on run
+      # s10's routed layout 64,957 endpoints unconstrained and shift hold
+      # +32.0 ps at SS, where sign-off's timing group read -199.4 ps on the
+      # read FIFO's synchronizers; with scan_en free, -199.3 ps on 364
+      # endpoints. The flow's sessions therefore set SDC_SCAN_EN_FREE=1 and
+      # leave scan_en free, which times both the D and the SI paths of the
+      # scan flops (capture and shift) and repairs their hold. Sign-off holds
+      # scan_en at 1.
       set_case_analysis 1 [get_ports scan_mode]
-      set_case_analysis 1 [get_ports scan_en]
+      if {!([info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE))} {
+        set_case_analysis 1 [get_ports scan_en]
+      }
       set_disable_timing -from A1 -to Y [get_cells {
         u_clock_ctrl.u_hclk_scan_mux.u_mux
         u_clock_ctrl.u_ch_scan_mux.u_mux

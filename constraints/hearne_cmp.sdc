@@ -50,8 +50,15 @@ switch $sdc_mode {
     # Shift: every scan flop on scan_clk through the scan muxes. OpenSTA keeps
     # the arc of an AO22 input live when only its partner input is held at 0,
     # so the functional clocks are also cut at the scan muxes.
+    # The flow's own sessions set SDC_SCAN_EN_FREE=1 and leave scan_en free,
+    # since OpenSTA passes no clock edge through the kit's ICG while its SE
+    # pin is held at 1, and scan_en drives SE of each partition's root gates
+    # (in flat timing, where the partitions are read as netlists). Sign-off
+    # holds scan_en at 1. The partition's constraints give the figures.
     set_case_analysis 1 [get_ports scan_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    if {!([info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE))} {
+      set_case_analysis 1 [get_ports scan_en]
+    }
     set_disable_timing -from A1 -to Y [get_cells {u_clocks.u_hclk_mux.u_mux u_clocks.u_ring_mux.u_mux}]
   }
 }

@@ -10,10 +10,12 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# In shift, scan_en holds every root gate's SE at 1, and OpenSTA passes no
-# clock edge through such an ICG, so it calls every register behind a gate
-# unclocked. Sign-off's early constrained check times those registers and
-# runs right after this one in CI, so shift is left to it here. In full and
+# In shift, the flow's sessions leave scan_en free (SDC_SCAN_EN_FREE, see the
+# partition's constraints), since OpenSTA passes no clock edge through an ICG
+# whose SE is held at 1. The free scan_en is an input without a delay, so
+# every scan flop's SE pin is then unconstrained (37,366 on run s10's routed
+# layout). Sign-off holds scan_en at 1, its early constrained check times
+# shift and runs right after this one in CI, so shift is left to it here. In full and
 # reduced, scan_en is 0 by case analysis and a scan flop's SI pin is never
 # captured, but the SI arc carries no condition, so SI endpoints are skipped.
 # A register fed only from an unclocked input under set_max_delay (the
