@@ -28,12 +28,14 @@ export MAX_ROUTING_LAYER  = M5
 
 # PLACEMENT
 # The timing-driven placer's own repair of 191,000 nets had not finished
-# after 30 minutes, so the partition is placed for wire length and the
-# resize step and the repair after the tree take care of timing.
+# after 30 minutes, so the partition is placed for wire length, and setup
+# is repaired after the design repair of the resize step and again after
+# the tree.
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cmp_partition/scan.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/cmp_partition/resize.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/cmp_partition/detail_place.tcl
 
 # CLOCK TREE

@@ -58,6 +58,7 @@ export GPL_TIMING_DRIVEN     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hearne_cmp/scan.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
 
 # CLOCK TREE
 # tree.tcl builds the host clock's trunk to the partitions, so the tree
