@@ -216,7 +216,8 @@ endpoints below zero::
 
 In these sessions hold is met in both modes at both corners, the first
 routed partition where it reads so (sign-off's timing group, below, reads
-hold -199.4 ps in shift at SS, which these sessions do not show) (r4 read -27.0 ps at FF and -373.8 ps in shift): the tree
+hold -199.4 ps in shift at SS, which these sessions do not show; see the
+section on the shift-mode hold below) (r4 read -27.0 ps at FF and -373.8 ps in shift): the tree
 step's channel input lines, ``grt.tcl``'s hold repair and
 ``grt_shift.tcl`` all hold through the route. Setup at SS is worse than
 at the global route (-98.9 ps there): the worst group is hclk, on
@@ -304,3 +305,35 @@ corner, worst 1.30 ns at SS on the scan enable tree's buffers
 (``scan_en_buffer_0_*``, limit 0.32 ns), and 2 pins over capacitance (25.1
 fF against 23.04). The items printed as open were not all read, and the
 run gave no verdict before the stop.
+
+Shift-mode hold: why our sessions missed it
+-------------------------------------------
+
+Sign-off's shift hold of -199.4 ps is on paths from the channel domain's
+read FIFO pointer (``u_chan_seq.u_read_fifo.write_gray[3]``, behind the
+channel root gate) into the first stage of its hclk synchronizer (behind the
+hclk root gate). In shift both gates pass scan_clk, and the hclk register
+sits about 280 ps later on its tree. Both root gates are the kit's ICG, with
+scan_en on their SE pins, and OpenSTA passes no clock edge through that cell
+while SE is held at 1. Our sessions read the SDC with scan_en at 1, as
+sign-off does, so every register behind a root gate was unclocked in them.
+One session on this layout (slow corner, the flow's SPEF) read both ways:
+
+    ============================  ==========  ===========================
+    scan_en in the shift mode     hold (ps)   unconstrained endpoints
+    ============================  ==========  ===========================
+    held at 1 (as sign-off)        +32.0       64,957 (D and SI pins
+                                               behind the gates, channel
+                                               command outputs)
+    left free                     -199.3       37,366 (the SE pins, fed
+                                  (364)        by the free scan_en)
+    ============================  ==========  ===========================
+
+With scan_en free the session reproduces sign-off's worst path to 0.1 ps.
+Since commit 497b90d the flow's own sessions (every ORFS step that make
+runs, and ``make measure``) set ``SDC_SCAN_EN_FREE=1``, and the SDC then
+leaves scan_en free in shift, which times the scan flops' D and SI pins
+alike. The hold repair of the shift mode (``grt_shift.tcl``) therefore sees
+these paths from run s11 on. This layout was not repaired again: the
+routed database would need the shift hold repair as an ECO, which was not
+run, so its shift hold stays missed.

@@ -1,0 +1,49 @@
+Partition run s12: setup repair after placement
+===============================================
+
+Run s12 is run s11 with the setup repair after the resize step
+(``flow/common/place_repair.tcl``, commit e3befb6 and the next). The RTL,
+synthesis, floorplan and global placement are the same, so s11's results up
+to ``3_3_place_gp.odb`` (and their logs, which hold the scan stitcher's
+lines) were copied into the variant, and the run starts at the resize step
+as ORFS targets (``do-3_4_place_resized do-3_5_place_dp``, 3 threads).
+
+A trial of the same repair on s11's placed database, outside the flow
+(``repair_timing -setup -setup_margin 0 -repair_tns 100``, then
+``detailed_placement``, 3 threads), took setup from -344.5 ps to -12.3 ps
+(TNS -25.9 ps, 9 endpoints) in 925 seconds, with 0.2% of the cells SLVT.
+
+Placement
+---------
+
+In the flow the design repair took 919 s and the setup repair 887 s; the
+stage took 31 minutes beside a sign-off run that held most of the memory.
+The repair began at -344.5 ps on 744 endpoints and ended at -13.4 ps on 2.
+The mode reports after detailed placement (slow corner, 5% OCV, the
+uncertainties, ideal clocks)::
+
+    mode full: setup WNS -14.5 ps, TNS -72.8 ps, hold WNS -0.0 ps
+    mode reduced: setup WNS -14.5 ps, TNS -72.8 ps, hold WNS -0.0 ps
+    mode shift: setup WNS 391.5 ps, TNS 0.0 ps, hold WNS -0.0 ps
+    mode full: 203058 core cells, 0.2% SLVT
+
+============  ===========================  ===========================
+mode          s11 placed                   s12 placed
+============  ===========================  ===========================
+full          -344.5 ps (TNS -65.7 ns)     -14.5 ps (TNS -72.8 ps)
+reduced       -344.5 ps (TNS -65.7 ns)     -14.5 ps (TNS -72.8 ps)
+shift         +391.5 ps                    +391.5 ps
+============  ===========================  ===========================
+
+Placed setup is within 50 ps of the period in every mode at the slow
+corner, the first partition placement of the present RTL to be so.
+
+Tree step
+---------
+
+The tree step (``do-cts``, 3 threads) took 31 minutes and 3.5 GB. Its setup
+repair ended at -47.7 ps (350 endpoints, worst
+``u_chan_seq.u_cmd_queue.mfill_valid_pin``), against -69.0 ps for s11, and
+its hold repair inserted 16,469 hold buffers and ended 1.8 ps under the
+15 ps margin (placement parasitics). The channel input lines kept their
+hold (22.7 to 39.1 ps) and setup (28.8 to 43.3 ps).
