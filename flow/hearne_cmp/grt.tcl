@@ -127,12 +127,15 @@ grt_report "after the setup repair"
 # buffers, so they are free for this step.
 # repair_timing counts every endpoint it visits against -max_passes, so a
 # call ends after about one sweep, and it is called again while the total
-# hold slack gains (as in the partition's repair).
+# hold slack gains (as in the partition's repair). The passes are capped all
+# the same: on t12's database with s10's routed views one call went on for
+# 2,400 passes and as many buffers with the worst hold stuck at -18.5 ps on
+# a tag SRAM's data input (u_bank3.u_tag_sram.u_macro/wd_in[4]).
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 set total [sta::total_negative_slack_cmd min]
 for {set call 1} {$call <= 4} {incr call} {
-  repair_timing_helper -hold -max_passes 1000000
+  repair_timing_helper -hold -max_passes 3000
   set now [sta::total_negative_slack_cmd min]
   puts [format "grt hold repair, call %d: worst %.1f ps, total %.1f ns" $call \
     [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {$now * 1e9}]]
