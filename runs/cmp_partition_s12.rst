@@ -36,7 +36,10 @@ shift         +391.5 ps                    +391.5 ps
 ============  ===========================  ===========================
 
 Placed setup is within 50 ps of the period in every mode at the slow
-corner, the first partition placement of the present RTL to be so.
+corner, the first partition placement of the present RTL to be so. The
+plan check (``make check-floorplan VARIANT=s12 STAGE_DB=3_place``) passes
+19 of 19 on the placed database: 57.76% of the free core, the pin sides,
+8 chains of 4,670 or 4,671 of the 37,364 scan flops, no grid pad off track.
 
 Tree step
 ---------
