@@ -601,14 +601,24 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_s10.rst
    * - s11, grid pads on track, spread pin rows, root cells held (``trunk.tcl``)
      - ``cmp_partition``, main at 8c5f35a (RTL of s10)
-     - synthesis to placement (``make cts``, 4 threads); tree step running at the landing
-     - -344.5 placed (full, reduced), +391.5 (shift)
-     - -65,687 placed (full)
-     - -0.0 placed
-     - --
-     - not routed
-     - 211,722 cells synthesized, 203,091 placed
+     - synthesis to tree step (``make cts``, 4 threads); global route with ``grt.tcl`` (``do-5_1_grt``, 6 threads, 1 h 09 min) and the shift session with scan_en free; not routed in detail
+     - -344.5 placed (full, reduced), +391.5 (shift); -69.0 after the tree's repair; -234.6 before and -37.1 after the repair at global route (global-route parasitics)
+     - -65,687 placed (full); -7,742 after the repair at global route (591 endpoints)
+     - -0.0 placed; -4.7 after the repair at global route (5 endpoints); shift -434.3 before (988 endpoints) and +14.2 after its session (3,870 hold buffers)
+     - 0
+     - not routed in detail
+     - 211,722 cells synthesized, 203,091 placed, 16,274 hold buffers in the tree step
      - cmp_partition_s11.rst
+   * - s12, s11 with the setup repair after placement
+     - ``cmp_partition``, main at a7f1dee (s11's global placement copied in)
+     - resize with ``place_repair.tcl`` and detailed placement (3 threads), tree step (``do-cts``, 3 threads), global route with ``grt.tcl`` (4 threads) and the shift session; not routed in detail
+     - -14.5 placed (full, reduced), +391.5 (shift); -47.7 after the tree's repair; -240.7 before, -46.6 after the setup repair and -92.5 after the hold repair at global route (global-route parasitics)
+     - -72.8 placed (full); -4,565 after the repair at global route (428 endpoints)
+     - -0.0 placed; -2.0 after the repair at global route (1 endpoint); shift -433.9 before (1,105 endpoints) and +14.3 after its session (3,991 hold buffers)
+     - 0
+     - not routed in detail
+     - 203,058 placed cells, 0.2% SLVT; 16,469 hold buffers in the tree step
+     - cmp_partition_s12.rst
    * - top t11 on s10's tree views
      - ``hearne_cmp``, main at a316e2a
      - synthesis to tree step (``make cts``, 4 threads); global route and its repair (``do-5_1_grt``, 4 threads), hold repair not finished
@@ -629,6 +639,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 57,772 cells synthesized, 88,279 after the tree step (14,392 hold buffers), 1,506 more at global route
      - hearne_cmp_t12.rst
+   * - top t13, t12 with the setup repair after placement, on s10's routed views
+     - ``hearne_cmp``, main at e3befb6 (t12's global placement copied in)
+     - resize with ``place_repair.tcl`` and detailed placement (3 threads)
+     - -112.8 placed (full; top registers -70.6), -173.3 (reduced, the cross-rate bound), -5,639 (shift, the views' functional arcs)
+     - -23,538 placed (full)
+     - -72.5 placed
+     - --
+     - not routed
+     - 72,706 placed cells, 1.3% SLVT
+     - hearne_cmp_t13.rst
    * - grid pads on the M3 tracks, both levels
      - s10's and t11's floorplans; their tapcell databases with the present grid scripts
      - plan check item ``grid_pads`` (1 thread)

@@ -50,3 +50,30 @@ repair ended at -47.7 ps (350 endpoints, worst
 its hold repair inserted 16,469 hold buffers and ended 1.8 ps under the
 15 ps margin (placement parasitics). The channel input lines kept their
 hold (22.7 to 39.1 ps) and setup (28.8 to 43.3 ps).
+
+Global route
+------------
+
+The global route (``do-5_1_grt`` with ``grt.tcl``, 4 threads, 61 minutes,
+7.3 GB) ends with no overflowing edge, as s11's did::
+
+    grt repair, before (full mode): setup worst -240.7 ps, total -20599.4 ps, 955 endpoints; hold worst -3.9 ps, total -14.2 ps, 8 endpoints
+    grt repair, after the setup repair (full mode): setup worst -46.6 ps, total -3980.6 ps, 408 endpoints; hold worst -3.6 ps, total -14.0 ps, 9 endpoints
+    grt repair, after the hold repair (full mode): setup worst -92.5 ps, total -4565.4 ps, 428 endpoints; hold worst -2.0 ps, total -2.0 ps, 1 endpoints
+
+The hold repair cost 45.9 ps of setup here (s11: 4.3 ps); which path it
+moved was not looked at. The shift session, with scan_en free::
+
+    grt shift repair, before: hold worst -433.9 ps, total -32940.4 ps, 1105 endpoints; setup worst 21.3 ps
+    grt shift repair, after: hold worst 14.3 ps, total 0.0 ps, 0 endpoints; setup worst -0.5 ps
+
+It inserted 3,991 hold buffers in 6 minutes. The full mode was not timed
+after it.
+
+Not run
+-------
+
+The detailed route was not started in this session, since the machine held
+a whole sign-off run and the top's detailed route; s12's global route, with
+its guides, is kept for it. No views, measurements or sign-off checks were
+run on s12.
