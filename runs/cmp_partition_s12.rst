@@ -51,6 +51,30 @@ its hold repair inserted 16,469 hold buffers and ended 1.8 ps under the
 15 ps margin (placement parasitics). The channel input lines kept their
 hold (22.7 to 39.1 ps) and setup (28.8 to 43.3 ps).
 
+The project's own scripts on the tree step's database (full mode,
+placement parasitics, one session a corner; ``scripts/measure``
+``clock_skew.tcl``, ``insertion.tcl`` and ``clock_slew.tcl``):
+
+=====================  ==============  ==============  ============
+figure                 slow            fast            limit
+=====================  ==============  ==============  ============
+hclk skew              60.7 ps         67.2 ps         80 ps
+hclk insertion         476.8 ps        --              320 ps share
+channel clock          398.0 ps        --              420 ps
+ring clock             148.4 ps        --              --
+clock-pin slew         166.9 ps        176.6 ps        100 ps
+                       (5 pins)        (8 pins)
+=====================  ==============  ==============  ============
+
+s10's tree step read hclk skew 112.2 ps (slow) and insertion 561.0 ps, so
+the root cells held beside the clock port (``trunk.tcl``, in s11 and s12)
+bring the skew within its limit on this database and take 84.2 ps off the
+insertion, which still misses the partition's share. The worst slew is at
+the input of a buffer of the free hclk branch
+(``clknet_3_5_0_hclk_free_regs_group_103293``). In shift, the ring
+registers sit about 330 ps ahead of the hclk registers, which is what the
+shift session pads.
+
 Global route
 ------------
 
