@@ -71,9 +71,10 @@ the root cells held beside the clock port (``trunk.tcl``, in s11 and s12)
 bring the skew within its limit on this database and take 84.2 ps off the
 insertion, which still misses the partition's share. The worst slew is at
 the input of a buffer of the free hclk branch
-(``clknet_3_5_0_hclk_free_regs_group_103293``). In shift, the ring
-registers sit about 330 ps ahead of the hclk registers, which is what the
-shift session pads.
+(``clknet_3_5_0_hclk_free_regs_group_103293``). The ring registers sit
+about 330 ps ahead of the hclk registers from their ports; in shift the
+same trees hang from scan_clk behind the scan muxes, which we read as the
+skew that the shift session pads (not measured in shift).
 
 Global route
 ------------
