@@ -98,6 +98,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] tree.tcl]
 
+# SCAN CLOCK BRANCHES
+source [file join [file dirname [info script]] shift_balance.tcl]
+
 source [file join [file dirname [info script]] .. common sdc.tcl]
 source [file join [file dirname [info script]] .. common repair.tcl]
 
