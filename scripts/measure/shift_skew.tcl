@@ -133,10 +133,13 @@ measure::run {
   puts [format "shift hold: worst %.1f ps, total %.1f ps, %d endpoints" $worst $total $count]
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
   foreach end [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max 0] {
-    set pins [lmap pin [[$end path] pins] {get_full_name $pin}]
-    set start [lindex $pins 0]
-    if {$start eq [get_full_name [$end pin]]} {
-      set start [lindex $pins end]
+    # the path's first pin off the clock network: a register output or a port
+    set start ""
+    foreach pin [lreverse [[$end path] pins]] {
+      if {![sta::is_clock $pin]} {
+        set start [get_full_name $pin]
+        break
+      }
     }
     puts [format "  %8.1f ps  %s -> %s" [expr {[$end slack] * 1e12}] $start [get_full_name [$end pin]]]
   }
