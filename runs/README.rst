@@ -649,3 +649,13 @@ partition or on the typical-only SRAM views are estimates.
      - 4,538 router violations of t10 read; M3 stack pads too close to a track: 37,505 in the column before, 0 after
      - IR drop 1.96% (VDD) and 2.93% (VSS) with OpenSTA's activity, worst in the north strip, estimate
      - hearne_cmp_column_drc.rst
+   * - shift balance of the scan clock branches, trial on s11's tree step
+     - ``cmp_partition``, a copy of s11's ``4_cts.odb``; ``shift_balance.tcl`` of this landing
+     - the step alone in its own session (2 threads, 11 minutes); shift and full-mode measurements one corner a session
+     - -70.5 (full, both corners in one session) before and after
+     - --
+     - shift, placement parasitics: -421.5 (SS, 298 endpoints) and -337.5 (FF, 1,074) before, -92.8 (SS, 48) and -164.0 (FF, 734) after
+     - not routed
+     - not routed
+     - 19 ``BUFx2_ASAP7_75t_R`` added
+     - cmp_partition_shift_balance.rst
