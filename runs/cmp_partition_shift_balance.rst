@@ -133,12 +133,13 @@ skew::
     -148.6 ps  u_regs.idle_threshold[4]$_SDFFE_PN1P_/QN -> u_regs.hclk_idle_threshold[4]$_SDFFE_PN1P_/D
 
 Of the ten lockup latches, eight end a chain at ``scan_out`` and two join
-segments of different trees (``scan_lockup_0_0`` and ``scan_lockup_7_8``).
+segments of different trees (``scan_lockup_0_0`` from the channel tree to
+the hclk tree, ``scan_lockup_7_8`` from the hclk tree to the ring tree).
 Those two keep about half a cycle of hold on their far side (4,856.1 and
 5,606.4 ps before, 4,959.3 and 5,207.1 ps after, slow) and their input hold
-does not change (49.6 and 60.1 ps). The tail latch of chain 7 is clocked by
-a ring register, whose early clock failed the output's hold against the
-mean arrival, and now passes at the slow corner.
+does not change (49.6 and 60.1 ps). The tail latch of chain 7 is clocked like
+the chain's last flop, a ring register, so its early clock failed the
+output's hold against the mean arrival. It now passes at the slow corner.
 
 The functional clocks do not pass the chains, but their latest arrivals
 moved by up to 1.5 ps (ring_clk). OpenSTA keeps one slew per pin over all
