@@ -52,7 +52,11 @@ step has them. It took 11 minutes after loading::
     shift balance, ring: 15 cells, the farthest 1.5 um from the mux
 
 Legalization moved seven other cells beside the ring mux (four hold
-buffers, a buffer and two inverters, by 1.0 um at most). The session's
+buffers, a buffer and two inverters, by 1.0 um at most). A dump of every
+instance, location and pin connection of both databases (odb only, no
+timer) differs in the 19 new cells and their nets, in the B1 pins of the
+two muxes, which moved from the ``scan_clk`` net to the chains, and in
+those seven locations, and in nothing else. The session's
 full-mode worst slack, both corners loaded, was -70.54 ps (setup) and
 +0.74 ps (hold) before and after the step.
 
