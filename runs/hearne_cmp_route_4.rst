@@ -85,9 +85,9 @@ leaves the SRAM cells empty, as the platform allows. The top, whole, and a
 3 um square at its centre, from ``make picture-routed`` (M1 grey, M2 blue,
 M3 green, M4 orange, M5 magenta, M6 teal, M7 brown):
 
-.. image:: hearne_cmp_routed.png
+.. image:: hearne_cmp_route_4.png
 
-.. image:: hearne_cmp_routed_detail.png
+.. image:: hearne_cmp_route_4_detail.png
 
 What failed or was not run
 --------------------------

@@ -81,11 +81,111 @@ estimate: the routed partition's views (s10 after its detailed route) give
 a different clock latency, and its final views are to replace these before
 the top's detailed route.
 
+Global route on the routed views, stopped
+------------------------------------------
+
+The stage was run again with s10's views written from its routed layout
+(``do-5_1_grt``, 4 threads), so that ``grt.tcl`` would strike the hclk
+balance against the final latencies. Its setup repair ended at -82.7 ps
+(587 endpoints), and its first hold repair call then ran for 2,400 passes,
+adding about one buffer a pass, with the worst hold stuck at -18.5 ps on a
+tag SRAM's data input (``u_bank3.u_tag_sram.u_macro/wd_in[4]``) and the
+total at -233.7 ps. It was stopped after 95 minutes, before it wrote its
+database. The hold calls of ``grt.tcl`` are now capped at 3,000 passes.
+That run had already written the route's guides over the kept ones, so the
+guides of the kept database (the first stage, balanced on the tree-step
+views) were made again by a plain global route of that database with the
+same layer adjustments (``global_route``, 9 minutes, no overflow). The
+detailed route below is of that database and those guides.
+
+Detailed route
+--------------
+
+``do-5_2_route`` at 7 threads with five iterations (``DETAILED_ROUTE_END_ITERATION
+= 4``), beside a whole sign-off run of the partition and the partition's
+global routes, took 2 h 02 min with a peak of 25.2 GB::
+
+    iteration   violations
+    0               27,035
+    1                3,985
+    2                3,001
+    3                  150
+    4                   35
+
+    Viol/Layer          M2     M4     V5     M6
+    CutSpcTbl            0      0      3      0
+    EOL                  2      0      0      1
+    Metal Spacing        1      1      0      1
+    Short                0      0      0     11
+    eolKeepOut           9      0      0      6
+
+After three iterations t12 had 3,001 markers where t10 had 4,538 (all but
+two in the centre column there), so at equal iterations the column's fixes
+(57668f3) are worth about a third; the fourth and fifth iterations, which
+t10 never ran, took the rest down to 35. Those 35 all lie in the column,
+between x = 700 and 775 um and y = 75 and 175 um, 19 of them on M6 around
+(715, 165) um. No further router iteration was run.
+
+Fill, final report and GDS
+--------------------------
+
+``do-5_3_fillcell`` placed 234,372 fill and decap cells in a minute, and
+``do-finish do-gds`` (4 threads) wrote the final report and the top's GDS,
+merged with s10's routed partition (``6_final.gds`` of s10), in 9
+minutes: the first GDS of the top on the present RTL. The flow's own static
+drop (its default activity and its own feed, not sign-off's check) reads
+1.46% on VDD and 1.60% on VSS, against 2.0%.
+
+.. image:: hearne_cmp_routed.png
+
+.. image:: hearne_cmp_routed_detail.png
+
+The pictures are the GDS's metal layers (``make picture-routed``), whole
+and a 3 um square.
+
+Routed timing and clocks
+------------------------
+
+The project's own scripts on ``6_final.odb`` with the flow's extraction
+(``6_final.spef``, one RC set), s10's routed views of the partition, one
+session a script, mode and corner (``scripts/measure``, run three at a
+time):
+
+==========================  ==========================  ==========================
+figure                      slow corner                 fast corner
+==========================  ==========================  ==========================
+setup, full                 -282.0 ps (800 endpoints)   +200.5 ps
+setup, reduced              -282.0 ps (2,711)           +61.8 ps
+hold, full and reduced      +3.7 ps                     -57.1 ps (174 endpoints)
+shift                       setup -6,549.6 ps, hold     setup -5,809.5 ps, hold
+                            -665.3 ps                   -528.1 ps
+hclk skew, top registers    290.1 ps                    234.4 ps
+hclk across partitions      251.7 ps                    212.4 ps
+hclk insertion              1,259.4 ps                  --
+clock-pin slew              232.0 ps (51 pins)          227.0 ps (47 pins)
+SLVT share                  1.79% of 89,785 cells       --
+utilization                 18.9%                       --
+==========================  ==========================  ==========================
+
+- Setup at SS is worst at ``u_part7/free_rsp_ptr[16]`` (-282.0 ps), a
+  partition input that s10 pads with about 420 ps of hold cells (runs:
+  Partition run s10), seen through the view. Every channel group misses by
+  62 to 66 ps at ``chan*_rd_data[64]``, the partition's own channel input
+  miss (runs: Top t13).
+- Hold at FF misses on the fill relay registers of the banks
+  (``u_bank7.fill_relay_data[8]``, -57.1 ps), which capture the partitions'
+  outputs. The hclk balance of this database was struck on s10's tree-step
+  views, and the routed views give the partitions a different latency.
+- Shift fails on the views' functional arcs, as before (pending row
+  ``hearne_cmp_shift_views``).
+- The top registers span 969.3 to 1,259.4 ps from the port, since the
+  balance delays them to the partitions' flops, and the partition pins span
+  392.9 to 525.9 ps (late), u_part7 earliest, u_part3 latest.
+
 Not run
 -------
 
-No detailed route, so whether the new grid, the wider tiers and the
-padding remove t10's centre-column markers is not known; the die-wide
-layer usage above does not show the column's own congestion, and the
-column's gcells were not counted against t10's. Top t11 was not taken
-further: t12 has everything it had and the column's fixes.
+No further router iteration for the 35 markers, no ECO for the hold at FF,
+no views of the top and no sign-off check on this layout. The rerun of the
+global route on the routed views, which would have balanced the top to the
+final latencies, was stopped (above).
