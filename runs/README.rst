@@ -619,6 +619,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed in detail
      - 203,058 placed cells, 0.2% SLVT; 16,469 hold buffers in the tree step
      - cmp_partition_s12.rst
+   * - s13, s12 with the shift balance in the tree step
+     - ``cmp_partition``, main at 7d8f340 (s12's placement copied in)
+     - tree step (``do-cts``, 3 threads) with ``shift_balance.tcl``; global route started
+     - -14.5 placed (s12's); -47.7 after the tree's repair
+     - -9,504 after the tree's repair (351 endpoints)
+     - shift: channel and ring registers 9.5 and -0.5 ps from the hclk registers at the slow corner, 43.1 and 78.0 ps ahead at the fast one (the step's own figures)
+     - --
+     - not routed
+     - 19 balance buffers (4 channel, 15 ring), 16,469 hold buffers
+     - cmp_partition_s13.rst
    * - top t11 on s10's tree views
      - ``hearne_cmp``, main at a316e2a
      - synthesis to tree step (``make cts``, 4 threads); global route and its repair (``do-5_1_grt``, 4 threads), hold repair not finished
