@@ -589,6 +589,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 225,124 cells after the tree step (m8: 228,968), 16,798 hold buffers
      - cmp_partition_tree_insertion.rst
+   * - third sign-off run, on s10's route
+     - ``cmp_partition``, s10's layout, configuration and pending list of main at 7babf52
+     - ``signoff run signoff/cmp_partition.toml --record -j 6`` (4 h 27 min)
+     - -331.4 at SS (943 endpoints), -57.3 at TT; output setup -112.8 at SS
+     - -46,080 at SS (full)
+     - met in full and reduced at every corner; -199.4 in shift at SS (193 endpoints)
+     - --
+     - SIGNOFF FAIL: 19 passed, clocks and record failed, six open; DRC 143 markers in 8 rules, LVS 172 shorts, router's rules 3,032 markers
+     - 32,646 um2 of cells; IR drop 0.32% and 0.34%
+     - cmp_partition_signoff_3.rst
    * - s10, present flow from synthesis to GDS, capped detailed route
      - ``cmp_partition``, main at a316e2a (RTL of m8, arrays word by word, host-corner blockage, port buffers at their pins)
      - synthesis to tree step (``make cts``, 8 threads), global route kept with its overflow and repaired, shift session; detailed route capped at five iterations (11 threads, second start, 4 h 08 min), fill, final report, GDS, views from the routed layout

@@ -17,7 +17,19 @@ with the top's global and detailed route and the partition's global
 routes. Its main process held up to about 50 GB, nearly all of it in swap,
 from the second hour on.
 
-VERDICT_PLACEHOLDER
+It ran for 4 h 27 min (36.2 GB resident at most) and gave::
+
+    SIGNOFF FAIL cmp_partition (not signed off): 19 passed; failed: clocks, record;
+      open: size, routing, drc, lvs, slack, electrical;
+      not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Two checks failed outside the pending list. The clocks check found one hclk
+port register 114.0 ps from the port registers' mean, and the record check
+found the pending row ``cmp_partition:record`` standing although the run
+wrote the partition's row of ``runs/signoff.csv`` (20 figures, among them
+setup -0.33136 ns, hold -0.19935 ns, 33.011 mW, 32,646 um2 of cells). The
+stale row was removed and a row ``cmp_partition:clocks`` added after the
+run; the check was not run again.
 
 Checks
 ------
@@ -96,8 +108,24 @@ Checks
    * - ir
      - pass
      - 13,785
-     - 2 of 2, static, fed over the 28 M5 pin shapes of each rail
-ROUTING_PLACEHOLDER
+     - 0.32% on VDD and 0.34% on VSS against 1.0%, static, fed over the
+       28 M5 pin shapes of each rail
+   * - routing
+     - open
+     - 15,836
+     - 4 of 27: 3,032 rule markers (the router's own count was 3,051),
+       Lef58EolKeepOut 1,306, Short 843, Metal_Spacing 317,
+       Lef58SpacingEndOfLine 304, Lef58CutSpacingTable 224, Cut_Short 38;
+       no open net of 227,908, nothing above M5
+   * - record
+     - fail
+     - 0
+     - the stale pending row (above)
+   * - frozen, macros, antenna, rebuilt, levels, goals, faults
+     - not applicable
+     - --
+     - as before; the kit has no antenna rules
+
 
 Slack items that fail, all on the pending list::
 
@@ -113,3 +141,26 @@ Slack items that fail, all on the pending list::
 Hold in the full and reduced modes passes at every corner. The shift hold
 miss is the one our own sessions did not see until scan_en was left free
 in them (runs: Partition run s10).
+
+Against the second run
+----------------------
+
+==================  ==============================  ==============================
+check               r2 (two iterations, old RTL)    s10 (five iterations)
+==================  ==============================  ==============================
+router's rules      3,502 shorts and more           3,032 markers, 843 shorts
+DRC (windows)       7 rules in 112 of 560 windows   8 rules, 143 markers
+LVS                 1,595 shorts                    172 shorts
+rtl                 9,980 of 30,380 not matched     5 of 5 items pass
+setup at SS         -1.816 ns                       -0.331 ns
+hold at FF          -0.266 ns                       met (full, reduced)
+slew, worst         3.48 ns                         1.30 ns
+==================  ==============================  ==============================
+
+What was not run
+----------------
+
+- The checks were not run again after the pending list was changed, so the
+  verdict with the new rows is not known.
+- The DRC deck ran on 112 of the 560 windows, as sign-off draws them.
+- No ECO was run on this layout for the shift hold or the router's markers.

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. Sign-off has now judged a routed layout of the present RTL as a whole: partition run s10 (five capped router iterations, 3,051 router violations) gave VERDICT_SHORT (runs: Partition, third sign-off run). On it the function checks pass (bench, equivalence, gate-level simulation, mutants, and the rtl check on the final netlist), as do crossings, constraints and IR drop; size, DRC (143 markers in the windows checked, all beside the channel pins), LVS (172 shorts), electrical (slew on the scan enable tree) and slack are open on the pending list, and the port skew of one host register (114.0 ps against 50) fails outside it. The shift-mode hold that sign-off reads there (-199.4 ps) and our sessions did not is explained: with scan_en held at 1, OpenSTA passes no clock edge through the root gates' ICG, so the flow's own sessions now leave scan_en free in shift (commit 497b90d) and their hold repair sees those registers. The top is routed to GDS for the first time on the present RTL: top t12 on s10's tree-step views, with the centre column's fixes, has 35 router violations left after five capped iterations, all in the centre column; on the flow's extraction it reads setup -282.0 ps at SS on a partition input and hold -57.1 ps at FF on the banks' fill relays, and no sign-off check has run on it (runs: Top t12). A setup repair after placement (`flow/common/place_repair.tcl`) brings the partition's placement within the 50 ps target in every mode (run s12: -14.5 ps in full and reduced, +391.5 ps in shift), and s11 and s12 route globally without overflow with the spread pin rows; s12's tree step has hclk skew within 80 ps (60.7 ps slow); neither is routed in detail (runs: Partition run s11; Partition run s12). At the top the same repair takes the top's own registers to -70.6 ps placed, with the channel inputs at -112.8 ps through s10's routed view (runs: Top t13). The tree step now also balances the scan clock's branches in shift (`flow/cmp_partition/shift_balance.tcl`), which on a copy of s11's tree step took shift hold at SS from -421.5 to -92.8 ps (runs: Partition, scan clock branches balanced in shift) and which run s13 carries. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. Sign-off has now judged a routed layout of the present RTL as a whole: partition run s10 (five capped router iterations, 3,051 router violations) gave SIGNOFF FAIL, with 19 checks passing, six open on the pending list and two failing outside it: clocks (one host port register's skew) and record (a stale pending row, removed since) (runs: Partition, third sign-off run). On it the function checks pass (bench, equivalence, gate-level simulation, mutants, and the rtl check on the final netlist), as do crossings, constraints and IR drop; size, DRC (143 markers in the windows checked, all beside the channel pins), LVS (172 shorts), electrical (slew on the scan enable tree) and slack are open on the pending list, and the port skew of one host register (114.0 ps against 50) fails outside it. The shift-mode hold that sign-off reads there (-199.4 ps) and our sessions did not is explained: with scan_en held at 1, OpenSTA passes no clock edge through the root gates' ICG, so the flow's own sessions now leave scan_en free in shift (commit 497b90d) and their hold repair sees those registers. The top is routed to GDS for the first time on the present RTL: top t12 on s10's tree-step views, with the centre column's fixes, has 35 router violations left after five capped iterations, all in the centre column; on the flow's extraction it reads setup -282.0 ps at SS on a partition input and hold -57.1 ps at FF on the banks' fill relays, and no sign-off check has run on it (runs: Top t12). A setup repair after placement (`flow/common/place_repair.tcl`) brings the partition's placement within the 50 ps target in every mode (run s12: -14.5 ps in full and reduced, +391.5 ps in shift), and s11 and s12 route globally without overflow with the spread pin rows; s12's tree step has hclk skew within 80 ps (60.7 ps slow); neither is routed in detail (runs: Partition run s11; Partition run s12). At the top the same repair takes the top's own registers to -70.6 ps placed, with the channel inputs at -112.8 ps through s10's routed view (runs: Top t13). The tree step now also balances the scan clock's branches in shift (`flow/cmp_partition/shift_balance.tcl`), which on a copy of s11's tree step took shift hold at SS from -421.5 to -92.8 ps (runs: Partition, scan clock branches balanced in shift) and which run s13 carries. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ The design is **not signed off**. Sign-off has now judged a routed layout of the
 | idle power | 15% of full-rate load | 8.08% of the block's load (one partition 5.01%, the top's own logic 90.87% with its clock tree never gated) on run r4's routed partition and the top of the first capped route, the script's own extraction, typical corner; 6.47% earlier on placed netlists | `scripts/power/run`; runs: idle power |
 | scan shift with PHY clocks low (R8) | every chain | 8 of 8 chains shift on run r4's routed partition and 10 of 10 on the top of the first capped route (partitions as shift cones); both runs fail their comparison with the partition's stitcher lines, since the placement log of r4's chains is not kept | `tests/scan/run`; runs: scan shift |
 | four-state reset check | no unknown control output | 30 of 30 | `tests/reset_x/run` |
-| static IR drop | 1.0% partition, 2.0% top | top t12's route: 1.46% (VDD) and 1.60% (VSS) in the flow's final report (its default activity and feed); partition s10, third sign-off run: IR_PLACEHOLDER; partition run s10's route: 0.45% (VDD) and 0.55% (VSS) in the flow's final report (its default activity and feed, not sign-off's check); partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top 3.65% (VDD) and 3.93% (VSS) at 108.1 mW, fed at its 1,296 bond points, on the top of the first capped route (worst in the centre column); the present grid, put in place of that route's, reads 1.18% (VDD) and 1.20% (VSS) at the same power in our own check, estimate, with no layout built on it yet | the partition's second sign-off run; `signoff run --only power,ir` on the top (runs: Top, first sign-off checks); `scripts/measure/ir_drop.tcl` (runs: Top, power grid) |
+| static IR drop | 1.0% partition, 2.0% top | top t12's route: 1.46% (VDD) and 1.60% (VSS) in the flow's final report (its default activity and feed); partition s10, third sign-off run: 0.32% (VDD) and 0.34% (VSS), fed over its M5 pin shapes; partition run s10's route: 0.45% (VDD) and 0.55% (VSS) in the flow's final report (its default activity and feed, not sign-off's check); partition 0.26% (VDD) and 0.28% (VSS) on r2's two-iteration route, at the workload's power, fed over its M5 pin shapes; top 3.65% (VDD) and 3.93% (VSS) at 108.1 mW, fed at its 1,296 bond points, on the top of the first capped route (worst in the centre column); the present grid, put in place of that route's, reads 1.18% (VDD) and 1.20% (VSS) at the same power in our own check, estimate, with no layout built on it yet | the partition's second sign-off run; `signoff run --only power,ir` on the top (runs: Top, first sign-off checks); `scripts/measure/ir_drop.tcl` (runs: Top, power grid) |
 | DRC, LVS, antennas | clean | partition run s10, third sign-off run: DRC 143 markers in 8 rules in the 112 of 560 windows checked, all beside the channel pin row, LVS 172 shorts; top t12: 35 router violations after five capped iterations, all in the centre column, no sign-off check; partition (r2's two-iteration route): DRC fails 7 rules in 112 of 560 windows, LVS 1,595 shorts, the router's rules 3,502 shorts, antennas not judged (the kit has no antenna rules); partition run r4: 177 router violations after five iterations (the router's own count; no sign-off run yet); top not checked (its first GDS comes from a route capped at two iterations, 3,178 router violations); top t10 (present RTL, m8's views): 4,538 router violations after three capped iterations, all but two in the centre column; partition run s10 (present RTL): 3,051 router violations after five capped iterations (877 shorts), 2,252 beside the channel pins, no sign-off DRC or LVS yet | the partition's second sign-off run; runs: r4, Top, a first detailed route |
 
 Figures on a placed or partly built database are estimates, and so is everything at the top, which rests on the partition's views and the typical-only SRAM models. What is open, with its figure, is listed in `signoff/pending`; the project's own measurements stand there under keys without a colon. The run table and the record of each run are in `runs/`.
@@ -92,7 +92,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
 - CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top (the top's first GDS of the present RTL, t12, has had no sign-off check). The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
-- Sign-off's `rtl` check proves every register of run s10's placed netlist equal to the RTL, in the functional mode only; the final netlist of a routed layout has not been through it, and the check's main process held about 40 GB for an hour (runs: Partition run s10).
+- Sign-off's `rtl` check passes on run s10's final netlist in the third sign-off run (5 of 5 items), as it did on its placed netlist (all 37,888 registers, functional mode); its main process held about 40 GB for an hour on the placed netlist (runs: Partition run s10; Partition, third sign-off run).
 - The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
 - The back-to-back data SRAMs of each pair overlapped by 16 nm, because `flow/hearne_cmp/macros.tcl` snapped each SRAM's x to 0.048 um on its own. The pair's second SRAM now starts on the grid step after the first one's end (32 nm apart); the floorplan stage on the r4 views places all 17 SRAMs with no overlap and their pins on track. Top runs t5 and t6 were placed before this fix.
 - The top's grid (runs: Top, power grid) has not been through a global route or the DRC deck. It doubles the M5 straps in the channels and the centre column and adds an M6 pair in the north strip, where top t5's global route already overflowed on M6.
