@@ -232,6 +232,9 @@ measure:
 	$(if $(filter hearne_cmp,$(LEVEL)),for corner in slow fast; do \
 	  $(MEASURE_ENV) SIGNOFF_MODE=full MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/partition_skew.tcl || status=1; \
 	done;) \
+	$(if $(filter cmp_partition,$(LEVEL)),for corner in slow fast; do \
+	  $(MEASURE_ENV) $(MEASURE_SPEF) SIGNOFF_MODE=shift MEASURE_CORNER=$$corner $(MEASURE) scripts/measure/shift_skew.tcl || status=1; \
+	done;) \
 	for script in slvt_share utilization; do $(MEASURE_ENV) $(MEASURE) scripts/measure/$$script.tcl || status=1; done; \
 	exit $$status
 

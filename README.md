@@ -64,7 +64,7 @@ The test command, which CI runs:
 
 It runs four lanes side by side on 8 threads (`NUM_CORES`). The first runs the testbench and mutants at the top (`signoff run signoff/hearne_cmp_ci.toml --only lock,design,bench,mutants`). The second runs the other function checks one after another: `--only lock,design,bench` at the partition, the four-state reset check, the encoding unit test and `--only coverage` at both levels. The third synthesizes the top with the partition as a black box. The fourth takes the partition through global placement, then checks the placed database against its constraints, macros, supplies and plan, runs early sign-off on it, and writes the views that early sign-off of the synthesized top reads. It prints a pass and fail count with its time. `signoff/hearne_cmp_ci.toml` is the top's configuration (`signoff/hearne_cmp.common.toml` with the locked limits) at the tools' usual time-outs (patience 1), where `signoff/hearne_cmp.toml` gives them four times as long. At the top the mutant proofs (two Yosys processes of up to 37 GB) decided no mutant in any recorded run (runs: Mutants), and the CI of commit a869188 spent most of its 4,642 s in them. At patience 1 they are stopped at a quarter of the time, and a proof that does not end leaves its mutant a survivor, so CI can only catch fewer mutants than the sign-off run. The CI of commit ad62432, with the function checks still in one lane, passed in 1,793 s; `.ci/run` on a clean clone of 8d44dd9, with the split, passed 13 of 13 in 1,389 s, most of it in the top's mutant step (1,330 s). That CI run failed one step, the partition's placement check, on the registered `part_id` strap, an endpoint that OpenSTA lists as unconstrained although the SDC's max-delay bound times it (runs: CI check through global placement).
 
-Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make eco VARIANT=...` (the partition's hold repair in the shift mode and further router passes on a routed variant, written to the variant with `-eco` added, then fill, final report and GDS), `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database, and its slack in each mode and corner as the flow's estimate, on sign-off's parasitics, else the flow's `6_final.spef`, else placement), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. The detailed router runs at `ROUTE_CORES` threads (4 unless given) and the rest of the route stage at `NUM_CORES`. `make route ROUTE_ALLOW_CONGESTION=1` keeps a global route's overflow (ten rip-up rounds) and leaves it to the detailed router, and `DETAILED_ROUTE_END_ITERATION=N` stops the router after iteration N, counted from 0; run s10 ran the same steps as ORFS targets with these settings at 8, 14 and 11 threads (runs: Partition run s10). The partition's router has needed 47 to 82 GB, so this machine routes it only with swap and with nothing else of size beside it.
+Other targets: `make synth`, `make place`, `make cts`, `make route` and `make finish` with `LEVEL=cmp_partition` or `LEVEL=hearne_cmp`, `make eco VARIANT=...` (the partition's hold repair in the shift mode and further router passes on a routed variant, written to the variant with `-eco` added, then fill, final report and GDS), `make abstract` (partition views, one session a corner, from the view SDC), `make check-floorplan`, `make measure` (skew, insertion, clock slew, SLVT share and utilization of one level's database, at the partition the shift-mode clock arrivals by domain, and its slack in each mode and corner as the flow's estimate, on sign-off's parasitics, else the flow's `6_final.spef`, else placement), `make measure-flat` (flat timing from sign-off's netlists and parasitics), `make scan-shift`, `make idle-power`, `make picture`, `make picture-routed` (the final GDS's metal layers, whole and a 3 um square), `make model` (Murphi, outside CI), and `make signoff` (every level to GDS, the sign-off command on each level and every own measurement; hours). Make `build/` a link to a folder outside the checkout before a long run. The detailed router runs at `ROUTE_CORES` threads (4 unless given) and the rest of the route stage at `NUM_CORES`. `make route ROUTE_ALLOW_CONGESTION=1` keeps a global route's overflow (ten rip-up rounds) and leaves it to the detailed router, and `DETAILED_ROUTE_END_ITERATION=N` stops the router after iteration N, counted from 0; run s10 ran the same steps as ORFS targets with these settings at 8, 14 and 11 threads (runs: Partition run s10). The partition's router has needed 47 to 82 GB, so this machine routes it only with swap and with nothing else of size beside it.
 
 ## RTL freeze
 
