@@ -631,12 +631,12 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_s12.rst
    * - s13, s12 with the shift balance in the tree step
      - ``cmp_partition``, main at 7d8f340 (s12's placement copied in)
-     - tree step (``do-cts``, 3 threads) with ``shift_balance.tcl``; global route started
-     - -14.5 placed (s12's); -47.7 after the tree's repair
-     - -9,504 after the tree's repair (351 endpoints)
-     - shift: channel and ring registers 9.5 and -0.5 ps from the hclk registers at the slow corner, 43.1 and 78.0 ps ahead at the fast one (the step's own figures)
-     - --
-     - not routed
+     - tree step (``do-cts``, 3 threads) with ``shift_balance.tcl``; global route with ``grt.tcl`` (4 threads, 51 minutes) and the shift session; not routed in detail
+     - -14.5 placed (s12's); -47.7 after the tree's repair; -26.2 after the repair at global route (global-route parasitics)
+     - -9,504 after the tree's repair (351 endpoints); -2,402 after the repair at global route (301 endpoints)
+     - -6.8 after the repair at global route (8 endpoints); shift -153.1 before (849 endpoints, s12 -433.9 on 1,105) and +14.3 after its session (3,192 hold buffers, s12 3,991); channel and ring registers 9.5 and -0.5 ps from the hclk registers in shift at the slow corner, 43.1 and 78.0 ps ahead at the fast one (the step's own figures)
+     - 0
+     - not routed in detail
      - 19 balance buffers (4 channel, 15 ring), 16,469 hold buffers
      - cmp_partition_s13.rst
    * - top t11 on s10's tree views
