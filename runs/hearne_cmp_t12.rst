@@ -185,7 +185,12 @@ utilization                 18.9%                       --
 Not run
 -------
 
-No further router iteration for the 35 markers, no ECO for the hold at FF,
+A further router pass (variant t12e: ``5_route.odb`` with its fill taken
+out, the kept guides read, ``detailed_route`` on the existing wires, 10
+threads) was started at the end of the session and stopped before the
+landing, 30% through its first iteration after 34 minutes with 19 markers
+in the part done. No further router iteration has finished for the 35
+markers, no ECO was run for the hold at FF,
 no views of the top and no sign-off check on this layout. The rerun of the
 global route on the routed views, which would have balanced the top to the
 final latencies, was stopped (above).

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. Sign-off has now judged a routed layout of the present RTL as a whole: partition run s10 (five capped router iterations, 3,051 router violations) gave SIGNOFF FAIL, with 19 checks passing, six open on the pending list and two failing outside it: clocks (one host port register's skew) and record (a stale pending row, removed since) (runs: Partition, third sign-off run). On it the function checks pass (bench, equivalence, gate-level simulation, mutants, and the rtl check on the final netlist), as do crossings, constraints and IR drop; size, DRC (143 markers in the windows checked, all beside the channel pins), LVS (172 shorts), electrical (slew on the scan enable tree) and slack are open on the pending list, and the port skew of one host register (114.0 ps against 50) fails outside it. The shift-mode hold that sign-off reads there (-199.4 ps) and our sessions did not is explained: with scan_en held at 1, OpenSTA passes no clock edge through the root gates' ICG, so the flow's own sessions now leave scan_en free in shift (commit 497b90d) and their hold repair sees those registers. The top is routed to GDS for the first time on the present RTL: top t12 on s10's tree-step views, with the centre column's fixes, has 35 router violations left after five capped iterations, all in the centre column; on the flow's extraction it reads setup -282.0 ps at SS on a partition input and hold -57.1 ps at FF on the banks' fill relays, and no sign-off check has run on it (runs: Top t12). A setup repair after placement (`flow/common/place_repair.tcl`) brings the partition's placement within the 50 ps target in every mode (run s12: -14.5 ps in full and reduced, +391.5 ps in shift), and s11 and s12 route globally without overflow with the spread pin rows; s12's tree step has hclk skew within 80 ps (60.7 ps slow); neither is routed in detail (runs: Partition run s11; Partition run s12). At the top the same repair takes the top's own registers to -70.6 ps placed, with the channel inputs at -112.8 ps through s10's routed view (runs: Top t13). The tree step now also balances the scan clock's branches in shift (`flow/cmp_partition/shift_balance.tcl`), which on a copy of s11's tree step took shift hold at SS from -421.5 to -92.8 ps (runs: Partition, scan clock branches balanced in shift) and which run s13 carries. The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. Sign-off has now judged a routed layout of the present RTL as a whole: partition run s10 (five capped router iterations, 3,051 router violations) gave SIGNOFF FAIL, with 19 checks passing, six open on the pending list and two failing outside it: clocks (one host port register's skew) and record (a stale pending row, removed since) (runs: Partition, third sign-off run). On it the function checks pass (bench, equivalence, gate-level simulation, mutants, and the rtl check on the final netlist), as do crossings, constraints and IR drop; size, DRC (143 markers in the windows checked, all beside the channel pins), LVS (172 shorts), electrical (slew on the scan enable tree) and slack are open on the pending list, and the port skew of one host register (114.0 ps against 50) fails outside it. The shift-mode hold that sign-off reads there (-199.4 ps) and our sessions did not is explained: with scan_en held at 1, OpenSTA passes no clock edge through the root gates' ICG, so the flow's own sessions now leave scan_en free in shift (commit 497b90d) and their hold repair sees those registers. The top is routed to GDS for the first time on the present RTL: top t12 on s10's tree-step views, with the centre column's fixes, has 35 router violations left after five capped iterations, all in the centre column; on the flow's extraction it reads setup -282.0 ps at SS on a partition input and hold -57.1 ps at FF on the banks' fill relays, and no sign-off check has run on it (runs: Top t12). A setup repair after placement (`flow/common/place_repair.tcl`) brings the partition's placement within the 50 ps target in every mode (run s12: -14.5 ps in full and reduced, +391.5 ps in shift), and s11 and s12 route globally without overflow with the spread pin rows; s12's tree step has hclk skew within 80 ps (60.7 ps slow); neither is routed in detail (runs: Partition run s11; Partition run s12). At the top the same repair takes the top's own registers to -70.6 ps placed, with the channel inputs at -112.8 ps through s10's routed view (runs: Top t13). The tree step now also balances the scan clock's branches in shift (`flow/cmp_partition/shift_balance.tcl`), which on a copy of s11's tree step took shift hold at SS from -421.5 to -92.8 ps (runs: Partition, scan clock branches balanced in shift); run s13 carries it, routes globally without overflow at -26.2 ps after grt.tcl, and its shift session starts from -153.1 ps where s12's started from -433.9 ps (runs: Partition run s13). The partition is about eight times its planned size, and its router needs about 47 GB resident and up to 67 GB with swap. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -72,7 +72,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 
 ## Open items and known weaknesses
 
-- Run s10 is still the only routed layout of the present partition RTL, and its route is capped: 3,051 router violations after five iterations, 2,252 of them beside the channel pin row and 449 at the west end of the host pin row (runs: Partition run s10). Sign-off's DRC finds its 143 markers in the windows it checks in the same place, and LVS 172 shorts (runs: Partition, third sign-off run). Runs s11 and s12, with the pin rows spread and the grid pads on track, route globally with no overflowing edge, but neither is routed in detail: s12, the better placed, is kept at its global route for the next detailed route (about 47 GB). Its shift session still inserts 3,991 hold buffers, and grt.tcl's hold repair there cost 45.9 ps of setup (-46.6 to -92.5 ps), which was not traced (runs: Partition run s12).
+- Run s10 is still the only routed layout of the present partition RTL, and its route is capped: 3,051 router violations after five iterations, 2,252 of them beside the channel pin row and 449 at the west end of the host pin row (runs: Partition run s10). Sign-off's DRC finds its 143 markers in the windows it checks in the same place, and LVS 172 shorts (runs: Partition, third sign-off run). Runs s11 and s12, with the pin rows spread and the grid pads on track, route globally with no overflowing edge, and s13 (s12 with the shift balance) does too, at -26.2 ps after grt.tcl; none is routed in detail, and s13 is kept at its global route for the next detailed route (about 47 GB). Its shift session still inserts 3,192 hold buffers (s12 3,991), and on s12 grt.tcl's hold repair cost 45.9 ps of setup (-46.6 to -92.5 ps), which was not traced (runs: Partition run s12; Partition run s13).
 - The shift balance of the scan clock's branches (`flow/cmp_partition/shift_balance.tcl`) has run inside the tree step once, in run s13 (channel and ring registers within 10 ps of the hclk registers at the slow corner and 43 and 78 ps ahead at the fast one, by the step's own figures, which read the clock wires at M5 values and came 14 to 28 ps closer than our measurement on the trial), and no routed run carries it yet. At the fast corner it leaves up to 107.5 ps in the trial, because a buffer's delay scales more from FF to SS than the trees' gaps do (runs: Partition, scan clock branches balanced in shift).
 - Run s10's hclk port skew fails sign-off's clocks check at one host register (`u_core.u_host_port.u_request.seen`, 114.0 ps against 50 at SS), which has no pending row of its own and makes that run's verdict a FAIL.
 - Top t12 is balanced to s10's tree-step views, and the routed views give the partitions another latency: hold at FF misses by 57.1 ps on the banks' fill relays (174 endpoints). The rerun of its global route on the routed views was stopped when its hold repair spent 2,400 passes on a tag SRAM input without progress; the repair calls are now capped at 3,000 passes, which has not run yet (runs: Top t12). Its 35 router violations in the centre column had no further iteration, and no sign-off check has run on the top.
