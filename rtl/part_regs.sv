@@ -204,7 +204,9 @@ module part_regs (
   // COUNTER SAMPLING
   // Four-phase handshake: the snapshot follows the counters until the ring
   // raises its request, holds while the request is up, and the ring copies
-  // it only after the acknowledge returns.
+  // it only after the acknowledge returns. The snapshot runs on the free
+  // clock, as the request synchronizer and the acknowledge do, so it keeps
+  // following the counters while the root gate is closed.
   logic        sample_request;
   logic        sample_ack_synced;
   logic        hclk_request_synced;
@@ -231,15 +233,15 @@ module part_regs (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge hclk_free) begin
     if (!hclk_ring_rst_n) begin
       snapshot_written <= 32'd0;
       snapshot_read    <= 32'd0;
       snapshot_moves   <= 32'd0;
     end else if (!hclk_request_synced) begin
-      snapshot_written <= lines_written_next;
-      snapshot_read    <= lines_read_next;
-      snapshot_moves   <= fallback_moves_next;
+      snapshot_written <= lines_written;
+      snapshot_read    <= lines_read;
+      snapshot_moves   <= fallback_moves;
     end
   end
 
