@@ -112,8 +112,8 @@ reason = "channel number tied at the top"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_chan_seq.u_*_fifo.write_gray*", "u_chan_seq.u_*_fifo.read_gray*", "u_chan_seq.u_*_fifo.read_ptr*"]
-reason = "Gray pointers of the crossing FIFOs; synthesis merges the top Gray bit with the binary pointer's"
+from = ["u_chan_seq.u_*_fifo.write_gray*", "u_chan_seq.u_*_fifo.read_gray*", "u_chan_seq.u_desc_fifo.read_ptr[2]", "u_chan_seq.u_done_fifo.read_ptr[4]"]
+reason = "Gray pointers of the crossing FIFOs; in the 4-entry descriptor FIFO and the 16-entry completion FIFO the read side's top Gray bit equals the top binary bit, and synthesis keeps it as read_ptr"
 
 [[crossing]]
 scheme = "qualified"
