@@ -143,3 +143,8 @@ Second review
      - The top's hclk trunk was balanced with clock wires at M5 rates, while the spine runs over the partitions on M6, so the far partitions were rated slower than routed and the nearer pins padded too far: routed, top t12's partition pins spread 133.0 ps at SS with the nearest latest.
      - ``flow/hearne_cmp/tree.tcl`` rates the clock wires at M6 while it balances the trunk.
      - top t14's global route: partition pins within 30.3 ps at SS and 54.3 ps at FF on the route's parasitics, estimate (runs: Top t14); not routed in detail yet
+   * - S14
+     - high
+     - A partition reads a metadata word, and another channel's miss then evicts the word's sector. The partition's field write to that word took a hazard entry in its compare, missed in its tag check, and its miss then waited for the live entries of its set, its own among them, so the bank hung.
+     - A missing request never takes an entry (interface document, Bank order rules). A write allocates its entry only when its tag check hits, and a write that misses takes one when it is replayed after the fill.
+     - ``directed``, whose field writes miss their evicted sector in the R5 sweep of sectors 0 and 512, in the protocol-check case of a request behind a missing write, and in the dirty evictions. ``workload`` and ``random`` have no set conflicts, and the protocol check's models were not run on the rule of S6.

@@ -1,9 +1,9 @@
 Hearne-CMP interface
 ====================
 
-Hearne-CMP looks like a plain memory to each host link. A write stores bytes of a 64-byte line, and a read returns the bytes most recently written to that line. Memory reads as zero after ``hrst_n`` (see Resets). Everything else on this page, the channel commands, the metadata traffic and the ring, is what the block shows at its pins and registers while it keeps that promise. The statement of work and the specification (doc/spec.rst) give the reasons. This page gives the rules that a testbench or an integrator checks.
+Hearne-CMP looks like a plain memory to each host link. A write stores bytes of a 64-byte line, and a read returns the bytes most recently written to that line. Memory reads as zero after ``hrst_n`` (see Resets). Everything else on this page, the channel commands, the metadata traffic and the ring, is what the block shows at its pins and registers while it keeps that promise. The statement of work and the specification give the reasons. This page gives the rules that a testbench or an integrator checks.
 
-All times are in ``hclk`` cycles unless a clock is named. Bit 0 is the least significant bit. A handshake completes on a rising edge where ``valid`` and ``ready`` are both 1. Outputs with no ``ready`` partner must be taken in the cycle they are shown.
+All times are in ``hclk`` cycles unless a clock is named. Bit 0 is the least significant bit. A handshake completes on a rising edge where ``valid`` and ``ready`` are both 1. Once an output's ``valid`` is 1, it and the signals that it qualifies hold until the handshake completes or a reset clears them (see Resets). Outputs with no ``ready`` partner must be taken in the cycle they are shown.
 
 Top ports (``hearne_cmp``)
 --------------------------
@@ -239,7 +239,7 @@ Host link
 
 The line index is ``L = req_addr[39:6]`` and ``req_addr[5]`` selects the half (0 is line bytes 0 to 31). Every request gets exactly one response, and responses come in request order. A write is answered once it is accepted into the write-merge buffer. A read returns, for each byte, the value of the last write to that byte that was requested before the read, or 0 if there was none since ``hrst_n``. Requests of different channels never interact, because each channel has its own memory.
 
-``req_ready`` is 0 from the first ``hclk`` edge after ``hrst_n`` falls until the partition's ``hclk`` registers have left reset (see Resets), and for the first cycle after. A channel reset alone does not stop the host link: requests are accepted and wait for the channel, and the commands that the reset cut short are reissued. ``req_ready`` may also stay 0 for a while after ``hrst_n`` while the metadata clear of the Resets section runs. The host may hold ``req_valid`` with any request while ``req_ready`` is 0. ``rsp_ready`` may be held low for any time, which stalls the partition once its queues are full.
+``req_ready`` is 0 from the first ``hclk`` edge after ``hrst_n`` falls until the partition's ``hclk`` registers have left reset (see Resets), and for the first cycle after, so a request is taken on the seventh ``hclk`` edge after ``hrst_n`` rises at the earliest. A channel reset alone does not stop the host link: requests are accepted and wait for the channel, and the commands that the reset cut short are reissued. ``req_ready`` may also stay 0 for a while after ``hrst_n`` while the metadata clear of the Resets section runs. The host may hold ``req_valid`` with any request while ``req_ready`` is 0, and may change or withdraw it. ``rsp_ready`` may be held low for any time, which stalls the partition once its queues are full.
 
 Throughput. With metadata hits, a channel that streams full-line writes (two full-mask halves of a line in consecutive requests) and then reads of the same lines takes at most 2 ``hclk`` cycles per 64-byte block at full rate and 3 at reduced rate, measured over 256 blocks after warm-up with ``rsp_ready`` held at 1. Writes to random lines that change the line's tag are limited by the single-port metadata banks to about 3 cycles per block.
 
@@ -296,7 +296,7 @@ The channel port runs on the partition's channel clock, which is ``ch_fast_clk``
      - 1
      - the PHY's copy of ``rate`` once it samples the port on that clock; asynchronous
 
-A beat of a command carries the next 16 bytes from ``cmd_addr * 32``. The write beats of a command follow its handshake in order, and every beat of a write command is held in the partition's channel-side buffer before ``cmd_valid`` rises, so the beats of one command are never split by a reset of ``hclk``. Read beats return in command order, one per ``rd_valid``. Commands are never reordered.
+A beat of a command carries the next 16 bytes from ``cmd_addr * 32``. Beat ``k`` carries payload bits ``128k+127`` to ``128k`` of a slot, or bytes ``16k`` to ``16k+15`` of a fallback block, with byte ``j`` of a beat in bits ``8j+7`` to ``8j``. The write beats of a command follow its handshake in order, and every beat of a write command is held in the partition's channel-side buffer before ``cmd_valid`` rises, so the beats of one command are never split by a reset of ``hclk``. Read beats return in command order, one per ``rd_valid``. Commands are never reordered.
 
 Address map of a channel (``cmd_addr``, 36 bits):
 
@@ -349,6 +349,10 @@ Commands that the partition issues, per line operation:
      - 3
      - 3
      - read slot, 1 beat; write fallback block at the old pointer, 4 beats
+   * - partial write (read-modify-write)
+     - any
+     - any
+     - the commands of a read of the old tag, then those of the write without its slot read (tag 3 to 3: read slot, 1 beat; read fallback block, 4 beats; write fallback block at the old pointer, 4 beats)
    * - read
      - 0
      - --
@@ -413,7 +417,7 @@ Free list
 
 ``free_req`` with ``free_req_release`` 1 returns a pointer, and is complete at its handshake. With ``free_req_release`` 0 it asks for one, and ``free_rsp_valid`` brings it later. A partition has at most one allocation outstanding. Allocations are served in the order the free list takes them. While the list is empty an allocation waits, and the ring status bit ``free_empty`` is set.
 
-Software seeds the list over the ring after ``hrst_n``, which empties it. A ``free_push`` frame counts only if its last byte reaches ``ring_in`` at least one ``ring_clk`` cycle after ``hrst_n`` is released. Earlier pushes are dropped without a status bit, and no push is ever added twice, so software pushes once ``clear_done`` reads 1. Pointers that software never pushes are never handed out. The list holds up to 256 pointers; a push to a full list is dropped and sets ``free_overflow``.
+Software seeds the list over the ring after ``hrst_n``, which empties it. A ``free_push`` frame counts only if its last byte reaches ``ring_in`` at least one ``ring_clk`` cycle after ``hrst_n`` is released. A push whose last byte reaches ``ring_in`` in the ``ring_clk`` cycle in which ``hrst_n`` is released may or may not count. Earlier pushes are dropped without a status bit, and no push is ever added twice, so software pushes once ``clear_done`` reads 1. Pointers that software never pushes are never handed out. The list holds up to 256 pointers; a push to a full list is dropped and sets ``free_overflow``.
 
 Register ring
 -------------
@@ -470,12 +474,12 @@ Partition node (hop 1 + channel number):
      - ``status``
      - R
      - 0
-     - bit 0 rate in use, bit 1 rate change in progress, bit 2 ``hclk`` root gate closed, bit 3 channel root gate closed
+     - bit 0 rate in use, bit 1 rate change in progress, bit 2 ``hclk`` root gate closed by the idle detection, bit 3 the same for the channel root gate. ``scan_en`` holds both gates open whatever these bits show.
    * - 0x02
      - ``idle_threshold``
      - RW
      - 16
-     - idle cycles before a root gate closes, 0 keeps the gates open
+     - idle cycles before a root gate closes, 0 keeps the gates open. Bits 15 to 0, bits 31 to 16 read 0.
    * - 0x03
      - ``lines_written``
      - R
@@ -485,7 +489,7 @@ Partition node (hop 1 + channel number):
      - ``lines_read``
      - R
      - 0
-     - line reads completed, wraps
+     - lines fetched for host reads, zero lines included, wraps. Reads that the write-merge buffer or the read buffer answer, and the reads of read-modify-writes, are not counted.
    * - 0x05
      - ``fallback_moves``
      - R
@@ -497,7 +501,7 @@ Partition node (hop 1 + channel number):
      - 0
      - rate changes completed, wraps
 
-Counters and status are sampled into the ring domain through synchronizers, so a read may be a few cycles old. Registers other than ``status`` of the top node keep their values through ``hrst_n`` and ``ch<i>_rst_n``, and reset only with ``ring_rst_n``.
+Counters and status are sampled into the ring domain through synchronizers, so a read may be a few cycles old. An operation or rate change cut short by a reset may or may not be counted. Registers other than ``status`` of the top node keep their values through ``hrst_n`` and ``ch<i>_rst_n``, and reset only with ``ring_rst_n``.
 
 Resets
 ------
@@ -526,9 +530,11 @@ Each domain leaves reset on the second edge of its own clock after the reset ris
 
 After ``hrst_n`` alone, the memory reads as zero. Each bank invalidates its 64 tag entries and writes zero to its first ``clear_sectors`` metadata sectors (``S = 8n + b``) before it takes a metadata request, and the free list is empty. Host writes are accepted meanwhile and wait for their lookups. Lines whose metadata sectors lie beyond ``clear_sectors`` read undefined data until written, so software must set ``clear_sectors`` to cover the memory it uses before it releases ``hrst_n``. A command that the channel port shows when ``hrst_n`` is asserted completes, with its write beats. No other command from before the reset reaches the port, including one that already waits in a channel-side register, and the channel side discards the read beats of commands issued before the reset.
 
-After ``ch<i>_rst_n`` alone, the PHY's port logic is reset with it (an integration rule). The ``hclk`` side reissues, in order, every channel command that had not completed: a write is complete once all its beats are accepted, and a read once all its beats have returned. No host request, metadata fill or writeback is lost, and the channel port returns to full rate, with ``rate_sel`` set to 0. A write that the PHY took in the last few cycles before the reset may be sent once more. It carries the same bytes to the same address, and no later command has reached that address yet, so the PHY must simply accept it.
+After ``ch<i>_rst_n`` alone, the PHY's port logic is reset with it (an integration rule). The ``hclk`` side reissues, in order, every channel command that had not completed: a write is complete once all its beats are accepted, and a read once all its beats have crossed to ``hclk``, so a read whose beats were still in the crossing FIFO is sent again. No host request, metadata fill or writeback is lost, and the channel port returns to full rate, with ``rate_sel`` set to 0. A write that the PHY took in the last few cycles before the reset may be sent once more. It carries the same bytes to the same address, and no later command has reached that address yet, so the PHY must simply accept it.
 
-After ``ring_rst_n`` alone, the ring registers take their reset values. A rate change already started completes.
+``cmd_valid`` and ``wr_valid`` clear on the first rising edge of the channel clock after ``ch<i>_rst_n`` falls. At reduced rate the mux turns the slow side off on the next falling edge of ``ch_slow_clk`` and then comes back on ``ch_fast_clk`` through its two-flop handshake. If ``ch<i>_rst_n`` falls while ``ch_slow_clk`` is low, the clearing edge is the next rising edge of ``ch_slow_clk``. Otherwise it is the third ``ch_fast_clk`` edge after the slow side turns off, which is at the latest the fifth ``ch_fast_clk`` edge after ``ch<i>_rst_n`` falls (the fourth unless the mux's synchronizer resolves late), so both valids may stay 1 for up to four ``ch_fast_clk`` edges while the PHY is in reset.
+
+After ``ring_rst_n`` alone, the ring registers take their reset values. A rate change that has already driven ``rate`` completes, and the port then returns to full rate, the rate of ``rate_sel`` after the reset.
 
 Root clock gates
 ----------------
