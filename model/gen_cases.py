@@ -54,6 +54,8 @@ ACT_GATES_CLOSED = 5
 ACT_THRESHOLD = 6
 ACT_HOLD_RESPONSES = 7
 ACT_HOLD_CHANNEL = 8
+ACT_COUNTERS_START = 9
+ACT_COUNTERS = 10
 
 
 # LINE CONTENTS
@@ -616,6 +618,21 @@ def wake(rng):
     run.sync(ACT_THRESHOLD)
     for channel in range(model.CHANNELS):
         run.read_line(channel, 600 + 4 * channel)
+
+    # counters read behind a closed root gate: each trial reads a line that only DRAM holds, then writes it
+    # again with the same tag, so that no metadata write keeps the partition busy afterwards
+    lines = [640 + k for k in range(12)]
+    others = [656, 657, 658]
+    for line in lines + others:
+        run.write_line(0, line, base_delta_line(rng))
+    for line in others:
+        run.read_line(0, line)
+    run.sync(ACT_COUNTERS_START, channels=[0])
+    for line in lines:
+        run.read_line(0, line)
+        run.write_line(0, line, base_delta_line(rng))
+        run.sync(ACT_COUNTERS, channels=[0])
+    run.read_line(0, lines[0])
     return run
 
 

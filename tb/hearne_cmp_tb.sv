@@ -14,6 +14,8 @@ module hearne_cmp_tb;
   localparam int ACT_THRESHOLD = 6;
   localparam int ACT_HOLD_RESPONSES = 7;
   localparam int ACT_HOLD_CHANNEL = 8;
+  localparam int ACT_COUNTERS_START = 9;
+  localparam int ACT_COUNTERS = 10;
 
   // TOP NODE REGISTERS
   localparam int FREE_PUSH = 0;
@@ -783,6 +785,65 @@ module hearne_cmp_tb;
     end
   endtask
 
+  // COUNTERS BEHIND A CLOSED ROOT GATE
+  // A ring read returns a counter snapshot that a four-phase handshake with the ring refreshes every six
+  // ring_clk cycles. Each trial releases its traffic 5 ns later in that period than the one before, so
+  // that across the trials the root gate closes in every phase of the handshake.
+  int          ring_edges = 0;
+  int          counter_trials = 0;
+  logic [31:0] counter_written;
+  logic [31:0] counter_read;
+  int          counter_slot_reads;
+  int          counter_slot_writes;
+
+  always @(posedge ring_clk) begin
+    ring_edges = ring_rst_n ? ring_edges + 1 : 0;
+  end
+
+  task automatic release_counter_trial();
+    do begin
+      @(posedge ring_clk);
+    end while (ring_edges % 6 != 0);
+    cycles(5 * counter_trials);
+    counter_trials++;
+    counter_slot_reads = slot_reads[0];
+    counter_slot_writes = slot_writes[0];
+  endtask
+
+  task automatic start_counter_trials();
+    cycles(300);
+    check_register(1, IDLE_THRESHOLD, 32'd16, 32'hFFFFFFFF, "idle_threshold of partition 0 before the counter trials");
+    check_gates(1, 0, 0, "root gates of partition 0 before the counter trials");
+    ring_read(1, LINES_WRITTEN, counter_written);
+    ring_read(1, LINES_READ, counter_read);
+    release_counter_trial();
+  endtask
+
+  // Each trial reads both halves of a line that only DRAM holds and writes the line again.
+  task automatic check_counter_trial();
+    logic [31:0] written;
+    logic [31:0] read;
+    if (slot_reads[0] - counter_slot_reads != 1 || slot_writes[0] - counter_slot_writes != 1) begin
+      fail($sformatf("counter trial %0d showed %0d slot reads and %0d slot writes at channel port 0, expected 1 and 1",
+                     counter_trials, slot_reads[0] - counter_slot_reads, slot_writes[0] - counter_slot_writes));
+    end
+    cycles(2000);
+    check_gates(1, 0, 0, $sformatf("root gates of partition 0 before the counter reads of trial %0d", counter_trials));
+    ring_read(1, LINES_WRITTEN, written);
+    ring_read(1, LINES_READ, read);
+    if (read - counter_read != 1) begin
+      fail($sformatf("lines_read of partition 0 went from %0d to %0d across one line read, read behind the closed root gate in trial %0d",
+                     counter_read, read, counter_trials));
+    end
+    if (written - counter_written != 1) begin
+      fail($sformatf("lines_written of partition 0 went from %0d to %0d across one line write, read behind the closed root gate in trial %0d",
+                     counter_written, written, counter_trials));
+    end
+    counter_written = written;
+    counter_read = read;
+    release_counter_trial();
+  endtask
+
   // PAUSES
   task automatic carry_out(int step, int code);
     logic [31:0] value;
@@ -868,6 +929,8 @@ module hearne_cmp_tb;
           end
         join_none
       end
+      ACT_COUNTERS_START: start_counter_trials();
+      ACT_COUNTERS: check_counter_trial();
       default: ;
     endcase
   endtask
