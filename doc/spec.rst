@@ -103,6 +103,14 @@ Throughput
 
 A compressible line takes two 128-bit channel beats. At full rate the channel carries one line every 2 cycles, and at 667 MHz one every 3 ``hclk`` cycles. The host port, merge buffer, encoders and decoder are therefore sized for one line every 2 cycles with no bubble, and the metadata path for 8 outstanding lookups per partition.
 
+A stream of reads keeps one line in flight for every 2 cycles (3 at reduced rate) of its round trip, which is the PHY's read latency plus the partition's own cycles. We size the read path for a PHY read latency of 32 channel cycles at either rate, and the read pass of the workload streams at the port's limit at both rates up to a latency of about 40:
+
+- ``chan_seq`` has 32 command entries and credit for 64 read beats, which its read FIFO holds. A read's entry is busy for about 14 cycles plus the PHY latency.
+- ``read_return`` has 32 store entries of two beats (``RAW_ENTRIES``). A read reserves its entry when it is issued and frees it at the decoder, about 16 cycles plus the PHY latency later. The store cannot be made to wait on the channel instead, because a metadata fill for a bank follows the line reads in the same read FIFO and must never wait behind a stalled host.
+- The host port's order queue holds 128 requests, since a read request stays there from acceptance to response, about 35 cycles plus the PHY latency.
+
+A write holds its pair of beat slots until its completion returns, and pairs are freed in completion order rather than as entries retire. The 12 pairs then cover a write stream whatever the read latency, even with a metadata fill read between the writes.
+
 A bank carries at most one SRAM access per cycle. A sequential stream costs a bank 3 accesses per word, a read, a read and a write, and one word covers 4 lines, so 8 channels load each bank at well under one access per cycle. A write to a random line that changes its tag costs 3 accesses for that line alone, so eight channels of such writes ask about 1.5 accesses per bank per cycle and run at about 3 cycles per block. This is a limit of the design, not a fault.
 
 Channels are seldom in step, though. After the metadata warm-up of the workload run the channels start their write passes 10 to 70 ``hclk`` cycles apart, which nearly cancels the rotation, so three channels often stream through one sector of one bank together. Three such streams ask 9 accesses per 8 cycles of that bank while they overlap. We keep the channels at full rate through these stretches in three ways:

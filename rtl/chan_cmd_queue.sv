@@ -3,7 +3,8 @@ module chan_cmd_queue
   import cmp_pkg::*;
 #(
   parameter int DESC_W     = 1 + CADDR_W + BEATS_W + 5,
-  parameter int READ_BEATS = 24
+  parameter int READ_BEATS = 64,
+  parameter int ENTRIES    = 32
 ) (
   input  logic                  clk,
   input  logic                  clk_free,
@@ -48,9 +49,9 @@ module chan_cmd_queue
   output logic                  wake
 );
 
-  localparam int ENTRIES     = 12;
-  localparam int ORDER_DEPTH = 16;      // completion queues, at least ENTRIES
-  localparam int BEAT_SLOTS  = 24;      // 12 pairs, one per command entry
+  localparam int ENTRY_W     = $clog2(ENTRIES);
+  localparam int ORDER_DEPTH = 1 << ENTRY_W;   // completion queues, at least ENTRIES
+  localparam int BEAT_SLOTS  = 24;      // 12 pairs, for the writes in flight
   localparam int PAIRS       = BEAT_SLOTS / 2;
   localparam int CREDIT_W    = $clog2(READ_BEATS + 1);
   localparam int MFILL_W = 1 + SECTOR_W + MWORD_W;
@@ -183,23 +184,25 @@ module chan_cmd_queue
   logic [BEAT_W-1:0]    beat_slot [BEAT_SLOTS];
 
   // Entry pointers hold an index below ENTRIES and a lap bit on top.
-  function automatic logic [4:0] next_entry(input logic [4:0] pointer);
-    return (pointer[3:0] == 4'(ENTRIES - 1)) ? {!pointer[4], 4'd0} : pointer + 5'd1;
+  function automatic logic [ENTRY_W:0] next_entry(input logic [ENTRY_W:0] pointer);
+    return (pointer[ENTRY_W-1:0] == ENTRY_W'(ENTRIES - 1)) ? {!pointer[ENTRY_W], ENTRY_W'(0)} : pointer + 1'b1;
   endfunction
 
-  logic [4:0] alloc_ptr;
-  logic [4:0] retire_ptr;
-  logic [4:0] push_ptr;
-  logic [4:0] entries_used;
+  logic [ENTRY_W:0] alloc_ptr;
+  logic [ENTRY_W:0] retire_ptr;
+  logic [ENTRY_W:0] push_ptr;
+  logic [ENTRY_W:0] entries_used;
 
-  assign entries_used = (alloc_ptr[4] == retire_ptr[4]) ? ({1'b0, alloc_ptr[3:0]} - {1'b0, retire_ptr[3:0]}) : ({1'b0, alloc_ptr[3:0]} + 5'(ENTRIES) - {1'b0, retire_ptr[3:0]});
+  assign entries_used = (alloc_ptr[ENTRY_W] == retire_ptr[ENTRY_W]) ? ({1'b0, alloc_ptr[ENTRY_W-1:0]} - {1'b0, retire_ptr[ENTRY_W-1:0]}) : ({1'b0, alloc_ptr[ENTRY_W-1:0]} + (ENTRY_W + 1)'(ENTRIES) - {1'b0, retire_ptr[ENTRY_W-1:0]});
 
   // Beats are stored in pairs of slots, so every command starts on an even
   // slot and a one-beat command takes a whole pair. Beat k of a command then
   // lands in bank k or k+2 of four, which halves the write rotation. Pair
   // pointers hold an index below PAIRS and a lap bit on top, like the entry
   // pointers. A write holds its pair until its completion returns, so the
-  // pairs cover the whole round trip through the channel side.
+  // pairs cover the whole round trip through the channel side. Pairs are
+  // freed as completions arrive, which is allocation order, and not as
+  // entries retire, so a slow read between writes never holds them.
   function automatic logic [4:0] advance_pair(input logic [4:0] pointer, input logic [1:0] count);
     logic [4:0] index;
     index = {1'b0, pointer[3:0]} + {3'd0, count};
@@ -228,23 +231,23 @@ module chan_cmd_queue
   logic [BEATS_W-1:0]   new_beats;
   logic [LINE_W-1:0]    new_data;
   logic [ENTRIES-1:0]   address_match;
-  logic [4:0]           entries_used_next;
+  logic [ENTRY_W:0]     entries_used_next;
   logic [4:0]           pairs_used_next;
   logic [1:0]           new_pairs;
-  logic [1:0]           retire_pairs;
+  logic [1:0]           done_pairs;
+  logic                 write_done;
   logic                 retire;
-  logic [3:0]           retire_entry;
+  logic [ENTRY_W-1:0]   retire_entry;
 
   assign meta_turn  = !line_open;
-  assign meta_room  = (entries_used != 5'(ENTRIES)) && (pairs_used <= 5'(PAIRS - 1));
+  assign meta_room  = (entries_used != (ENTRY_W + 1)'(ENTRIES)) && (pairs_used <= 5'(PAIRS - 1));
   assign meta_alloc = meta_turn && meta_cmd_valid && meta_room;
   assign line_alloc = lc_cmd_valid && lc_cmd_ready;
   assign alloc      = meta_alloc || line_alloc;
 
-  assign entries_used_next = entries_used + {4'd0, alloc} - {4'd0, retire};
+  assign entries_used_next = entries_used + (ENTRY_W + 1)'(alloc) - (ENTRY_W + 1)'(retire);
   assign new_pairs         = (new_beats > 3'd2) ? 2'd2 : 2'd1;
-  assign retire_pairs      = (entry_beats[retire_entry] > 3'd2) ? 2'd2 : 2'd1;
-  assign pairs_used_next   = pairs_used + ((alloc && new_write) ? {3'd0, new_pairs} : 5'd0) - ((retire && entry_write[retire_entry]) ? {3'd0, retire_pairs} : 5'd0);
+  assign pairs_used_next   = pairs_used + ((alloc && new_write) ? {3'd0, new_pairs} : 5'd0) - (write_done ? {3'd0, done_pairs} : 5'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -252,7 +255,7 @@ module chan_cmd_queue
       room_small <= 1'b0;
       room_large <= 1'b0;
     end else begin
-      line_open  <= (entries_used_next < 5'(ENTRIES)) && (mfill_count_next == 3'd0);
+      line_open  <= (entries_used_next < (ENTRY_W + 1)'(ENTRIES)) && (mfill_count_next == 3'd0);
       room_small <= (pairs_used_next <= 5'(PAIRS - 1));
       room_large <= (pairs_used_next <= 5'(PAIRS - 2));
     end
@@ -339,7 +342,7 @@ module chan_cmd_queue
   end
 
   // PUSH AND REPLAY
-  logic [3:0]         push_entry;
+  logic [ENTRY_W-1:0] push_entry;
   logic               push_pending;
   logic               push_skip;
   logic               push_fire;
@@ -350,7 +353,7 @@ module chan_cmd_queue
   logic [ENTRIES-1:0] entry_blocked;
   logic [ENTRIES-1:0] read_open;
 
-  assign push_entry   = push_ptr[3:0];
+  assign push_entry   = push_ptr[ENTRY_W-1:0];
   assign push_pending = (push_ptr != alloc_ptr);
   assign push_skip    = push_pending && entry_done[push_entry];
   assign desc_valid   = crossing_rst_n && push_pending && !entry_done[push_entry] && !entry_blocked[push_entry] && (entry_write[push_entry] || ((entry_beats[push_entry] <= 3'd2) ? credit_small : credit_large));
@@ -358,53 +361,57 @@ module chan_cmd_queue
   assign push_fire    = desc_valid && desc_ready;
 
   // COMPLETION ORDER QUEUES
-  logic [3:0] write_order [ORDER_DEPTH];
-  logic [4:0] write_order_head;
-  logic [4:0] write_order_tail;
-  logic [3:0] read_order [ORDER_DEPTH];
+  logic [ENTRY_W-1:0] write_order [ORDER_DEPTH];
+  logic               write_order_large [ORDER_DEPTH];   // two pairs
+  logic [ENTRY_W:0]   write_order_head;
+  logic [ENTRY_W:0]   write_order_tail;
+  logic [ENTRY_W-1:0] read_order [ORDER_DEPTH];
   logic [BEATS_W-1:0] read_order_beats [ORDER_DEPTH];
   logic               read_order_fill [ORDER_DEPTH];
-  logic [4:0] read_order_head;
-  logic [4:0] read_order_tail;
-  logic       read_pending;
-  logic [3:0] read_entry;
-  logic       read_complete;
-  logic [3:0] write_entry;
+  logic [ENTRY_W:0]   read_order_head;
+  logic [ENTRY_W:0]   read_order_tail;
+  logic               read_pending;
+  logic [ENTRY_W-1:0] read_entry;
+  logic               read_complete;
+  logic [ENTRY_W-1:0] write_entry;
 
   assign read_pending     = (read_order_head != read_order_tail);
-  assign read_entry       = read_order[read_order_head[3:0]];
-  assign write_entry      = write_order[write_order_head[3:0]];
+  assign read_entry       = read_order[read_order_head[ENTRY_W-1:0]];
+  assign write_entry      = write_order[write_order_head[ENTRY_W-1:0]];
   assign write_done_ready = crossing_rst_n && (write_order_head != write_order_tail);
+  assign write_done       = write_done_valid && write_done_ready;
+  assign done_pairs       = write_order_large[write_order_head[ENTRY_W-1:0]] ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk) begin
     if (push_fire && entry_write[push_entry]) begin
-      write_order[write_order_tail[3:0]] <= push_entry;
+      write_order[write_order_tail[ENTRY_W-1:0]]       <= push_entry;
+      write_order_large[write_order_tail[ENTRY_W-1:0]] <= (entry_beats[push_entry] > 3'd2);
     end
     if (push_fire && !entry_write[push_entry]) begin
-      read_order[read_order_tail[3:0]]       <= push_entry;
-      read_order_beats[read_order_tail[3:0]] <= entry_beats[push_entry];
-      read_order_fill[read_order_tail[3:0]]  <= (entry_addr[push_entry][CADDR_W-1 -: 2] == REGION_META);
+      read_order[read_order_tail[ENTRY_W-1:0]]       <= push_entry;
+      read_order_beats[read_order_tail[ENTRY_W-1:0]] <= entry_beats[push_entry];
+      read_order_fill[read_order_tail[ENTRY_W-1:0]]  <= (entry_addr[push_entry][CADDR_W-1 -: 2] == REGION_META);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !crossing_rst_n) begin
-      write_order_head <= 5'd0;
-      write_order_tail <= 5'd0;
-      read_order_head  <= 5'd0;
-      read_order_tail  <= 5'd0;
+      write_order_head <= '0;
+      write_order_tail <= '0;
+      read_order_head  <= '0;
+      read_order_tail  <= '0;
     end else begin
       if (push_fire && entry_write[push_entry]) begin
-        write_order_tail <= write_order_tail + 5'd1;
+        write_order_tail <= write_order_tail + 1'b1;
       end
       if (push_fire && !entry_write[push_entry]) begin
-        read_order_tail <= read_order_tail + 5'd1;
+        read_order_tail <= read_order_tail + 1'b1;
       end
-      if (write_done_valid && write_done_ready) begin
-        write_order_head <= write_order_head + 5'd1;
+      if (write_done) begin
+        write_order_head <= write_order_head + 1'b1;
       end
       if (read_complete) begin
-        read_order_head <= read_order_head + 5'd1;
+        read_order_head <= read_order_head + 1'b1;
       end
     end
   end
@@ -419,8 +426,8 @@ module chan_cmd_queue
   logic               fill_second_word;
   logic [MWORD_W-1:0] fill_high_word;
 
-  assign read_beats    = read_order_beats[read_order_head[3:0]];
-  assign read_is_fill  = read_order_fill[read_order_head[3:0]];
+  assign read_beats    = read_order_beats[read_order_head[ENTRY_W-1:0]];
+  assign read_is_fill  = read_order_fill[read_order_head[ENTRY_W-1:0]];
   assign rd_beat_ready = crossing_rst_n && read_pending && !fill_second_word;
   assign beat_take     = rd_beat_valid && rd_beat_ready;
   assign beat_deliver  = beat_take && (beats_arrived >= beats_delivered);
@@ -490,14 +497,14 @@ module chan_cmd_queue
   end
 
   // RETIRE
-  assign retire_entry = retire_ptr[3:0];
-  assign retire       = (entries_used != 5'd0) && entry_done[retire_entry];
+  assign retire_entry = retire_ptr[ENTRY_W-1:0];
+  assign retire       = (entries_used != '0) && entry_done[retire_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr      <= 5'd0;
-      retire_ptr     <= 5'd0;
-      push_ptr       <= 5'd0;
+      alloc_ptr      <= '0;
+      retire_ptr     <= '0;
+      push_ptr       <= '0;
       pair_alloc_ptr <= 5'd0;
       pair_free_ptr  <= 5'd0;
     end else begin
@@ -510,8 +517,8 @@ module chan_cmd_queue
       if (retire) begin
         retire_ptr <= next_entry(retire_ptr);
       end
-      if (retire && entry_write[retire_entry]) begin
-        pair_free_ptr <= advance_pair(pair_free_ptr, retire_pairs);
+      if (write_done) begin
+        pair_free_ptr <= advance_pair(pair_free_ptr, done_pairs);
       end
       // Replay restarts at the oldest entry and skips completed ones. A write
       // that the PHY took in the few cycles before ch_rst_n is not yet seen
@@ -529,13 +536,13 @@ module chan_cmd_queue
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic allocated_here;
     logic loading_here;
-    assign allocated_here = alloc && (alloc_ptr[3:0] == 4'(entry));
+    assign allocated_here = alloc && (alloc_ptr[ENTRY_W-1:0] == ENTRY_W'(entry));
 
     // The free entry at the allocation pointer takes the new command in
     // every cycle, so its fields and blocking mask wait for no allocation
     // decision. A free entry is read by nothing, and an entry is allocated
     // only while it is free, so it holds the allocated command's fields.
-    assign loading_here = !entry_valid[entry] && (alloc_ptr[3:0] == 4'(entry));
+    assign loading_here = !entry_valid[entry] && (alloc_ptr[ENTRY_W-1:0] == ENTRY_W'(entry));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -544,12 +551,12 @@ module chan_cmd_queue
       end else if (allocated_here) begin
         entry_valid[entry] <= 1'b1;
         entry_done[entry]  <= 1'b0;
-      end else if (retire && (retire_entry == 4'(entry))) begin
+      end else if (retire && (retire_entry == ENTRY_W'(entry))) begin
         entry_valid[entry] <= 1'b0;
         entry_done[entry]  <= 1'b0;
-      end else if (read_complete && (read_entry == 4'(entry))) begin
+      end else if (read_complete && (read_entry == ENTRY_W'(entry))) begin
         entry_done[entry] <= 1'b1;
-      end else if (write_done_valid && write_done_ready && (write_entry == 4'(entry))) begin
+      end else if (write_done && (write_entry == ENTRY_W'(entry))) begin
         entry_done[entry] <= 1'b1;
       end
     end
@@ -592,7 +599,7 @@ module chan_cmd_queue
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (entries_used != 5'd0) || (mfill_count != 3'd0) || mfill_push || (writeback_words != 2'd0) || rd_beat_valid || fill_second_word || lc_rd_valid || mfill_rsp_valid;
+      busy <= (entries_used != '0) || (mfill_count != 3'd0) || mfill_push || (writeback_words != 2'd0) || rd_beat_valid || fill_second_word || lc_rd_valid || mfill_rsp_valid;
     end
   end
 

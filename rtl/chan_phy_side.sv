@@ -2,7 +2,8 @@
 module chan_phy_side
   import cmp_pkg::*;
 #(
-  parameter int DESC_W = 1 + CADDR_W + BEATS_W + 5
+  parameter int DESC_W      = 1 + CADDR_W + BEATS_W + 5,
+  parameter int READ_QUEUE  = 64         // power of two
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -351,10 +352,12 @@ module chan_phy_side
   // state. A read dropped from the spare is the newest entry and leaves the
   // queue again. A beat lands in the pin registers and is classified and
   // pushed from there on the next edge.
-  logic [BEATS_W-1:0]  read_queue_beats [16];
-  logic                read_queue_old [16];
-  logic [4:0]          read_head;
-  logic [4:0]          read_tail;
+  localparam int READ_W = $clog2(READ_QUEUE);
+
+  logic [BEATS_W-1:0]  read_queue_beats [READ_QUEUE];
+  logic                read_queue_old [READ_QUEUE];
+  logic [READ_W:0]     read_head;
+  logic [READ_W:0]     read_tail;
   logic [2:0]          read_arrived;
   logic                read_pending;
   logic                read_done;
@@ -376,21 +379,21 @@ module chan_phy_side
 
   assign read_push    = current_finish && !current_write;
   assign read_pending = (read_head != read_tail);
-  assign read_done    = read_in_valid && read_pending && (read_arrived == (read_queue_beats[read_head[3:0]] - 3'd1));
+  assign read_done    = read_in_valid && read_pending && (read_arrived == (read_queue_beats[read_head[READ_W-1:0]] - 3'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_head    <= 5'd0;
-      read_tail    <= 5'd0;
+      read_head    <= '0;
+      read_tail    <= '0;
       read_arrived <= 3'd0;
     end else begin
       if (read_push) begin
-        read_tail <= read_tail + 5'd1;
+        read_tail <= read_tail + 1'b1;
       end else if (spare_drop && !spare_write) begin
-        read_tail <= read_tail - 5'd1;
+        read_tail <= read_tail - 1'b1;
       end
       if (read_done) begin
-        read_head    <= read_head + 5'd1;
+        read_head    <= read_head + 1'b1;
         read_arrived <= 3'd0;
       end else if (read_in_valid && read_pending) begin
         read_arrived <= read_arrived + 3'd1;
@@ -398,9 +401,9 @@ module chan_phy_side
     end
   end
 
-  for (genvar entry = 0; entry < 16; entry++) begin : g_read_queue
+  for (genvar entry = 0; entry < READ_QUEUE; entry++) begin : g_read_queue
     logic push_here;
-    assign push_here = read_push && (read_tail[3:0] == 4'(entry));
+    assign push_here = read_push && (read_tail[READ_W-1:0] == READ_W'(entry));
 
     always_ff @(posedge clk) begin
       if (push_here) begin
@@ -419,7 +422,7 @@ module chan_phy_side
     end
   end
 
-  assign rd_push_valid = read_in_valid && read_pending && !read_queue_old[read_head[3:0]] && crossing_rst_n;
+  assign rd_push_valid = read_in_valid && read_pending && !read_queue_old[read_head[READ_W-1:0]] && crossing_rst_n;
   assign rd_push_data  = read_in_data;
 
   // RATE CHANGE

@@ -63,7 +63,8 @@ module chan_seq
 );
 
   localparam int DESC_W     = 1 + CADDR_W + BEATS_W + 5;
-  localparam int READ_BEATS = 24;       // read FIFO depth and read credit
+  localparam int READ_BEATS = 64;       // read FIFO depth and read credit
+  localparam int COMMANDS   = 32;       // host-side command entries
 
   // CROSSING RESETS
   // Either reset holds both sides of every crossing FIFO.
@@ -93,7 +94,8 @@ module chan_seq
 
   chan_cmd_queue #(
     .DESC_W     (DESC_W),
-    .READ_BEATS (READ_BEATS)
+    .READ_BEATS (READ_BEATS),
+    .ENTRIES    (COMMANDS)
   ) u_cmd_queue (
     .clk              (hclk),
     .clk_free         (hclk_free),
@@ -152,8 +154,9 @@ module chan_seq
   // The host side never has more read beats outstanding than the FIFO holds,
   // so the channel side can push every beat the PHY returns. A read's credit
   // comes back about 12 cycles plus the PHY's read latency after it is
-  // pushed, so 24 beats and the 12 command entries keep a full-rate stream of
-  // reads going up to a latency of 10 PHY cycles.
+  // pushed, and its entry retires about 2 cycles later. A stream needs a
+  // beat each channel cycle, so 64 beats and 32 command entries keep it
+  // going at either rate up to a read latency of about 40 channel cycles.
   logic rd_push_ready_unused;
 
   async_fifo #(
@@ -194,8 +197,12 @@ module chan_seq
   );
 
   // CHANNEL SIDE
+  // The channel side's read queue still holds the reads issued before a
+  // host reset while the new host side issues its own, so it takes twice
+  // the command entries.
   chan_phy_side #(
-    .DESC_W (DESC_W)
+    .DESC_W     (DESC_W),
+    .READ_QUEUE (2 * COMMANDS)
   ) u_phy_side (
     .clk             (ch_clk),
     .rst_n           (ch_ch_rst_n),

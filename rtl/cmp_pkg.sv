@@ -18,6 +18,8 @@ package cmp_pkg;
   localparam int WORD_W   = 32;        // metadata word index
   localparam int SECTOR_W = 30;        // metadata sector index
   localparam int META_ID_W = 3;        // 8 lookups outstanding
+  localparam int RAW_ENTRIES = 32;     // read store of two beats each, power of two
+  localparam int RAW_W    = $clog2(RAW_ENTRIES);
   localparam int PTR_W    = 32;        // fallback block pointer
   localparam int MWORD_W  = 64;        // metadata word
 

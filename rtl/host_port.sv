@@ -232,11 +232,13 @@ module host_port
   logic       desc_pop;
   logic       desc_not_empty;
   logic [3:0] desc_head;
-  logic [6:0] desc_level;
+  logic [7:0] desc_level;
 
   // A descriptor enters the queue from a register, so the accept decision
   // never reaches the storage enables. The space flag keeps one entry back
-  // for the descriptor in that register.
+  // for the descriptor in that register. A read stays queued from its
+  // acceptance to its response, about 35 cycles plus the PHY's read latency,
+  // so the queue is sized for a request every cycle over that time.
   logic       order_push;
   logic [3:0] order_push_data;
 
@@ -252,7 +254,7 @@ module host_port
     order_push_data <= desc_push_data;
   end
 
-  reg_fifo #(.WIDTH(4), .DEPTH(64), .PTR_W(6), .HELD(1)) u_order (
+  reg_fifo #(.WIDTH(4), .DEPTH(128), .PTR_W(7), .HELD(1)) u_order (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (order_push),

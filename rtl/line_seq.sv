@@ -65,7 +65,7 @@ module line_seq
   output logic [1:0]            line_tag,
   output logic                  line_merge,
   input  logic                  line_space,
-  input  logic [4:0]            raw_free,
+  input  logic [RAW_W:0]        raw_free,
   output logic [1:0]            raw_reserve,
   input  logic                  pointer_valid,
   input  logic [PTR_W-1:0]      pointer,
@@ -413,7 +413,7 @@ module line_seq
               state_next     = ST_POINTER;
             end
           end else begin
-            if (cmd_free && beat_space && line_space && raw_free > 5'd1) begin
+            if (cmd_free && beat_space && line_space && raw_free > (RAW_W + 1)'(1)) begin
               cmd_load       = 1'b1;
               cmd_region     = REGION_FALLBACK;
               cmd_beats_next = 3'd4;
@@ -448,7 +448,7 @@ module line_seq
                 state_next  = ST_ENCODE;
               end
             end else begin
-              if (cmd_free && beat_space && line_space && raw_free > 5'd1) begin
+              if (cmd_free && beat_space && line_space && raw_free > (RAW_W + 1)'(1)) begin
                 cmd_load       = 1'b1;
                 cmd_region     = REGION_FALLBACK;
                 cmd_beats_next = 3'd4;

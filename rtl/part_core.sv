@@ -411,7 +411,7 @@ module part_core
   logic [1:0]        line_tag;
   logic              line_merge;
   logic              line_space;
-  logic [4:0]        raw_free;
+  logic [RAW_W:0]    raw_free;
   logic [1:0]        raw_reserve;
   logic              pointer_valid;
   logic [PTR_W-1:0]  pointer;

@@ -19,7 +19,7 @@ module read_return
   input  logic [1:0]           line_tag,
   input  logic                 line_merge,      // old line of a read-modify-write
   output logic                 line_space,
-  output logic [4:0]           raw_free,        // raw entries of two beats
+  output logic [RAW_W:0]       raw_free,        // raw entries of two beats
   input  logic [1:0]           raw_reserve,
   output logic                 pointer_valid,
   output logic [PTR_W-1:0]     pointer,
@@ -56,7 +56,6 @@ module read_return
   localparam logic [1:0] KIND_ZERO = 2'd0;
   localparam logic [1:0] KIND_COMP = 2'd1;
   localparam logic [1:0] KIND_FALL = 2'd2;
-  localparam int         RAW       = 16;
 
   // BEAT ROUTING
   // The route of the next beat is held in a flop, read a cycle ahead from the
@@ -125,18 +124,21 @@ module read_return
   end
 
   // RAW STORE
-  logic [HALF_W-1:0] raw [RAW];
-  logic [4:0]        raw_write;
-  logic [4:0]        raw_read;
+  // A read reserves its entries when it is issued, so the store covers the
+  // whole read round trip of a stream, about 16 cycles plus the PHY's read
+  // latency for each line in flight.
+  logic [HALF_W-1:0] raw [RAW_ENTRIES];
+  logic [RAW_W:0]    raw_write;
+  logic [RAW_W:0]    raw_read;
   logic              raw_odd;
-  logic [4:0]        raw_held;
-  logic [4:0]        raw_avail;
+  logic [RAW_W:0]    raw_held;
+  logic [RAW_W:0]    raw_avail;
   logic [1:0]        raw_release;
   logic              raw_beat;
 
   assign raw_beat  = lc_rd_valid & ~route_pointer;
   assign raw_avail = raw_write - raw_read;
-  assign raw_free  = RAW[4:0] - raw_held;
+  assign raw_free  = (RAW_W + 1)'(RAW_ENTRIES) - raw_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,16 +152,16 @@ module read_return
       if (raw_beat & raw_odd) begin
         raw_write <= raw_write + 1'b1;
       end
-      raw_held <= raw_held + {3'b0, raw_reserve} - {3'b0, raw_release};
+      raw_held <= raw_held + (RAW_W + 1)'(raw_reserve) - (RAW_W + 1)'(raw_release);
     end
   end
 
   always_ff @(posedge clk) begin
     if (raw_beat & ~raw_odd) begin
-      raw[raw_write[3:0]][BEAT_W-1:0] <= lc_rd_data;
+      raw[raw_write[RAW_W-1:0]][BEAT_W-1:0] <= lc_rd_data;
     end
     if (raw_beat & raw_odd) begin
-      raw[raw_write[3:0]][HALF_W-1:BEAT_W] <= lc_rd_data;
+      raw[raw_write[RAW_W-1:0]][HALF_W-1:BEAT_W] <= lc_rd_data;
     end
   end
 
@@ -229,20 +231,20 @@ module read_return
   // The decoder input loads every cycle, so only its valid depends on the
   // landing decision.
   // A one-hot copy of the read pointer drives the raw store's read mux.
-  logic [RAW-1:0]    raw_select;
+  logic [RAW_ENTRIES-1:0] raw_select;
   logic [HALF_W-1:0] raw_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      raw_select <= 16'h0001;
+      raw_select <= RAW_ENTRIES'(1);
     end else if ((decode_go & (head_kind == KIND_COMP)) | fall_go) begin
-      raw_select <= {raw_select[RAW-2:0], raw_select[RAW-1]};
+      raw_select <= {raw_select[RAW_ENTRIES-2:0], raw_select[RAW_ENTRIES-1]};
     end
   end
 
   always_comb begin
     raw_head = '0;
-    for (int k = 0; k < RAW; k++) begin
+    for (int k = 0; k < RAW_ENTRIES; k++) begin
       raw_head = raw_head | (raw[k] & {HALF_W{raw_select[k]}});
     end
   end

@@ -362,6 +362,7 @@ module hearne_cmp_tb;
   logic eager [CHANNELS] = '{default: 0};
   logic looping = 0;
   int   stall_percent = 0;
+  localparam int STREAM_LATENCY = 32;  // PHY read latency of the throughput runs
   int   latency = 8;
   int   latency_spread = 0;
   int   clear_sectors = 256;
@@ -935,7 +936,7 @@ module hearne_cmp_tb;
     if (reduced) begin
       set_rate(1);
     end
-    latency = 8;
+    latency = STREAM_LATENCY;
     start = 1;
     wait_done(20000.0);
     write_rate = worst_rate(0, 256, "write pass");
