@@ -19,7 +19,8 @@ buffer_tree [[$block findBTerm scan_en] getNet] 24 BUFx4_ASAP7_75t_L
 # blockage leaves 70% of the corner's sites to the global placer, so that
 # the host port spreads south and east before the hold buffers come in.
 # detail_place.tcl removes it ahead of legalization.
-create_blockage -region {0.756 310.0 80.0 344.52} -max_density 70
+set core_top [expr {[[$block getCoreArea] yMax] / double([$block getDefUnits])}]
+create_blockage -region [list 0.756 [expr {$core_top - 34.52}] 80.0 $core_top] -max_density 70
 
 # READ DATA CORNER
 # Run s13's detailed route left 2,629 of its 3,077 violations in one patch at
