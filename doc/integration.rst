@@ -15,6 +15,7 @@ PHY
 
 - The PHY samples and drives the channel port on the clock that ``chan<i>_rate`` names, and copies ``rate`` to ``rate_ack`` once it has moved. The block keeps the port idle between the two.
 - ``ch<i>_rst_n`` must also reset the PHY's port logic, so that no read beat of a command issued before the reset returns after it.
+- The channel's full read bandwidth needs the PHY to return the first beat of a read within 40 channel clock cycles of the command handshake. The throughput figures are measured at 32. Beyond 40, a read stream takes more than 2 (full rate) or 3 (reduced rate) ``hclk`` cycles per block.
 
 Bring-up
 --------

@@ -241,7 +241,7 @@ The line index is ``L = req_addr[39:6]`` and ``req_addr[5]`` selects the half (0
 
 ``req_ready`` is 0 from the first ``hclk`` edge after ``hrst_n`` falls until the partition's ``hclk`` registers have left reset (see Resets), and for the first cycle after, so a request is taken on the seventh ``hclk`` edge after ``hrst_n`` rises at the earliest. A channel reset alone does not stop the host link: requests are accepted and wait for the channel, and the commands that the reset cut short are reissued. ``req_ready`` may also stay 0 for a while after ``hrst_n`` while the metadata clear of the Resets section runs. The host may hold ``req_valid`` with any request while ``req_ready`` is 0, and may change or withdraw it. ``rsp_ready`` may be held low for any time, which stalls the partition once its queues are full.
 
-Throughput. With metadata hits, a channel that streams full-line writes (two full-mask halves of a line in consecutive requests) and then reads of the same lines takes at most 2 ``hclk`` cycles per 64-byte block at full rate and 3 at reduced rate, measured over 256 blocks after warm-up with ``rsp_ready`` held at 1. Writes to random lines that change the line's tag are limited by the single-port metadata banks to about 3 cycles per block.
+Throughput. With metadata hits, a channel that streams full-line writes (two full-mask halves of a line in consecutive requests) and then reads of the same lines takes at most 2 ``hclk`` cycles per 64-byte block at full rate and 3 at reduced rate, measured over 256 blocks after warm-up with ``rsp_ready`` held at 1 and the PHY returning the first read beat 32 channel clock cycles after the command handshake (32 ns at full rate, 48 ns at reduced rate). Reads keep these rates up to a PHY read latency of 40 channel clock cycles. Writes to random lines that change the line's tag are limited by the single-port metadata banks to about 3 cycles per block.
 
 Channel port
 ------------

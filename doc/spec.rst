@@ -205,13 +205,13 @@ The die is about 4:1. The partitions stand in one row, each spanning north to so
      - size (um)
      - set in
    * - die
-     - 1,431.408 x 351.648
+     - 1,431.408 x 438.048
      - ``flow/hearne_cmp/config.mk``, from the partition's LEF
    * - partition
-     - 153.792 x 345.6, core 152.28 x 343.44
+     - 153.792 x 432.0, core 152.28 x 429.84
      - ``flow/cmp_partition/config.mk``
    * - center column
-     - 100.224 x 345.6
+     - 100.224 x 432.0
      - ``flow/hearne_cmp/setup.tcl``
    * - channels between blocks
      - 10.08 (at most 12)
@@ -234,10 +234,11 @@ Outline
 We size the partition from its measured cell area and the plan's 54% utilization at the start of placement, and the die from eight partitions in a row.
 
 - The first full synthesis of the partition gave 26,518 um2 of cells, about 29,000 um2 once every flop is swapped for its scan twin (runs: Partition, first full synthesis). At 54% that needs a core of about 53,700 um2. The plan's 50 x 140 um partition holds about 3,800 um2 at 54%.
-- The partition's width is a whole number of 1.728 um steps and its height a whole number of 8.64 um steps (32 rows of 0.27 um), so that every copy, mirrored or not, lands on the top's tracks and rows. Keeping the die near 4:1 gives 89 by 40 steps, 153.792 x 345.6 um. Inside the core margins of 0.756 and 1.08 um the core is 52,299 um2, so 29,000 um2 fill 55.4% of it. The next row step (41 steps, 354.24 um) would give 54.1%. The outline was sized at 55% from that synthesis and is one row step short of the plan's 54%.
-- The second synthesis, placed in run 3, took 28,346 um2 (54%) after placement (runs: Partition, first placements of the full netlist). On the RTL of 36355a6 the partition has 27,327 um2 at synthesis and 30,007 um2 with scan flops (runs: Partition, size by unit), 57.4% of the core, and the CI placement reads 56.25% at global placement (``scripts/check_plan.tcl``, which accepts 50 to 60% before the tree). At 54% this netlist would need about 55,600 um2 of core, 6% more than the outline has. The outline has not been resized for it.
-- The die is 10.08 + 8 x 153.792 + 8 x 10.08 + 100.224 + 10.08 + 0.048 = 1,431.408 um wide: the west strip, eight partitions, eight channels, the center column and the east strip (``flow/hearne_cmp/config.mk``). The last 0.048 um keeps the east strip at 10.08 um or more after the mirrored copies move 0.024 um east onto the M5 tracks. The height is 345.6 + 2 x 3.024 = 351.648 um, so the die is 4.07:1.
-- The center column is 100.224 um wide and as tall as a partition (``flow/hearne_cmp/macros.tcl``). Its data SRAMs (16.72 x 42.0 um) stand in a north and a south tier of four, each tier two back-to-back pairs with (100.224 - 4 x 16.72) / 3 = 11.1 um between the pairs and half that at the column's edges. The free-list SRAM (8.36 x 42.0 um) is at the center, with a stack of four tag SRAMs (14.63 x 6.0 um, 2 um apart) 10.08 um to each side, and the tiers stand 10.08 um above and below it. The 17 macros span 146.16 um of the column's height and cover 6,671 um2 of its 34,637 um2. That leaves 27,966 um2 for the top's own cells, which take 7,158 um2 at synthesis on 36355a6 (53,930 cells, ``make ci-synth-top``) and about 7,830 um2 with scan flops, 28% of the free area before repair.
+- The partition's width is a whole number of 1.728 um steps and its height a whole number of 8.64 um steps (32 rows of 0.27 um), so that every copy, mirrored or not, lands on the top's tracks and rows. The width stays at 89 steps (153.792 um), which the pin rows of the north and south edges need.
+- The second synthesis, placed in run 3, took 28,346 um2 (54%) after placement (runs: Partition, first placements of the full netlist). On the RTL of 36355a6 the partition has 27,327 um2 at synthesis and 30,007 um2 with scan flops (runs: Partition, size by unit), 57.4% of the core, and the CI placement reads 56.25% at global placement (``scripts/check_plan.tcl``, which accepts 50 to 60% before the tree). That outline was 40 steps tall (345.6 um, a core of 52,299 um2).
+- The read path sized for a PHY read latency of 32 channel cycles (see Throughput) takes the synthesis to 275,062 cells and 35,903 um2 (partition run s15). The outline is now 50 steps tall, 153.792 x 432.0 um with a core of 65,457 um2, which the floorplan reads as 60% full with the scan flops and taps (38,952 um2), against 57% for the earlier netlist in the 40-step outline.
+- The die is 10.08 + 8 x 153.792 + 8 x 10.08 + 100.224 + 10.08 + 0.048 = 1,431.408 um wide: the west strip, eight partitions, eight channels, the center column and the east strip (``flow/hearne_cmp/config.mk``). The last 0.048 um keeps the east strip at 10.08 um or more after the mirrored copies move 0.024 um east onto the M5 tracks. The height is 432.0 + 2 x 3.024 = 438.048 um, so the die is 3.27:1.
+- The center column is 100.224 um wide and as tall as a partition (``flow/hearne_cmp/macros.tcl``). Its data SRAMs (16.72 x 42.0 um) stand in a north and a south tier of four, each tier two back-to-back pairs with (100.224 - 4 x 16.72) / 3 = 11.1 um between the pairs and half that at the column's edges. The free-list SRAM (8.36 x 42.0 um) is at the center, with a stack of four tag SRAMs (14.63 x 6.0 um, 2 um apart) 10.08 um to each side, and the tiers stand 10.08 um above and below it. The 17 macros span 146.16 um of the column's height and cover 6,671 um2 of its 43,297 um2. That leaves 36,626 um2 for the top's own cells, which take 7,158 um2 at synthesis on 36355a6 (53,930 cells, ``make ci-synth-top``) and about 7,830 um2 with scan flops, 21% of the free area before repair.
 
 Power
 -----
