@@ -55,12 +55,6 @@ export MAX_ROUTING_LAYER  = M7
 # and repaired after it.
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 0
-# On the 438 um die (top t15) the routability mode could not bring its
-# congestion estimate under 1.043, reverted to its best inflation with the
-# fillers restored, and the placement then diverged (wire length up 40 times,
-# overflow held near 0.55 past 7,000 iterations). The mode is off here, and
-# the top is judged at its global route, where t10 and t14 had no overflow.
-export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hearne_cmp/scan.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/hearne_cmp/padding.tcl
