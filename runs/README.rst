@@ -739,3 +739,33 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 57,772 cells synthesized, 72,204 placed
      - hearne_cmp_t14.rst
+   * - throughput at a PHY read latency of 32 channel cycles
+     - ``hearne_cmp`` bench, RTL of 759856f
+     - workload and reduced runs at latencies 8 to 48 (local builds with the latency changed); three trial changes for the write pass, not kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - full rate 2.008 writing and 2.000 reading at 32, reduced 2.945 and 2.996; reads hold to 40
+     - throughput_dram_latency.rst
+   * - s15, the read path sized for a 32-cycle PHY read latency, 50-step outline
+     - ``cmp_partition``, main at 8055263
+     - synthesis to tree step (``make cts``, 8 threads); global route with ``grt.tcl`` (8 threads); ``make measure`` on ``4_cts``
+     - -79.5 placed (full, reduced), +390.7 (shift); -203.8 after the tree's repair (channel outputs, channel clock insertion 512.6 ps)
+     - -23,669 placed (full)
+     - -17.8 after the tree's repair (19,106 hold buffers); hclk skew 74.2 ps (slow) and 80.2 ps (fast), placement parasitics
+     - global route not finished at the time of writing
+     - not routed in detail
+     - 275,062 cells synthesized, 269,871 placed
+     - cmp_partition_s15.rst
+   * - t15 on s15's views, 438.048 um die
+     - ``hearne_cmp``, main at c4e6284 (and b1aa01b, reverted)
+     - synthesis and floorplan; global placement three times, diverged each time
+     - --
+     - --
+     - --
+     - --
+     - not placed
+     - --
+     - hearne_cmp_t15.rst
