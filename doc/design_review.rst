@@ -148,3 +148,13 @@ Second review
      - A partition reads a metadata word, and another channel's miss then evicts the word's sector. The partition's field write to that word took a hazard entry in its compare, missed in its tag check, and its miss then waited for the live entries of its set, its own among them, so the bank hung.
      - A missing request never takes an entry (interface document, Bank order rules). A write allocates its entry only when its tag check hits, and a write that misses takes one when it is replayed after the fill.
      - ``directed``, whose field writes miss their evicted sector in the R5 sweep of sectors 0 and 512, in the protocol-check case of a request behind a missing write, and in the dirty evictions. ``workload`` and ``random`` have no set conflicts, and the protocol check's models were not run on the rule of S6.
+   * - S15
+     - medium
+     - With ``idle_threshold`` at 16, a partition's ``lines_read`` read over the ring after its root gates had closed missed the last line read, or later jumped by several: the counter snapshots ran on the gated ``hclk`` while the sampling handshake ran on the free one.
+     - The snapshots load the counters on the free ``hclk``, as the request synchronizer and the acknowledge do.
+     - ``wake``, whose last twelve trials read ``lines_read`` and ``lines_written`` behind a closed root gate at offsets covering the handshake's period
+   * - S16
+     - high
+     - The throughput goals were shown only with the PHY returning read data 8 channel cycles after the command, below a DRAM's access time. The host side kept 24 read beats in flight, so reads fell to 3.887 cycles per block at 32 cycles of latency.
+     - The interface document states a PHY read latency of 32 channel cycles. The read path holds 32 commands, 64 read beats and 32 read-store entries, and the host port's order queue 128 requests.
+     - ``workload`` and ``reduced`` at a latency of 32 (runs: Throughput at a DRAM read latency)
