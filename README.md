@@ -94,7 +94,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - Mutants in control logic are caught at exactly the bar (14 of 20). The six survivors are the host port's order-busy flag, two faults in the metadata hint's word registers, the metadata client's write-ready condition, a ring counter snapshot enable and the channel's rate-change state; a fault in the hint costs only throughput. None has a better test yet. The workload and reduced runs now fail above 2 and 3 cycles per block, but the two hint faults of the partition's draw leave those figures at 2.000 and 2.996.
 - The partition's mutant check on the RTL of 36355a6 now catches 28 of 30 mutants over all modules and 18 of 20 in control logic (its second sign-off run), with the bench's directed carry and borrow cases and the checks at the end of the idle run in test mode. Its survivors are a reset value of one Gray synchronizer stage (15), the rate-change flag in the clock control's rate-pending term (28), the slow-request term of the glitch-free mux (94) and the host port's stream capture (105) (runs: Mutants).
 - The bench's two channel clocks keep a fixed phase against each other (three fast periods equal two slow ones), so the live clock switches start from only three phase offsets between them.
-- At the stated PHY read latency of 32 channel cycles the full-rate workload misses 2.0 on its write pass (2.008): the host port's metadata lookahead stays inside a sector, so the first word of each sector is looked up only when its first request arrives, and with several channels streaming through one bank that lookup outlasts the merge buffer's slack. The write pass moves between 2.000 and 2.020 with the latency, as the channels' alignment on the banks moves. The run stays in the bench as a listed miss at both levels; a cure needs an earlier lookup without a fill or lookups that pass field writes to other banks (runs: Throughput at a DRAM read latency). The random-write figure (4.102) is above the stated limit of about 3.
+- At the stated PHY read latency of 32 channel cycles the full-rate workload misses 2.0 on its write pass (2.008): the host port's metadata lookahead stays inside a sector, so the first word of each sector is looked up only when its first request arrives, and with several channels streaming through one bank that lookup outlasts the merge buffer's slack. The write pass moves between 2.000 and 2.020 with the latency, as the channels' alignment on the banks moves. The run stays in the bench as a listed miss at both levels, and while it fails sign-off's coverage and mutant checks cannot judge the RTL, since both need every run to pass: neither has a figure for the sized read path; a cure needs an earlier lookup without a fill or lookups that pass field writes to other banks (runs: Throughput at a DRAM read latency). The random-write figure (4.102) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
 - CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
