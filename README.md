@@ -16,8 +16,8 @@ The design is **not signed off**. The machine that held the build databases was 
 | metadata lookup, hit, port to port | 9 hclk | 7 hclk by construction of the crossbar and bank pipeline; not measured, since the lookup is not visible at the top's ports and no bank unit test exists | -- |
 | live clock switches per partition | 200, no pulse under 450 ps, nothing lost | 200, passed | bench `+test=switch` (mux pulse and enable assertions, with the slow clock drifting through every phase offset) |
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
-| line and branch coverage | 90% | 99.5% of lines and 98.5% of branches at the top, 99.5% and 98.5% at the partition (present RTL) | `signoff run --only coverage` in CI |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30 (at the bar) and 16 of 20 on the present RTL (simulation alone: the proofs were stopped for memory, at a quarter of the usual time-outs); earlier top 27 of 30, 14 of 20 (met, at the bar, in CI); partition 28 of 30 and 16 of 20 (met) on the present RTL; the directed run's reads against each merge entry, added since, catch survivor 101 on that check's mutated netlist, a new enable assertion in the clock mux catches 94 in RTL simulation only (the check drops assertions), and the other four survivors change nothing the bench can see (check not run again) | `signoff run --only mutants` in CI (`signoff/hearne_cmp_ci.toml`); the partition's check on the synthesis of partition run m8; runs: Mutants |
+| line and branch coverage | 90% | not measured on the present RTL, since the check needs every run to pass and the workload run fails; before the read path was sized 99.5% of lines and 98.5% of branches at the top, 99.5% and 98.5% at the partition | `signoff run --only coverage` in CI |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | not judged on the present RTL, since the workload run fails with no mutant on; before the read path was sized: top 26 of 30 (at the bar) and 16 of 20 on the present RTL (simulation alone: the proofs were stopped for memory, at a quarter of the usual time-outs); earlier top 27 of 30, 14 of 20 (met, at the bar, in CI); partition 28 of 30 and 16 of 20 (met) on the present RTL; the directed run's reads against each merge entry, added since, catch survivor 101 on that check's mutated netlist, a new enable assertion in the clock mux catches 94 in RTL simulation only (the check drops assertions), and the other four survivors change nothing the bench can see (check not run again) | `signoff run --only mutants` in CI (`signoff/hearne_cmp_ci.toml`); the partition's check on the synthesis of partition run m8; runs: Mutants |
 | partition cells | 26,000 planned, 78,000 allowed | 275,062 synthesized and 269,871 placed on the present RTL (run s15, the read path sized for a 32-cycle PHY read latency); 211,722 synthesized and 203,630 placed before it (run s10, arrays mapped word by word); 209,861 synthesized on the present RTL before that, 201,726 placed on commit 806d849; 211,688 and 203,911 on the RTL of a869188 (run r6); 208,255 and 200,758 on the RTL of 36355a6 (run r2) | `make synth`; runs: partition RTL timing, Partition run r6 |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 57,772 synthesized (`make ci-synth-top`) on the present RTL, with a relay stage of 520 flops on the banks' fill words; 72,818 placed on commit 0481255; 53,955 and 66,480 on the RTL of 36355a6 (4 hazard entries) | runs: top RTL timing, second round |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
