@@ -751,11 +751,11 @@ partition or on the typical-only SRAM views are estimates.
      - throughput_dram_latency.rst
    * - s15, the read path sized for a 32-cycle PHY read latency, 50-step outline
      - ``cmp_partition``, main at 8055263
-     - synthesis to tree step (``make cts``, 8 threads); global route with ``grt.tcl`` (8 threads); ``make measure`` on ``4_cts``
+     - synthesis to tree step (``make cts``, 8 threads); ``make measure`` on ``4_cts``; global route (8 threads, 1 h 48 min), stopped with overflow
      - -79.5 placed (full, reduced), +390.7 (shift); -203.8 after the tree's repair (channel outputs, channel clock insertion 512.6 ps)
      - -23,669 placed (full)
      - -17.8 after the tree's repair (19,106 hold buffers); hclk skew 74.2 ps (slow) and 80.2 ps (fast), placement parasitics
-     - global route not finished at the time of writing
+     - 1,064 on 1,006 gcell edges after 25 extra iterations, around the read store (x = 100 to 150 um, y = 100 to 200 um); 3,514 in the second round, stopped
      - not routed in detail
      - 275,062 cells synthesized, 269,871 placed
      - cmp_partition_s15.rst

@@ -83,10 +83,37 @@ The shift balance::
 Global route
 ------------
 
-Not run
---------
+The global route (``do-5_1_grt``, 8 threads, from 00:22, beside the
+landing's CI for its last hour) took 12 minutes of pin access and then
+could not remove its overflow. From the router's congestion reports
+(overflowing gcell edges, counted from the report files):
 
-The detailed route, fill, GDS, the routed views and sign-off: the global
-route ends too close to the landing for a detailed route of about four
-hours. Mutants, gate-level simulation and coverage on the sized RTL were
-not run before the landing's CI.
+==========  ========  ==============  =========================================
+iteration   entries   overflow        where most of them lie
+==========  ========  ==============  =========================================
+10          1,866     2,148           x = 100 to 150 um, y = 100 to 150 um
+15          1,063     1,223           the same
+20          1,135     1,266           the same
+25          1,006     1,064           the same, and y = 150 to 200 um
+==========  ========  ==============  =========================================
+
+After its 30 iterations it took the double-spacing rule off a gated hclk
+net (GRT-0273) and began 30 more, whose fifth report read 2,894 entries
+(3,514 overflow), so it was stopped at 02:10. The nets named in the
+reports are mostly the read store's (198 of the named ``u_core`` nets in
+the 25th report are ``u_core.u_read_return``, such as its
+``raw_head`` words): the 32 store entries of 256 bits with their read
+multiplexers are packed in one region east of the middle. s14's global
+route had no overflow. The next run needs the read store spread (a
+partial blockage or a density limit over its region) or the store in
+macros, and the channel port registers on an early branch of the channel
+clock (see the tree step above).
+
+Not run
+-------
+
+The rest of the global route's stage (``grt.tcl``'s repairs), the shift
+session, the detailed route, fill, GDS, the routed views and sign-off.
+Sign-off's coverage and mutant checks cannot judge the sized RTL while
+the workload run fails (``signoff/pending``), and gate-level simulation
+was not run.

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The machine that held the build databases was replaced again before this landing, so partition run s14's and top t14's global routes and every view are gone; their figures below stand as recorded. The RTL has changed since: the partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current, and the channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles (32 command entries, 64 read beats, 32 read-store entries). At that latency the read pass streams at 2.000 and 2.996 cycles per block, while the full-rate write pass reads 2.008 on a metadata lookup stall, a listed miss (runs: Throughput at a DRAM read latency). The sizing takes the partition to 275,062 cells, and its outline to 153.792 x 432.0 um. Partition run s15 on these sources is placed at -79.5 ps in full and reduced (the mid-height metadata fill outputs, now further from the channel sequencer), and its tree step leaves -203.8 ps on the channel outputs, since the channel clock, with 9,775 sinks, reaches its registers 512.6 ps after the port against the 420 ps limit (placement parasitics; runs: Partition run s15). No layout of the present sources has been routed in detail, and no sign-off run has judged one; the top's global placement on the taller die diverged (runs: Top t15). The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The partition is about ten times its planned size. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The machine that held the build databases was replaced again before this landing, so partition run s14's and top t14's global routes and every view are gone; their figures below stand as recorded. The RTL has changed since: the partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current, and the channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles (32 command entries, 64 read beats, 32 read-store entries). At that latency the read pass streams at 2.000 and 2.996 cycles per block, while the full-rate write pass reads 2.008 on a metadata lookup stall, a listed miss (runs: Throughput at a DRAM read latency). The sizing takes the partition to 275,062 cells, and its outline to 153.792 x 432.0 um. Partition run s15 on these sources is placed at -79.5 ps in full and reduced (the mid-height metadata fill outputs, now further from the channel sequencer), and its tree step leaves -203.8 ps on the channel outputs, since the channel clock, with 9,775 sinks, reaches its registers 512.6 ps after the port against the 420 ps limit (placement parasitics), and its global route overflows around the doubled read store, about 1,060 gcell edges after 25 extra iterations, so it was stopped (runs: Partition run s15). No layout of the present sources has been routed in detail, and no sign-off run has judged one; the top's global placement on the taller die diverged (runs: Top t15). The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The partition is about ten times its planned size. The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -97,7 +97,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - At the stated PHY read latency of 32 channel cycles the full-rate workload misses 2.0 on its write pass (2.008): the host port's metadata lookahead stays inside a sector, so the first word of each sector is looked up only when its first request arrives, and with several channels streaming through one bank that lookup outlasts the merge buffer's slack. The write pass moves between 2.000 and 2.020 with the latency, as the channels' alignment on the banks moves. The run stays in the bench as a listed miss at both levels, and while it fails sign-off's coverage and mutant checks cannot judge the RTL, since both need every run to pass: neither has a figure for the sized read path; a cure needs an earlier lookup without a fill or lookups that pass field writes to other banks (runs: Throughput at a DRAM read latency). The random-write figure (4.102) is above the stated limit of about 3.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- CI is over its 20-minute aim: the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
+- CI is over its 20-minute aim: a clean clone of bb4c48b (the sized read path, with the coverage and mutant checks open) passed 13 of 13 in 1,368 s here with an empty HOME, beside the partition's global route; the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top with its verdict (the run on t12 was stopped after 14 minutes, with its first eight checks printed). The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
 - Sign-off's `rtl` check passes on run s10's final netlist in the third sign-off run (5 of 5 items), as it did on its placed netlist (all 37,888 registers, functional mode); its main process held about 40 GB for an hour on the placed netlist (runs: Partition run s10; Partition, third sign-off run).
 - The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
