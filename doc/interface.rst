@@ -67,7 +67,7 @@ Top ports (``hearne_cmp``)
      - in
      - 1
      - ``scan_clk``
-     - 1 while shifting
+     - 1 while shifting, 0 whenever ``scan_mode`` is 0
    * - ``scan_in``
      - in
      - 10
