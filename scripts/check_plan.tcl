@@ -214,6 +214,23 @@ if {$level eq "cmp_partition" && $stage < 4} {
   report_item 1 utilization "$detail (reported only: the bound holds at the partition before the tree)"
 }
 
+# OUTLINE
+# The die is about 4:1. At the partition it is the die that the top builds
+# from this outline, with the top's strips, channels and column.
+source [file join $root flow hearne_cmp setup.tcl]
+set ratio_range {3.8 4.2}
+if {$level eq "cmp_partition"} {
+  set die_width [expr {2 * $side_strip + 8 * ([um [$die dx]] + $channel) + $column_width + 2 * $mirror_shift}]
+  set die_height [expr {[um [$die dy]] + 2 * $edge_strip}]
+} else {
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+}
+set ratio [expr {$die_width / $die_height}]
+lassign $ratio_range low high
+report_item [expr {$ratio >= $low && $ratio <= $high}] die_ratio \
+  "die [fmt $die_width] x [fmt $die_height] um, [fmt $ratio]:1 (plan: about 4:1, $low to $high)"
+
 # MACROS AND KEEP-OUTS
 set counts {}
 foreach inst $macros {

@@ -19,8 +19,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/common/synth_arrays.tcl
 # FLOORPLAN
 # The die is a whole number of 1.728 um steps wide and 8.64 um steps tall, so
 # that every copy, mirrored or not, lands on the top's tracks and rows.
-export DIE_AREA           = 0 0 153.792 432.0
-export CORE_AREA          = 0.756 1.08 153.036 430.92
+export DIE_AREA           = 0 0 171.072 388.8
+export CORE_AREA          = 0.756 1.08 170.316 387.72
 export FOOTPRINT_TCL      = $(FLOW_DIR)/cmp_partition/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cmp_partition/floorplan.tcl
 export PDN_TCL            = $(FLOW_DIR)/cmp_partition/pdn.tcl

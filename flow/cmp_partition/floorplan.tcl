@@ -19,8 +19,11 @@ buffer_tree [[$block findBTerm scan_en] getNet] 24 BUFx4_ASAP7_75t_L
 # blockage leaves 70% of the corner's sites to the global placer, so that
 # the host port spreads south and east before the hold buffers come in.
 # detail_place.tcl removes it ahead of legalization.
-set core_top [expr {[[$block getCoreArea] yMax] / double([$block getDefUnits])}]
-create_blockage -region [list 0.756 [expr {$core_top - 34.52}] 80.0 $core_top] -max_density 70
+# The pin rows are centred, so both corners are placed from the middle.
+set dbu [$block getDefUnits]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set middle [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
+create_blockage -region [list 0.756 [expr {$core_top - 34.52}] [expr {$middle + 3.1}] $core_top] -max_density 70
 
 # READ DATA CORNER
 # Run s13's detailed route left 2,629 of its 3,077 violations in one patch at
@@ -28,4 +31,4 @@ create_blockage -region [list 0.756 [expr {$core_top - 34.52}] 80.0 $core_top] -
 # pins, where the read FIFO, the scan enable tree and the inputs' hold delay
 # lines meet. The same partial blockage spreads the read side before the tree
 # step brings the delay lines in.
-create_blockage -region {92.0 0.54 124.0 24.0} -max_density 60
+create_blockage -region [list [expr {$middle + 15.1}] 0.54 [expr {$middle + 47.1}] 24.0] -max_density 60
