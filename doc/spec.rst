@@ -200,7 +200,7 @@ For the three cycles after ``hrst_n`` falls the ``hclk`` logic runs on. It may t
 Floorplan
 ---------
 
-The die is about 4:1. The partitions stand in one row, each spanning north to south, with the center column between ``u_part3`` and ``u_part4``. The sizes below are those of the flow settings. The plan's first cut (a 572 x 146 um die of 50 x 140 um partitions) was resized from the first synthesis, as derived under Outline.
+The partitions stand in one row, each spanning north to south, with the center column between ``u_part3`` and ``u_part4``. The sizes below are those of the flow settings. The plan's first cut (a 572 x 146 um die of 50 x 140 um partitions) was resized from the first synthesis, as derived under Outline.
 
 .. list-table::
    :header-rows: 1
@@ -209,13 +209,13 @@ The die is about 4:1. The partitions stand in one row, each spanning north to so
      - size (um)
      - set in
    * - die
-     - 1,431.408 x 438.048
+     - 1,569.648 x 394.848
      - ``flow/hearne_cmp/config.mk``, from the partition's LEF
    * - partition
-     - 153.792 x 432.0, core 152.28 x 429.84
+     - 171.072 x 388.8, core 169.56 x 386.64
      - ``flow/cmp_partition/config.mk``
    * - center column
-     - 100.224 x 432.0
+     - 100.224 x 388.8
      - ``flow/hearne_cmp/setup.tcl``
    * - channels between blocks
      - 10.08 (at most 12)
@@ -238,11 +238,11 @@ Outline
 We size the partition from its measured cell area and the plan's 54% utilization at the start of placement, and the die from eight partitions in a row.
 
 - The first full synthesis of the partition gave 26,518 um2 of cells, about 29,000 um2 once every flop is swapped for its scan twin (runs: Partition, first full synthesis). At 54% that needs a core of about 53,700 um2. The plan's 50 x 140 um partition holds about 3,800 um2 at 54%.
-- The partition's width is a whole number of 1.728 um steps and its height a whole number of 8.64 um steps (32 rows of 0.27 um), so that every copy, mirrored or not, lands on the top's tracks and rows. The width stays at 89 steps (153.792 um), which the pin rows of the north and south edges need.
+- The partition's width is a whole number of 1.728 um steps and its height a whole number of 8.64 um steps (32 rows of 0.27 um), so that every copy, mirrored or not, lands on the top's tracks and rows.
 - The second synthesis, placed in run 3, took 28,346 um2 (54%) after placement (runs: Partition, first placements of the full netlist). On the RTL of 36355a6 the partition has 27,327 um2 at synthesis and 30,007 um2 with scan flops (runs: Partition, size by unit), 57.4% of the core, and the CI placement reads 56.25% at global placement (``scripts/check_plan.tcl``, which accepts 50 to 60% before the tree). That outline was 40 steps tall (345.6 um, a core of 52,299 um2).
-- The read path sized for a PHY read latency of 32 channel cycles (see Throughput) takes the synthesis to 275,062 cells and 35,903 um2 (partition run s15). The outline is now 50 steps tall, 153.792 x 432.0 um with a core of 65,457 um2, which the floorplan reads as 60% full with the scan flops and taps (38,952 um2), against 57% for the earlier netlist in the 40-step outline.
-- The die is 10.08 + 8 x 153.792 + 8 x 10.08 + 100.224 + 10.08 + 0.048 = 1,431.408 um wide: the west strip, eight partitions, eight channels, the center column and the east strip (``flow/hearne_cmp/config.mk``). The last 0.048 um keeps the east strip at 10.08 um or more after the mirrored copies move 0.024 um east onto the M5 tracks. The height is 432.0 + 2 x 3.024 = 438.048 um, so the die is 3.27:1.
-- The center column is 100.224 um wide and as tall as a partition (``flow/hearne_cmp/macros.tcl``). Its data SRAMs (16.72 x 42.0 um) stand in a north and a south tier of four, each tier two back-to-back pairs with (100.224 - 4 x 16.72) / 3 = 11.1 um between the pairs and half that at the column's edges. The free-list SRAM (8.36 x 42.0 um) is at the center, with a stack of four tag SRAMs (14.63 x 6.0 um, 2 um apart) 10.08 um to each side, and the tiers stand 10.08 um above and below it. The 17 macros span 146.16 um of the column's height and cover 6,671 um2 of its 43,297 um2. That leaves 36,626 um2 for the top's own cells, which take 7,158 um2 at synthesis on 36355a6 (53,930 cells, ``make ci-synth-top``) and about 7,830 um2 with scan flops, 21% of the free area before repair.
+- The read path sized for a PHY read latency of 32 channel cycles (see Throughput) takes the synthesis to 245,034 cells and 32,204 um2 (partition run s16), which needs a core of about 65,000 um2 to stay near the plan's utilization. The die must also stay about 4:1, and eight partitions in a row with their channels, strips and the column make its width 201.072 + 8 w and its height h + 6.048 um for a partition of w x h. At 99 steps by 45 steps the partition is 171.072 x 388.8 um with a core of 169.56 x 386.64 um (65,559 um2), which s16's netlist fills to 53% at the floorplan.
+- The die is 10.08 + 8 x 171.072 + 8 x 10.08 + 100.224 + 10.08 + 0.048 = 1,569.648 um wide: the west strip, eight partitions, eight channels, the center column and the east strip (``flow/hearne_cmp/config.mk``). The last 0.048 um keeps the east strip at 10.08 um or more after the mirrored copies move 0.024 um east onto the M5 tracks. The height is 388.8 + 2 x 3.024 = 394.848 um, so the die is 3.98:1. The floorplan check fails a die outside 3.8:1 to 4.2:1.
+- The center column is 100.224 um wide and as tall as a partition (``flow/hearne_cmp/macros.tcl``). Its data SRAMs (16.72 x 42.0 um) stand in a north and a south tier of four, each tier two back-to-back pairs with (100.224 - 4 x 16.72) / 3 = 11.1 um between the pairs and half that at the column's edges. The free-list SRAM (8.36 x 42.0 um) is at the center, with a stack of four tag SRAMs (14.63 x 6.0 um, 2 um apart) 10.08 um to each side, and the tiers stand 15.12 um above and below it. The 17 macros span 156.24 um of the column's height and cover 6,671 um2 of its 38,967 um2. That leaves 32,296 um2 for the top's own cells, whose movable area at global placement was 11,950 um2 with the crossbar that keeps order per bank (80,018 cells at synthesis, runs: Top t17 and t18), 37% of the free area before repair.
 
 Power
 -----
