@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 153.792 x 432.0 um outline (53% at the floorplan). Its run s16 is placed at -4.8 ps in full and -2.4 ps in reduced, and its tree step leaves -63.2 ps of setup and +1.3 ps of hold, with the channel clock's insertion 426.6 ps against 420 and hclk skew 71.1 ps (placement parasitics). Its global route keeps 144 to 196 overflow over the read store from the 15th extra round on, so it was taken on with the overflow kept, 312 (runs: Partition run s16). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried (runs: Top t17 and t18), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 171.072 x 388.8 um outline (53.12% at run s18's floorplan), which makes the die 1,569.648 x 394.848 um, 3.98:1. Its run s16 is placed at -4.8 ps in full and -2.4 ps in reduced, and its tree step leaves -63.2 ps of setup and +1.3 ps of hold, with the channel clock's insertion 426.6 ps against 420 and hclk skew 71.1 ps (placement parasitics). Its global route keeps 144 to 196 overflow over the read store from the 15th extra round on, so it was taken on with the overflow kept, 312 (runs: Partition run s16). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried (runs: Top t17 and t18), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -18,6 +18,7 @@ The design is **not signed off**. The RTL has changed since the last routed layo
 | resets alone and together, mid-traffic | no loss, memory zero after `hrst_n` | passed | bench `+test=resets` |
 | line and branch coverage | 90% | 99.45% of lines and 98.13% of branches at the top, 99.38% and 98.05% at the partition, on the present RTL | `signoff run --only coverage` in CI |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | top 26 of 30 and 15 of 20, partition 28 of 30 and 16 of 20 on the present RTL (simulation alone: the proofs stopped for memory under an 8 GB limit, so no survivor was tried for equivalence); the survivors are listed in the run record | `signoff run --only mutants` in CI (`signoff/hearne_cmp_ci.toml`) and `signoff/cmp_partition.toml`; runs: Throughput at a DRAM read latency, Mutants |
+| die outline | about 4:1, partitions in one row, channels at most 12 um | 1,569.648 x 394.848 um, 3.98:1, from the 171.072 x 388.8 um partition (53.12% at partition run s18's floorplan); channels 10.08 um | `make check-floorplan` (`die_ratio`, fails outside 3.8 to 4.2) |
 | partition cells | 26,000 planned, 78,000 allowed | 245,034 synthesized and 240,102 placed on the present RTL (run s16, the read FIFO back to 24 beats); 275,062 synthesized and 269,871 placed on the present RTL (run s15, the read path sized for a 32-cycle PHY read latency); 211,722 synthesized and 203,630 placed before it (run s10, arrays mapped word by word); 209,861 synthesized on the present RTL before that, 201,726 placed on commit 806d849; 211,688 and 203,911 on the RTL of a869188 (run r6); 208,255 and 200,758 on the RTL of 36355a6 (run r2) | `make synth`; runs: partition RTL timing, Partition run r6 |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 80,018 synthesized (`make ci-synth-top`) on the present RTL, with the crossbar that keeps order per bank; 57,772 before it, with a relay stage of 520 flops on the banks' fill words; 72,818 placed on commit 0481255; 53,955 and 66,480 on the RTL of 36355a6 (4 hazard entries) | runs: Throughput at a DRAM read latency; top RTL timing, second round |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
@@ -84,7 +85,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - At SS the channel inputs miss setup flat by about 508 ps in every copy: the top's input budget on the channel ports and the partition's input delay line (its hold padding of about 420 ps) together exceed the fast period, and neither level's own check nor sign-off sees it. The two levels' channel budgets have to be set again together.
 - Flat timing (`scripts/measure/flat_timing.tcl`) kept only the last SPEF it read until this landing, since OpenSTA 3.1's `read_spef -corner` replaces what an earlier read gave; it had never run on extracted parasitics before, so no earlier figure is affected. It now also applies the partition's own crossing, held-data and lockup exceptions in every copy. The reduced mode at SS and the shift mode were not run flat on the corrected script.
 - At the top the cross-rate bound of the channel ports (one fast period between the two channel clocks, for a path that never carries a transfer) fails by 173.3 ps in reduced, because s10's routed view gives the channel inputs a 618.4 ps setup arc; whether the bound should follow the view or become a false path between the clocks is open (runs: Top t13).
-- The partition synthesizes to 245,034 cells (32,204 um2, partition run s16) against 26,000 planned and 78,000 allowed; with a 64-beat read FIFO it had 275,062 (run s15), and before the read path was sized for a 32-cycle PHY read latency 211,722. The bulk is storage that the throughput goals need (write-merge entries, the read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer), all in flops; the two reductions tried both lost throughput, and the read FIFO and read store are candidates for register-file macros, which have not been tried. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (154 x 432 um since run s15, 154 x 346 um before). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal. The crossbar that keeps order per bank takes the top's synthesis (`make ci-synth-top`) from 57,772 to 80,018 cells, and its grant path from 14 to 18 cell stages (412.8 to 174.3 ps of slack without wires); the top has not been placed with it (runs: Throughput at a DRAM read latency).
+- The partition synthesizes to 245,034 cells (32,204 um2, partition run s16) against 26,000 planned and 78,000 allowed; with a 64-beat read FIFO it had 275,062 (run s15), and before the read path was sized for a 32-cycle PHY read latency 211,722. The bulk is storage that the throughput goals need (write-merge entries, the read store and decoded-line slots, the read FIFO and write-beat slots of the channel sequencer), all in flops; the two reductions tried both lost throughput, and the read FIFO and read store are candidates for register-file macros, which have not been tried. The partition's clock budgets (320 ps hclk share, 420 ps channel clock, 60 ps skew share) were set for a 50 x 140 um partition and are missed on this one (171 x 389 um since run s18). The top synthesizes to 53,955 cells against 51,000 allowed, with `HAZARD_ENTRIES` at 4 for the full-rate goal. The crossbar that keeps order per bank takes the top's synthesis (`make ci-synth-top`) from 57,772 to 80,018 cells, and its grant path from 14 to 18 cell stages (412.8 to 174.3 ps of slack without wires); the top has not been placed with it (runs: Throughput at a DRAM read latency).
 - Detailed routing of the partition holds about 47 GB resident from a third of its first iteration on, at 4, 8 and 12 threads alike, and needs up to about 82 GB with swap. Run r4 routed alone at 12 threads with a cap of five iterations, given on the command line (2 h 45 min: 112,645, 28,723, 27,016, 1,618 and 177 violations), so its route is not finished; run r2's route had two iterations only (27,885 violations). The router would go on with more iterations, and `make eco` was meant to continue it on the routed database, but its first run failed (runs: Partition, delay-cell lines and a shorter channel clock). Swap files and the kernel's compressed swap cache are machine settings, not part of the repository. Run r6 (RTL of a869188) routed at 11 threads beside other work: 88,934 and 27,749 violations after its first two iterations (46 and 68 minutes), and it was stopped half way through the third before this landing (runs: Partition run r6).
 - Hold in the partition is repaired by `flow/cmp_partition/hold.tcl` after the tree's setup repair: a line of LVT HB4xp67 delay cells on each of the 131 channel inputs, sized on slack corrected to one corner a session, then the flow's hold pass on the other endpoints while it gains, then the lines trimmed again; the two BUFx24 that the tree builder puts between each channel clock port and the glitch-free mux are taken out first (`flow/cmp_partition/clock.tcl`), which cuts the worst input's hold need from 477.7 to 421.6 ps. On r2's placement the tree step (run r4, 25 minutes) meets hold on every channel input in one-corner sessions (+24.1 ps fast, +71.4 ps slow) with 1,158 line cells, where run r3's BUFx2 lines took 3,577 and overflowed the global route at the south edge; r4's global route has no overflow (M2 67.9%, M3 74.6%). Left: 14 free-list port registers at up to -8.5 ps at the fast corner, the worst setup at -52.7 ps (hclk outputs to the top), and about 100 capture paths in the shift mode from the register ring into the hclk synchronizers at up to -421.5 ps (slow), since the tree step repairs hold in the full mode only (runs: Partition, delay-cell lines and a shorter channel clock). `make eco` (`flow/cmp_partition/eco.tcl`) is meant as the scripted stage for the shift-mode repair on the routed database, followed by further router passes; its first run on r4 timed the full mode's constraints (the global route hands on a timer-written SDC), and its second, fixed for that, repaired all 102 shift-mode hold misses with 359 cells but its router stopped on pins without access points (DRT-1231), so it does not work yet (runs: Partition, delay-cell lines and a shorter channel clock). From run r5 on, `flow/cmp_partition/grt.tcl` repairs design rules, setup and full-mode hold after the global route. The shift mode cannot be repaired in the same session, since the SDC refuses a second mode there (OpenSTA can neither replace nor unset an input delay that names a reference pin), so `make route` now runs `flow/cmp_partition/grt_shift.tcl` as a session of its own between the global and the detailed route. It puts a buffer ahead of each chain's first flop on `scan_in` (the chains are stitched after the flow buffers its ports, and the repair does not work on a net that a port drives) and repairs hold with placement parasitics, since the route guides carry none. On run r6 it took shift hold from -428.3 ps on 96 endpoints to +15.1 ps in 2 minutes (runs: Partition run r6).
 - The top's wires from the far partitions to the centre column leave the partitions' M6 band, the only horizontal layer over the partitions, through the edge strips on M2 and M3: on top t5 the free list's request pointer from `u_part0` spends 1.49 ns in its repeaters and wires, and setup reads -737.6 ps at the global route. The partitions' pins towards the column sit in a band about 140 um tall; spreading them over the partition's height, or a horizontal layer above M7 for these wires, is the next step (runs: Top t5). The top now repairs after its global route (`flow/hearne_cmp/grt.tcl`, hooked into `make route`): on a copy of t10's global route it strikes the hclk balance again on the route's parasitics (the spine to the partitions is far faster routed than placement parasitics rate it) and takes setup from -260.3 to -205.0 ps and hold from -106.1 to +14.2 ps with 2,367 cells in 34 minutes, estimate. What fails setup there is the host inputs, since the top registers, balanced at the fast corner, follow the partitions' flops by 222.2 ps at the slow one, the channel outputs on the partition view's clock-to-output, and 34 SRAM inputs and bank registers that the hold repair pushed to -101.3 ps (runs: Top, repair after global routing).
