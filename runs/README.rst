@@ -809,6 +809,16 @@ partition or on the typical-only SRAM views are estimates.
      - not routed
      - 240,824 placed
      - cmp_partition_s17.rst
+   * - s18, the 171.072 x 388.8 um outline (die 3.98:1)
+     - ``cmp_partition``, fcbe41c
+     - synthesis to global route with the overflow kept (8 threads), ``make measure`` on ``4_cts``; the repair after the global route stopped by the landing in its design repair
+     - -21.5 placed (full, reduced), +389.0 (shift); -101.9 after the tree's setup repair, -71.7 at ``4_cts`` after its hold repair; -496.6 at global route before its repair
+     - -142.0 placed (full)
+     - -0.1 placed; -15.7 at ``4_cts`` (fast); -12.6 at global route before its repair; hclk skew 62.4 ps (slow) and 66.4 ps (fast), placement parasitics
+     - 90 in a global route of the placement (a session of our own); 181 kept by the flow's route after the tree, over the read store (x = 74 to 112 um, y = 71 to 119 um)
+     - not routed in detail
+     - 245,034 cells synthesized, 239,280 core cells placed
+     - cmp_partition_s18.rst
    * - t17 and t18 on s16's views, crossbar with per-bank order
      - ``hearne_cmp``, 0ea018a with the crossbar of e074b01; t18 with ``MAX_PLACE_STEP_COEF = 1.01``
      - synthesis and floorplan; global placement diverged at iteration 4,980 (t17) and 5,400 (t18)
