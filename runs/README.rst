@@ -819,3 +819,13 @@ partition or on the typical-only SRAM views are estimates.
      - not placed
      - 80,018 cells synthesized
      - hearne_cmp_t17.rst
+   * - t19 on the ci partition views (global placement), 394.848 um die
+     - ``hearne_cmp``, b92e48a
+     - synthesis and floorplan; global placement alone: diverged at iteration 2,510 with the flow's settings and at 820 without the routability mode
+     - --
+     - --
+     - --
+     - --
+     - not placed
+     - 80,018 cells synthesized
+     - hearne_cmp_t19.rst

@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 171.072 x 388.8 um outline (53.12% at run s18's floorplan), which makes the die 1,569.648 x 394.848 um, 3.98:1. Its run s16 is placed at -4.8 ps in full and -2.4 ps in reduced, and its tree step leaves -63.2 ps of setup and +1.3 ps of hold, with the channel clock's insertion 426.6 ps against 420 and hclk skew 71.1 ps (placement parasitics). Its global route keeps 144 to 196 overflow over the read store from the 15th extra round on, so it was taken on with the overflow kept, 312 (runs: Partition run s16). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried (runs: Top t17 and t18), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 171.072 x 388.8 um outline (53.12% at run s18's floorplan), which makes the die 1,569.648 x 394.848 um, 3.98:1. Its run s16 is placed at -4.8 ps in full and -2.4 ps in reduced, and its tree step leaves -63.2 ps of setup and +1.3 ps of hold, with the channel clock's insertion 426.6 ps against 420 and hclk skew 71.1 ps (placement parasitics). Its global route keeps 144 to 196 overflow over the read store from the 15th extra round on, so it was taken on with the overflow kept, 312 (runs: Partition run s16). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried and on the new die (runs: Top t17 and t18, Top t19), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -96,7 +96,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The partition's mutant check on the RTL of 36355a6 now catches 28 of 30 mutants over all modules and 18 of 20 in control logic (its second sign-off run), with the bench's directed carry and borrow cases and the checks at the end of the idle run in test mode. Its survivors are a reset value of one Gray synchronizer stage (15), the rate-change flag in the clock control's rate-pending term (28), the slow-request term of the glitch-free mux (94) and the host port's stream capture (105) (runs: Mutants).
 - The bench's two channel clocks keep a fixed phase against each other (three fast periods equal two slow ones), so the live clock switches start from only three phase offsets between them.
 - The random-write figure (3.828) is above the stated limit of about 3.
-- The top with the per-bank crossbar does not place: its global placement bursts near an overflow of 0.3 in the centre column, at the density penalty's step ceiling of 1.02 that placed the old crossbar (t16) and at 1.01 (runs: Top t17 and t18). The crossbar's 40 slots and each bank's request multiplexer need room of their own in the column, which has not been tried.
+- The top with the per-bank crossbar does not place: its global placement bursts near an overflow of 0.3 in the centre column, at the density penalty's step ceiling of 1.02 that placed the old crossbar (t16) and at 1.01 (runs: Top t17 and t18), and again on the 394.848 um die, with the routability mode (iteration 2,510) and without it (iteration 820) (runs: Top t19). There the column has room and is at the target density in 10 um tiles, and the overflow stalls on lumpiness below 4 um while the penalty rises by at least 1% an iteration, since the placer never lets its ceiling fall below 1.01. Stopping global placement at an overflow of 0.32 ends it before the burst, but the detailed placement and timing that follow have not been run.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
 - CI is over its 20-minute aim: a clean clone of 1883985 (the bench passing, so coverage and mutants judged) passed 13 of 13 in 1,833 s here with an empty HOME, beside the partition's global route and the top's placement, and with the top's two mutant proof processes stopped after 20 minutes by a memory guard of ours when the machine ran short (the mutant check then passed on simulation, 2 of 2 items, and noted that survivors were not tried by proof); a clean clone of bb4c48b passed 13 of 13 in 1,368 s beside the partition's global route; the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
