@@ -811,8 +811,8 @@ partition or on the typical-only SRAM views are estimates.
      - cmp_partition_s17.rst
    * - s18, the 171.072 x 388.8 um outline (die 3.98:1)
      - ``cmp_partition``, fcbe41c
-     - synthesis to global route with the overflow kept (8 threads), ``make measure`` on ``4_cts``; the repair after the global route stopped by the landing in its design repair
-     - -21.5 placed (full, reduced), +389.0 (shift); -101.9 after the tree's setup repair, -71.7 at ``4_cts`` after its hold repair; -496.6 at global route before its repair
+     - synthesis to global route with the overflow kept (8 threads), ``make measure`` on ``4_cts``; the repair after the global route stopped by the landing in its hold repair
+     - -21.5 placed (full, reduced), +389.0 (shift); -101.9 after the tree's setup repair, -71.7 at ``4_cts`` after its hold repair; -496.6 at global route before its repair, -71.5 after its design and setup repairs
      - -142.0 placed (full)
      - -0.1 placed; -15.7 at ``4_cts`` (fast); -12.6 at global route before its repair; hclk skew 62.4 ps (slow) and 66.4 ps (fast), placement parasitics
      - 90 in a global route of the placement (a session of our own); 181 kept by the flow's route after the tree, over the read store (x = 74 to 112 um, y = 71 to 119 um)

@@ -87,19 +87,21 @@ The repair hook (``grt.tcl``) then read the route's parasitics::
     grt repair, before (full mode): setup worst -496.6 ps, total -220388.5 ps, 3935 endpoints; hold worst -12.6 ps, total -319.6 ps, 76 endpoints
 
 The hook's design repair goes one net at a time with an incremental global
-route after each change, and at 00:32 UTC, 23 minutes in, it had gone through
-114,000 of 264,000 nets (439 buffers). The same repair of the tree step's
-database on placement parasitics, in a session of our own (3 threads, slew
-and capacitance margins of 10% and 5% as in the hook), took 198 s and left
-setup at -71.7 ps, so the incremental routes take nearly all of the hook's
-time. By 01:04 UTC the log showed 178,000 nets done (1,027 buffers). The
-landing stopped the hook in its design repair, so no database after the
-global route exists.
+route after each change. It took 5,223 s (2,321 buffers in 1,178 nets), and
+the setup repair on the worst path 371 s::
+
+    grt repair, after the design repair (full mode): setup worst -195.9 ps, total -134255.1 ps, 3302 endpoints; hold worst -12.6 ps, total -362.7 ps, 78 endpoints
+    grt repair, after the setup repair (full mode): setup worst -71.5 ps, total -31079.8 ps, 1153 endpoints; hold worst -12.6 ps, total -368.4 ps, 79 endpoints
+
+The same design repair of the tree step's database on placement
+parasitics, in a session of our own (3 threads, the hook's margins of 10%
+and 5%), took 198 s, so the incremental routes take nearly all of the
+hook's time. The landing stopped the run in the hook's hold repair, so no
+database after the global route exists.
 
 The next run can do the design repair before the global route, on
 placement parasitics with a margin for the route's detours, and leave the
-hook only the setup and hold repairs, whose changes are few. That has not
-been run.
+hook only the setup and hold repairs. That has not been run.
 
 Not run
 -------

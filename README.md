@@ -4,7 +4,7 @@ Hearne-CMP is an eight-channel inline compression engine for the logic base die 
 
 ![Top t12 routed to GDS: eight partitions around the center column](runs/hearne_cmp_routed.png)
 
-The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 171.072 x 388.8 um outline (53.12% at run s18's floorplan), which makes the die 1,569.648 x 394.848 um, 3.98:1. Its run s18 is placed at -21.5 ps in full and reduced, and its tree step leaves -71.7 ps of setup and -15.7 ps of hold, with the channel clock's insertion 453.5 ps against 420 and hclk skew 62.4 ps (placement parasitics). Its global route keeps 181 overflow over the read store and reads -496.6 ps before its repair, and that repair did not end within the session (runs: Partition run s18). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried and on the new die (runs: Top t17 and t18, Top t19), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
+The design is **not signed off**. The RTL has changed since the last routed layout. The partition's counter snapshots run on the free hclk, so counters read behind a closed root gate are current. The channel read path is sized for the PHY read latency that the interface document now states, 32 channel cycles: 32 command entries and 32 read-store entries reserved at issue, which hold the round trip, so the read FIFO stays at 24 beats. The crossbar lets a metadata lookup pass its partition's field writes to other banks, so the workload streams at 2.000 cycles per block at full rate and 2.996 at reduced rate at that latency (runs: Throughput at a DRAM read latency). The partition synthesizes to 245,034 cells in a 171.072 x 388.8 um outline (53.12% at run s18's floorplan), which makes the die 1,569.648 x 394.848 um, 3.98:1. Its run s18 is placed at -21.5 ps in full and reduced, and its tree step leaves -71.7 ps of setup and -15.7 ps of hold, with the channel clock's insertion 453.5 ps against 420 and hclk skew 62.4 ps (placement parasitics). Its global route keeps 181 overflow over the read store and reads -496.6 ps before its repair and -71.5 ps after the design and setup repairs, and the hold repair was stopped by the landing (runs: Partition run s18). No layout of the present sources has been routed in detail, and no sign-off run has judged one. The top with the new crossbar synthesizes to 80,018 cells against 51,000 allowed, and its global placement diverges, at both step ceilings tried and on the new die (runs: Top t17 and t18, Top t19), so the present top has no placement. The partition's last whole sign-off run was the third, on s10 (SIGNOFF FAIL), and the top's whole sign-off run on t12 was stopped after 14 minutes (runs: Partition, third sign-off run; Top, sign-off on t12 and flat timing). The bench figures come from the landing's bench (`signoff run --only lock,design,bench`); each flow figure names its run in `runs/README.rst`.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The design is **not signed off**. The RTL has changed since the last routed layo
 | partition cells | 26,000 planned, 78,000 allowed | 245,034 synthesized and 239,280 placed on the present RTL and outline (run s18); 245,034 and 240,102 in the 153.792 x 432.0 um outline before it (run s16, the read FIFO back to 24 beats); 275,062 synthesized and 269,871 placed on the present RTL (run s15, the read path sized for a 32-cycle PHY read latency); 211,722 synthesized and 203,630 placed before it (run s10, arrays mapped word by word); 209,861 synthesized on the present RTL before that, 201,726 placed on commit 806d849; 211,688 and 203,911 on the RTL of a869188 (run r6); 208,255 and 200,758 on the RTL of 36355a6 (run r2) | `make synth`; runs: partition RTL timing, Partition run r6 |
 | top cells (own logic) | 17,000 planned, 51,000 allowed | 80,018 synthesized (`make ci-synth-top`) on the present RTL, with the crossbar that keeps order per bank; 57,772 before it, with a relay stage of 520 flops on the banks' fill words; 72,818 placed on commit 0481255; 53,955 and 66,480 on the RTL of 36355a6 (4 hazard entries) | runs: Throughput at a DRAM read latency; top RTL timing, second round |
 | `HAZARD_ENTRIES` | 2 to 8 | 4: at 2 the top is smallest (38,077 cells) but the full-rate workload reaches only 2.070 | runs: throughput |
-| placed setup at SS | within 50 ps of the period | partition run s18 (present RTL, flow and outline) -21.5 ps (TNS -142.0 ps) in full and reduced and +389.0 ps in shift, -71.7 ps at the tree step after its hold repair (placement parasitics), -496.6 ps at global route before its repair (global-route parasitics). Earlier, partition run s16 (present RTL, the 153.792 x 432.0 um outline) -4.8 ps (TNS -42.6 ps) in full, -2.4 ps in reduced and +391.2 ps in shift, -63.2 ps after the tree's repair (placement parasitics); the top is not met. Earlier, partition run s14 (present RTL and flow, from synthesis) -1.2 ps (TNS -1.8 ps) in full and reduced and +391.5 ps in shift, -32.6 ps after the tree's repair and -40.2 ps after the repair at global route (global-route parasitics); top t14 on s14's tree-step views -60.5 ps in full and reduced, -38.0 ps after the tree's repair, -10.9 ps after the repair at global route (estimate). Earlier: partition run s12 (s11's placement with the setup repair after placement) -14.5 ps (TNS -72.8 ps) in full and reduced and +391.5 ps in shift; top t13 -112.8 ps in full (top registers -70.6 ps, channel inputs through s10's routed view), -173.3 ps in reduced on the cross-rate bound, shift failing on the views' arcs. Before the repair: partition run s10 (present RTL and flow) -216.4 ps (TNS -31.0 ns full; -216.4 ps and -23.1 ns reduced), then -85.6 ps after the tree's repair and -98.9 ps after the repair at global route (global-route parasitics); top t12 on s10's tree views (centre-column fixes) -120.7 ps (TNS -1.7 ns full), -47.9 ps after the tree's repair and -64.9 ps after the repair at global route, estimate; top t11 on the same views -86.1 ps (TNS -3.7 ns full), -118.5 ps after the tree's repair, estimate. Earlier: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
+| placed setup at SS | within 50 ps of the period | partition run s18 (present RTL, flow and outline) -21.5 ps (TNS -142.0 ps) in full and reduced and +389.0 ps in shift, -71.7 ps at the tree step after its hold repair (placement parasitics), -496.6 ps at global route before its repair and -71.5 ps after its design and setup repairs (global-route parasitics). Earlier, partition run s16 (present RTL, the 153.792 x 432.0 um outline) -4.8 ps (TNS -42.6 ps) in full, -2.4 ps in reduced and +391.2 ps in shift, -63.2 ps after the tree's repair (placement parasitics); the top is not met. Earlier, partition run s14 (present RTL and flow, from synthesis) -1.2 ps (TNS -1.8 ps) in full and reduced and +391.5 ps in shift, -32.6 ps after the tree's repair and -40.2 ps after the repair at global route (global-route parasitics); top t14 on s14's tree-step views -60.5 ps in full and reduced, -38.0 ps after the tree's repair, -10.9 ps after the repair at global route (estimate). Earlier: partition run s12 (s11's placement with the setup repair after placement) -14.5 ps (TNS -72.8 ps) in full and reduced and +391.5 ps in shift; top t13 -112.8 ps in full (top registers -70.6 ps, channel inputs through s10's routed view), -173.3 ps in reduced on the cross-rate bound, shift failing on the views' arcs. Before the repair: partition run s10 (present RTL and flow) -216.4 ps (TNS -31.0 ns full; -216.4 ps and -23.1 ns reduced), then -85.6 ps after the tree's repair and -98.9 ps after the repair at global route (global-route parasitics); top t12 on s10's tree views (centre-column fixes) -120.7 ps (TNS -1.7 ns full), -47.9 ps after the tree's repair and -64.9 ps after the repair at global route, estimate; top t11 on the same views -86.1 ps (TNS -3.7 ns full), -118.5 ps after the tree's repair, estimate. Earlier: partition -239.5 ps (TNS -48.1 ns full; -228.0 ps and -32.5 ns reduced) on the landed RTL, against -415.0 ps and -60.2 ns on run r6's placement of a869188 and -1,167 ns on the frozen RTL; 806d849 read -376.8 ps and -35.3 ns, the host accept decision. Top -56.9 ps (TNS -0.42 ns full, -6.6 ns reduced, against -231.6 ps and -24.9 ns on a869188) on the landed RTL with the fill relays placed by `flow/hearne_cmp/relay.tcl`, on r4's views, estimate. Top t10 on partition run m8's tree views: -86.9 ps (TNS -2.7 ns), estimate. The partition's host-corner blockage and port buffers at their pins (placement n10, from n9's global placement): -239.9 ps (TNS -40.5 ns full, -218.7 ps reduced). Shift passes at the partition (+390.5 ps) and fails at the top (-5,657 ps) only on the partition views' functional arcs (runs: top RTL timing, second round). Partition run r6 (RTL of a869188): -415.0 ps placed, -61.8 ps after the tree's repair, -66.5 ps after the repair at global route (global-route parasitics); top t6 on r6's tree views: -296.9 ps placed, -697.4 ps at global route, estimate | runs: partition RTL timing, top RTL timing, Partition run r6, Top t6, Partition run m8, Top t10 |
 | routed timing, partition | met in every mode at SS, TT and FF | not met. Run s13's route (five capped iterations, 3,077 router violations), the flow's extraction, one corner and mode a session: setup -402.8 ps at SS in full (2,094 endpoints) and reduced, +18.8 ps at FF; hold +16.3 ps (SS) and +9.7 ps (FF); shift setup +81.0 ps and hold -13.6 ps at SS (5 endpoints). Before: not met. Sign-off on run s10's route (third sign-off run): setup -331.4 ps at SS (943 endpoints), -57.3 ps at TT, output setup -112.8 ps at SS and -20.5 ps at FF, hold met in full and reduced at every corner, hold -199.4 ps in shift at SS (193 endpoints) and output hold -91.3 ps there. Our sessions on the same layout, run s10's route (present RTL, five capped iterations, 3,051 router violations), the flow's own extraction, one corner a session: full mode setup -331.4 ps at SS (1,167 endpoints) and -20.5 ps at FF, hold +11.9 ps (SS) and +3.5 ps (FF); shift setup +75.3 ps (SS), hold +32.0 (SS) and +5.9 ps (FF). Sign-off on r2's two-iteration route (27,885 router violations): setup -1.816 ns (SS), output setup -159 ps, hold -448 ps (SS) and -266 ps (FF) on the channel inputs, slew on 8,822 pins; in shift, setup -68.5 ps, hold -387 ps and output hold -318 ps (SS). Run r4's route (177 router violations), flow's own extraction, one corner a session: setup -2,900.8 ps at SS on 11,067 endpoints (unbuffered long routes), hold -27.0 ps (FF) and -373.8 ps in shift (SS), channel inputs meet hold at both corners | the partition's second sign-off run; runs: r4 |
 | hold at FF | met | partition run s13's route: +9.7 ps in full, reduced and shift at FF (flow's extraction), -13.6 ps in shift at SS; flat, top t12 with partition s10: -111.0 ps across the boundary on the banks' fill relays (the top's clock about 250 ps after the partitions' flops). Earlier: partition s10, sign-off: met in full and reduced at every corner, -199.4 ps in shift at SS; top t12 routed: -57.1 ps at FF (174 endpoints, the banks' fill relays), the flow's extraction. Earlier: partition run s10's route: +3.5 ps (full) and +5.9 ps (shift) at FF, +11.9 and +32.0 ps at SS in our one-corner sessions on the flow's extraction, but sign-off's timing group reads hold -199.4 ps in shift at SS (193 endpoints) and output hold -91.3 ps there; top t12 -12.3 ps on one endpoint after its repair at global route, estimate. Earlier: partition run r4's tree step (r2's placement, placement parasitics, one corner a session): -8.5 ps on 14 free-list port registers, channel inputs +24.1 ps (fast) and +71.4 ps (slow) with 1,158 delay cells, setup -52.7 ps at SS; -311.0 ps in shift (fast) on the ring-to-hclk capture paths, which the tree step does not repair; r2's routed layout, not repaired, reads -266 ps at FF on its channel inputs in sign-off; top -8.8 ps after its tree's repair with the 1,048 channel input pins left to the partition, estimate on r2's tree views | runs: r4, top with its tree, second sign-off run |
 | hclk skew in a partition | 80 ps | 62.4 ps (slow) and 66.4 ps (fast) on run s18's tree step (placement parasitics); 71.1 ps (slow) and 67.7 ps (fast) on run s16's tree step (placement parasitics); 115.0 ps (slow) and 99.8 ps (fast) on run s14's tree step (placement parasitics; about 20 free-branch registers of the clock control 60 to 90 ps late), about 61 ps in our estimate on its global route's parasitics; 46.7 ps (slow) and 46.6 ps (fast) on run s13's route, the flow's extraction; 60.7 ps (slow) and 67.2 ps (fast) on run s12's tree step (placement parasitics, not routed); 157.4 ps (slow) and 127.2 ps (fast) on run s10's route, the flow's own extraction; 112.2 ps (slow) and 94.6 ps (fast) on its tree step (placement parasitics); 127.7 ps (slow) with the root cells held together (trial ck1, tree only); 94.1 ps (slow) and 70.1 ps (fast) on run r4's route, the flow's own extraction; 113.7 ps (slow) and 83.8 ps (fast) on run r2's two-iteration route, extracted; 79.9 and 72.5 ps with the free branch balanced by `flow/cmp_partition/tree.tcl` on the same placement (tree only, placement parasitics, not in r2's layout) | `scripts/measure/clock_skew.tcl`; runs: first sign-off run; runs: r4 |
