@@ -99,7 +99,7 @@ The RTL was frozen at commit 36355a6, the RTL of run r2, with coverage at 99.5% 
 - The top with the per-bank crossbar does not place: its global placement bursts near an overflow of 0.3 in the centre column, at the density penalty's step ceiling of 1.02 that placed the old crossbar (t16) and at 1.01 (runs: Top t17 and t18), and again on the 394.848 um die, with the routability mode (iteration 2,510) and without it (iteration 820) (runs: Top t19). There the column has room and is at the target density in 10 um tiles, and the overflow stalls on lumpiness below 4 um while the penalty rises by at least 1% an iteration, since the placer never lets its ceiling fall below 1.01. Stopping global placement at an overflow of 0.32 ends it before the burst, but the detailed placement and timing that follow have not been run.
 - The four-state reset check passes 30 of 30, but Icarus 13 cannot compile five modules (`decoder`, `enc_base_delta`, `enc_bit_plane`, `meta_bank`, `xbar`) as written, so those pass through Yosys first and their unknowns follow Yosys's mux semantics.
 - The Murphi models check two hazard entries and the bank's earlier set-based tag-check block; the RTL now runs four entries and blocks by word, which the bench's R5 cases cover but the models do not.
-- CI is over its 20-minute aim: a clean clone of 1883985 (the bench passing, so coverage and mutants judged) passed 13 of 13 in 1,833 s here with an empty HOME, beside the partition's global route and the top's placement, and with the top's two mutant proof processes stopped after 20 minutes by a memory guard of ours when the machine ran short (the mutant check then passed on simulation, 2 of 2 items, and noted that survivors were not tried by proof); a clean clone of bb4c48b passed 13 of 13 in 1,368 s beside the partition's global route; the CI of commit ad62432 passed in 1,793 s with the top's mutant check at patience 1 and the function checks in one lane, and a clean-clone run of 8d44dd9 with that lane split took 1,389 s, of which the top's mutant step alone took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
+- CI is over its 20-minute aim. The CI of landing 28 (commit 5696d4a) passed in 2,770 s. Since the partition grew to 245,034 cells, the flow lane sets CI's time: in a clean clone of 5696d4a, with an empty HOME and the top's mutant step cut to its bench for this measurement only, 13 of 13 steps passed in 3,166 s beside the partition's route (8 threads) and the top's placement (4 threads). The partition's synthesis, floorplan and global placement took 1,948 s (synthesis 13.4 minutes, of which ABC 8 minutes, and the floorplan's scan flop swap and scan enable tree 2.5 minutes), its views 443 s and the top's early sign-off 775 s, one after another, while the function lane took 1,098 s and the top's bench 205 s. Dropping the mutants would therefore not bring CI near its aim, and they stay in. Earlier, a clean-clone run of 8d44dd9 (a partition of 211,722 cells) took 1,389 s, of which the top's mutant step took 1,330 s. In the recorded mutant runs at the top the proofs decided no mutant (runs: Mutants), so there they cost time and memory only.
 - Not run yet: a partition route to the end, a GDS from `make signoff` on a clean checkout, a clean top route and a whole `signoff run` at the top with its verdict (the run on t12 was stopped after 14 minutes, with its first eight checks printed). The top has had sign-off's power, IR drop and part of its timing group only (runs: Top, first sign-off checks on the capped route): IR drop 3.65% and 3.93% against 2.0% in the centre column (1.18% and 1.20% in our own check with the grid redone since, not yet in a layout), the `scan_mode` port net and the scan enable's first level over the slew limit (17.78 and 4.26 ns) because the flow's repair skips nets under case analysis (since repaired after global placement with the constants lifted: 388 to 464 ps at the partitions' `scan_en` pins on top t5's global route, still over 320 ps), and setup -684.5 ps at SS from the far partitions' free-list ports. Flat timing on extracted parasitics and every own measurement at the top with its tree were not run; the scan shift and the idle power have run on the routed partition of r4 and the top of the first capped route (runs: scan shift, idle power).
 - Sign-off's `rtl` check passes on run s10's final netlist in the third sign-off run (5 of 5 items), as it did on its placed netlist (all 37,888 registers, functional mode); its main process held about 40 GB for an hour on the placed netlist (runs: Partition run s10; Partition, third sign-off run).
 - The top's databases hold the partition master of `flow/hearne_cmp/partition_view.tcl`, without the abstract's M5 obstruction, while sign-off reads the hand-off abstract. Whether a sign-off check compares the two, and whether the detailed router reaches the partitions' M5 pins through `route.tcl`'s openings as it did through the abstract, has not been tried.
